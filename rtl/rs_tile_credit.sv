@@ -1,0 +1,84 @@
+// Credits and link-ready of the tile port, both ways, for the data (0) and
+// request (1) channels. Toward the tile we count the credits that the tile
+// returns, capped at its depth, and drop them all in the cycle after
+// tile_rx_ready falls. From the tile we grant one credit a cycle for every
+// injection queue entry that is neither in use nor already granted, and only
+// while both link-ready signals are high.
+module rs_tile_credit (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [7:0]      tile_depth,
+  input  logic            tile_rx_ready,
+  output logic            tile_tx_ready,
+  input  logic [1:0]      tx_credit,
+  input  logic [1:0]      tx_sent,
+  output logic [1:0][7:0] tx_credits,
+  output logic [1:0]      credit_error,
+  input  logic [1:0]      rx_valid,
+  output logic [1:0]      rx_accept,
+  output logic [1:0]      rx_credit,
+  input  logic [1:0][7:0] queue_count
+);
+
+  localparam logic [8:0] QueueDepth = 9'd128;
+
+  logic [2:0] ready_delay;
+  logic       link_up;
+
+  // link-ready, three cycles after the reset ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delay <= '0;
+    end else begin
+      ready_delay <= {ready_delay[1:0], 1'b1};
+    end
+  end
+
+  assign tile_tx_ready = ready_delay[2];
+  assign link_up = tile_rx_ready & tile_tx_ready;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
+    logic [7:0] held_after_send;
+    logic       at_depth;
+    logic [7:0] granted;
+    logic       grant_pending;
+    logic [8:0] promised;
+
+    // credits held toward the tile
+    assign held_after_send = tx_credits[channel] - {7'd0, tx_sent[channel]};
+    assign at_depth = held_after_send == tile_depth;
+    assign credit_error[channel] = tx_credit[channel] & link_up & at_depth;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !tile_rx_ready) begin
+        tx_credits[channel] <= '0;
+      end else if (tx_credit[channel] && tile_tx_ready && !at_depth) begin
+        tx_credits[channel] <= held_after_send + 8'd1;
+      end else begin
+        tx_credits[channel] <= held_after_send;
+      end
+    end
+
+    // credits granted to the tile
+    assign rx_credit[channel] = grant_pending & tile_rx_ready;
+    assign rx_accept[channel] = rx_valid[channel] & link_up & (granted != 8'd0);
+    assign promised = {1'b0, queue_count[channel]} + {1'b0, granted} + {8'd0, grant_pending};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !link_up) begin
+        granted <= '0;
+      end else begin
+        granted <= granted + {7'd0, rx_credit[channel]} - {7'd0, rx_accept[channel]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_pending <= 1'b0;
+      end else begin
+        grant_pending <= link_up & (promised < QueueDepth);
+      end
+    end
+  end
+
+endmodule
