@@ -540,6 +540,7 @@ module azov_rs #(
   ) u_data_merge (
     .clk           (fab_clk),
     .rst_n         (fab_reset_n),
+    .scan_en       (scan_en),
     .queue_valid   (eject_data_valid),
     .queue_head    (eject_data_head),
     .queue_pop     (eject_data_pop),
@@ -555,6 +556,7 @@ module azov_rs #(
   ) u_request_merge (
     .clk           (fab_clk),
     .rst_n         (fab_reset_n),
+    .scan_en       (scan_en),
     .queue_valid   (eject_request_valid),
     .queue_head    (eject_request_head),
     .queue_pop     (eject_request_pop),
@@ -612,7 +614,9 @@ module azov_rs #(
     .out_valid (fill_middle_valid)
   );
 
-  rs_fill_stage u_fill_south (
+  rs_fill_stage #(
+    .COMPLEMENT (1'b1)
+  ) u_fill_south (
     .clk       (fill_clk),
     .rst_n     (fill_reset_n),
     .in_data   (fill_middle_data),

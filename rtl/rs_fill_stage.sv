@@ -1,5 +1,9 @@
 // One fill-bus pipeline stage on fill_clk
-module rs_fill_stage (
+module rs_fill_stage #(
+  // The kit's flip-flops have only an inverted output, so one of the two
+  // stages holds the complement and the pair needs no inverters.
+  parameter bit COMPLEMENT = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [511:0] in_data,
@@ -8,9 +12,13 @@ module rs_fill_stage (
   output logic         out_valid
 );
 
+  logic [511:0] held;
+
   always_ff @(posedge clk) begin
-    out_data <= in_data;
+    held <= COMPLEMENT ? ~in_data : in_data;
   end
+
+  assign out_data = COMPLEMENT ? ~held : held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

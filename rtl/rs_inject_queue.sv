@@ -36,9 +36,12 @@ module rs_inject_queue #(
   logic [PaddedWidth-1:0] read_data;
   // verilator lint_on UNUSEDSIGNAL
   logic                   read_valid;
+  logic [WIDTH-1:0]       read_flit;
   logic                   head_free;
   logic                   head_load;
+  logic                   head_clk;
   logic [WIDTH-1:0]       next_head;
+  logic [WIDTH-1:0]       head_complement;
   logic [6:0]             next_east;
   logic [6:0]             next_west;
   logic [6:0]             dest_stop;
@@ -57,8 +60,11 @@ module rs_inject_queue #(
     input_data <= tile_data;
   end
 
+  // The SRAMs and the head register hold the complement of the flit, which
+  // takes the inverters off the kit's inverting flip-flops on both sides.
+  assign write_data = ~PaddedWidth'(input_data);
+
   // write side
-  assign write_data = PaddedWidth'(input_data);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,8 +93,10 @@ module rs_inject_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readable <= '0;
-    end else begin
-      readable <= readable + {7'd0, written} - {7'd0, read_enable};
+    end else if (written && !read_enable) begin
+      readable <= readable + 8'd1;
+    end else if (read_enable && !written) begin
+      readable <= readable - 8'd1;
     end
   end
 
@@ -127,15 +135,16 @@ module rs_inject_queue #(
   assign next_west = (stop_id == 7'd0) ? ring_stops - 7'd1 : stop_id - 7'd1;
 
   // head re-decode: valid, eject and lc_target; lc_req is left to the crossbar
-  assign dest_stop = read_data[HEADER_LSB+5 +: 7];
-  assign dest_dir = read_data[HEADER_LSB+14];
+  assign read_flit = ~read_data[WIDTH-1:0];
+  assign dest_stop = read_flit[HEADER_LSB+5 +: 7];
+  assign dest_dir = read_flit[HEADER_LSB+14];
 
   always_comb begin
-    next_head = read_data[WIDTH-1:0];
+    next_head = read_flit;
     next_head[HEADER_LSB] = 1'b1;
     next_head[HEADER_LSB+1] = dest_stop == (dest_dir ? next_west : next_east);
     next_head[HEADER_LSB+2] = 1'b0;
-    next_head[HEADER_LSB+3 +: 2] = read_data[HEADER_LSB+12 +: 2];
+    next_head[HEADER_LSB+3 +: 2] = read_flit[HEADER_LSB+12 +: 2];
   end
 
   // head register
@@ -147,18 +156,27 @@ module rs_inject_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= next_head;
-    end
+  rs_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_complement <= ~next_head;
   end
+
+  assign head = ~head_complement;
 
   // flits held, from acceptance until injection
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else begin
-      count <= count + {7'd0, accept} - {7'd0, pop};
+    end else if (accept && !pop) begin
+      count <= count + 8'd1;
+    end else if (pop && !accept) begin
+      count <= count - 8'd1;
     end
   end
 

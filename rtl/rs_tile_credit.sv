@@ -38,24 +38,27 @@ module rs_tile_credit (
   assign link_up = tile_rx_ready & tile_tx_ready;
 
   for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
-    logic [7:0] held_after_send;
-    logic       at_depth;
+    logic       full;
+    logic       credit_in;
     logic [7:0] granted;
     logic       grant_pending;
     logic [8:0] promised;
 
-    // credits held toward the tile
-    assign held_after_send = tx_credits[channel] - {7'd0, tx_sent[channel]};
-    assign at_depth = held_after_send == tile_depth;
-    assign credit_error[channel] = tx_credit[channel] & link_up & at_depth;
+    // Credits held toward the tile. The count after this cycle's send is
+    // compared against the depth by two compares of the register, so the
+    // late send only selects.
+    assign full = tx_sent[channel] ? (tx_credits[channel] == tile_depth + 8'd1)
+                                   : (tx_credits[channel] == tile_depth);
+    assign credit_in = tx_credit[channel] & tile_tx_ready;
+    assign credit_error[channel] = credit_in & tile_rx_ready & full;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !tile_rx_ready) begin
         tx_credits[channel] <= '0;
-      end else if (tx_credit[channel] && tile_tx_ready && !at_depth) begin
-        tx_credits[channel] <= held_after_send + 8'd1;
-      end else begin
-        tx_credits[channel] <= held_after_send;
+      end else if (credit_in && !full && !tx_sent[channel]) begin
+        tx_credits[channel] <= tx_credits[channel] + 8'd1;
+      end else if (tx_sent[channel] && !(credit_in && !full)) begin
+        tx_credits[channel] <= tx_credits[channel] - 8'd1;
       end
     end
 
@@ -67,8 +70,10 @@ module rs_tile_credit (
     always_ff @(posedge clk) begin
       if (!rst_n || !link_up) begin
         granted <= '0;
-      end else begin
-        granted <= granted + {7'd0, rx_credit[channel]} - {7'd0, rx_accept[channel]};
+      end else if (rx_credit[channel] && !rx_accept[channel]) begin
+        granted <= granted + 8'd1;
+      end else if (rx_accept[channel] && !rx_credit[channel]) begin
+        granted <= granted - 8'd1;
       end
     end
 

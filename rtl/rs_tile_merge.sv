@@ -9,6 +9,7 @@ module rs_tile_merge #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [3:0]            queue_valid,
   input  logic [3:0][WIDTH-1:0] queue_head,
   output logic [3:0]            queue_pop,
@@ -28,7 +29,10 @@ module rs_tile_merge #(
   logic [WIDTH-1:0] merge_data;
   logic [WIDTH-1:0] pick_data;
   logic             output_valid;
+  logic [WIDTH-1:0] output_complement;
   logic             move;
+  logic             merge_clk;
+  logic             output_clk;
 
   // round robin from the pointer
   always_comb begin
@@ -83,10 +87,17 @@ module rs_tile_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      merge_data <= pick_data;
-    end
+  // The wide registers load through clock gates, which saves a hold
+  // multiplexer and its inverter on every bit.
+  rs_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_data <= pick_data;
   end
 
   // tile output register
@@ -98,12 +109,20 @@ module rs_tile_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      tile_data <= merge_data;
-    end
+  rs_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // The output register holds the complement, so the kit's inverting
+  // flip-flops need no inverter on either side of it.
+  always_ff @(posedge output_clk) begin
+    output_complement <= ~merge_data;
   end
 
+  assign tile_data = ~output_complement;
   assign tile_valid = sent;
 
 endmodule
