@@ -1,0 +1,620 @@
+Azov-RS plan
+============
+
+Azov-RS is one stop of a mesh of rings, built in ASAP7 for a 1.0 GHz fabric
+clock. Four bidirectional rings (lanes 0 to 3) run through it from west to
+east, and each carries a 320-bit data channel and an 80-bit request channel in
+both directions. In every fabric cycle the stop passes, ejects, lane-changes
+or injects one slot on each of its 16 slot streams, and it exchanges flits
+with its tile over credit-based links. The interface specification gives the
+ports, headers and every rule that can be seen at them. Here we describe the
+structure that implements those rules and the budgets it is built to.
+
+Levels
+------
+
+The ring partition ``rs_ring`` is hardened once and placed four times in the
+top level ``azov_rs``, as ``u_ring0`` to ``u_ring3`` from north to south.
+Copy ``u_ring<l>`` carries both directions and both channels of lane l. It
+learns its lane number and the straps through its ``cfg_`` ports, so the four
+copies are the same block.
+
+The two south copies (``u_ring2`` and ``u_ring3``) are mirrored about the x
+axis, so that every partition has its band side toward the top's band. The
+mirror keeps the x order of the pins. Bit i of every band-side bus therefore
+stands at the same x in all four copies, and the top's crossbar is laid out
+in bit columns under them.
+
+The top holds what the lanes share: the lane-change arbiter and crossbar, the
+injection queues and steering, the tile merge and credits, the register port
+and register file, and two stages of a memory controller's fill bus.
+
+Clocks, modes and resets
+------------------------
+
+The stop has three clocks. ``fab_clk`` runs the rings, queues, crossbar, tile
+port and register file, ``fill_clk`` runs only the fill-bus stages, and
+``reg_clk`` runs the register port. They are unrelated to each other, and
+their periods are given in the interface specification, section Clocks and
+resets. The partitions see ``fab_clk`` alone.
+
+Two modes are timed at every level. In ``func`` mode ``scan_en`` is low. In
+``shift`` mode ``scan_en`` is high and every clock runs at the shift period.
+Each level has one SDC for each mode.
+
+The resets ``fab_rst_n``, ``fill_rst_n`` and ``reg_rst_n`` each pass a
+two-flop synchronizer in their own domain, and ``fab_rst_n`` also passes one
+in the ``reg_clk`` domain, where it holds ``reg_ack`` low. Every other flop
+has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. Data registers (slots, heads, fill data) are not reset,
+only the valid bits and control state beside them. The partition registers
+the synchronized fabric reset once more where it enters, and the top does the
+same for its own flops, so that both levels leave reset in the same cycle and
+the reset net gets a full cycle to cross the band. What each reset does at
+the ports, and how long it must be held, is in the interface specification,
+section Clocks and resets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - module
+     - function
+   * - ring slot pipe
+     - ``rs_ring``
+     - ``rs_slot_pipe``
+     - one per direction and channel, with the input register (slot, decided
+       bits and the header re-decoded for the next stop), the output mux
+       (pass, lane change or injection in, empty) and the output register
+   * - eject select
+     - ``rs_ring``
+     - ``rs_eject_select``, ``rs_lap_phase``
+     - picks, ahead of the input register, at most one ejecting flit per
+       channel from the two directions by lap-phase priority, keeps the
+       port's one reservation, and picks the lane's one lane-change offer
+   * - SEC-DED corrector
+     - ``rs_ring``
+     - ``rs_secded_decode``
+     - four (72,64) decoders on the ejected data payload, with error pulses
+       to the register file
+   * - ejection queues
+     - ``rs_ring``
+     - ``rs_eject_queue``
+     - 64 entries per channel, data in five 64x64 SRAMs (320 bits) and
+       requests in two (80 of 128 bits used), with registered counts and room
+       flags
+   * - lane occupancy
+     - ``rs_ring``
+     - ``rs_lane_occupancy``
+     - per direction and channel, the registered count of recent valid input
+       slots that the steering reads
+   * - lane-change arbiter
+     - top
+     - ``rs_lc_arbiter``
+     - one per channel, grants at most one lane change into each target lane
+       by round robin of source lanes, and at most ``LC_PATHS`` per cycle
+   * - crossbar
+     - top
+     - ``rs_crossbar``
+     - one per channel, a target mux per lane over the other three lanes'
+       offers and the injection head
+   * - injection queues and steering
+     - top
+     - ``rs_inject_queue``, ``rs_inject_steer``
+     - 128 entries per channel, data in five 128x64 SRAMs and requests in
+       two, and the choice of lane for the head
+   * - tile merge and credits
+     - top
+     - ``rs_tile_merge``, ``rs_tile_credit``
+     - one data and one request flit per cycle to the tile by round robin
+       over the four ejection queues, credits and link-ready both ways
+   * - register port and file
+     - top
+     - ``rs_reg_port``, ``rs_reg_file``
+     - four-phase handshake on ``reg_clk`` into the register file on
+       ``fab_clk``
+   * - fill-bus stages
+     - top
+     - ``rs_fill_stage``
+     - two pipeline stages of the 513-bit fill bus on ``fill_clk``
+
+Every SRAM sits behind a wrapper (``rs_sram_64x64``, ``rs_sram_128x64``) over
+the kit's ``fakeregfile_64x64`` and ``fakeregfile_128x64``, with a clock gate
+on each of its two clock pins. The kit's model of these register files has
+the wrong ports, so we use our own. Clock gates and synchronizers have
+wrappers too (``rs_clock_gate``, ``rs_sync``, ``rs_reset_sync``).
+
+Pipeline
+--------
+
+A slot is decided before it is registered. In the time that the ring input
+budget leaves, the eject select reads the incoming headers and the queue's
+room flags and works out which flit ejects, whether each slot is free, and
+which direction makes the lane's lane-change offer. The input register stores
+these as the bits ``ejects``, ``free`` and ``offers`` beside the slot, with
+the header already re-decoded for the next stop. The rules it follows (lap
+phase, priority direction, reservation, room) are in the interface
+specification, section Ejection.
+
+From the input register a passing flit goes through one level of and-or into
+the output register. A lane change takes the same two register stages by a
+longer way. It leaves the input register of one partition, crosses the top's
+arbiter and crossbar, and lands in the output register of another partition
+in the same cycle. That path cannot
+take a pipeline stage, because all four lanes must stay slot-aligned. The
+partition therefore sends each offer already re-decoded as if it were on its
+target lane, and the arbiter reads only flops (the decided bits and
+``lc_target``), so the crossbar path carries no decode logic.
+
+The arbiter of a channel sees one offer per lane. An offer is granted when
+the target lane's slot in the offer's direction is free and the round robin
+for that target lane picks it. A lane whose own slot is taken by its offer
+cannot receive in that direction, so at most two lane changes fit in one
+direction and at most four in a channel. ``LC_PATHS`` is the number of
+lane-change paths per channel. With four, each path is bound to its target
+lane. With two or three, the served offers are first placed on shared paths
+and only that many target lanes are served in a cycle.
+
+The injection head of a channel goes to its own lane (the least occupied in
+its direction) if that lane is available, and otherwise to the lowest-numbered
+available lane. The steering registers the least occupied lane of each
+direction from the previous cycle's counts, so its choice is ready at the
+start of the cycle. Each partition has one lane-change input bus per
+channel, shared by both directions, which is why a lane that takes a lane
+change in either direction takes no injection in that cycle. The full rule is
+in the interface specification, section Lane changes and injection.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lone flit that ejects into an empty queue, and meets no other flit at the
+merge while the stop holds a tile credit, takes seven cycles from ring pin to
+tile pin. The specification's limit is eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where the flit is
+   * - t
+     - on the ring input pins, eject decided ahead of the input register
+   * - t + 1
+     - input register
+   * - t + 2
+     - eject register, SEC-DED correction and SRAM write
+   * - t + 3
+     - in the SRAM, read started from the registered count
+   * - t + 4
+     - SRAM read data
+   * - t + 5
+     - head register, on the ``ej_`` pins and picked by the merge
+   * - t + 6
+     - merge register
+   * - t + 7
+     - tile output register, on the ``tile_tx_*`` pins
+
+Flits that reach the merge together leave one a cycle in round-robin order,
+so the bound holds only for a lone flit.
+
+At full load every ring input carries a valid data flit in every cycle.
+Passing flits have priority, and a slot freed by ejection is refilled by a
+lane change or an injection, so each of the eight ring outputs (four lanes,
+two directions) sends 32 payload bytes a cycle. At 1 GHz that is 8 x 32 B x
+1 GHz = 256 GB/s. The testbench's sustained workload measures it as the
+figure ``payload_gbytes_per_s``, and the same run gives the activity for power
+analysis.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - main contents
+     - cells
+     - SRAMs
+   * - ``rs_ring``
+     - slot, eject and head registers, about 2,900 port buffers, four
+       SEC-DED decoders, output and eject muxes, queue control
+     - 20,000
+     - 7 (64x64)
+   * - ``azov_rs``
+     - about 8,460 port buffers, fill-bus and queue registers, crossbar
+       about 3,200 at ``LC_PATHS`` = 4, arbiter, steering, merge, register
+       file
+     - 17,000
+     - 7 (128x64)
+   * - stop
+     - four partitions and the top
+     - 97,000
+     - 35
+
+``LC_PATHS`` may be 2, 3 or 4. The first synthesis counts cells at 4, and we
+set the parameter to bring the stop nearest 97,000 cells. If no setting comes
+near, the estimate is corrected instead.
+
+SLVT cells may make up at most 28% of the cells of the stop, which is its
+leakage budget. The partitions start without them.
+
+Partition interface
+-------------------
+
+Ring ports leave on the west and east edges. Everything else leaves on the
+band side, which is the south edge of ``u_ring0`` and ``u_ring1`` and, after
+the mirror, the north edge of ``u_ring2`` and ``u_ring3``. The counts below
+are those of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - prefix
+     - edge
+     - signals
+     - pins
+   * - ``rw_``
+     - west
+     - ``rw_in_data``, ``rw_in_req`` (eastbound in), ``rw_out_data``,
+       ``rw_out_req`` (westbound out)
+     - 800
+   * - ``re_``
+     - east
+     - ``re_in_*`` (westbound in), ``re_out_*`` (eastbound out)
+     - 800
+   * - ``lc_``
+     - band
+     - per channel the offered flit with its valid, direction and target,
+       the two free bits, the grant, and the lane-change flit in with take
+       and take direction (data 649, request 169)
+     - 818
+   * - ``ej_``
+     - band
+     - data and request heads with valid and pop, queue counts, the four
+       lane occupancy counts
+     - 438
+   * - ``cfg_``
+     - band
+     - ``cfg_lane``, ``cfg_stop_id``, ``cfg_ring_stops``
+     - 16
+   * - ``st_``
+     - band
+     - ``st_sec_error``, ``st_ded_error``
+     - 2
+   * - ``scan_``
+     - band
+     - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 25
+   * - clock and reset
+     - band, at the centre
+     - ``fab_clk``, ``fab_rst_n``
+     - 2
+
+That is 2,901 pins, of which 1,301 are on the band side.
+
+Top ports
+---------
+
+Every top port other than the clocks passes a buffer in the top before it
+meets a partition or any logic, so each ring port has its buffer in the side
+channel beside its partition. The budgets are the specification's limits.
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - budget in func mode
+   * - west
+     - ``rw<lane>_in_*``, ``rw<lane>_out_*`` beside each lane's partition
+     - 3,200
+     - 500 ps in and out on ``fab_clk``
+   * - west, at the band
+     - ``fab_clk``, ``fill_clk``, ``reg_clk`` and the three resets
+     - 6
+     - clocks, asynchronous resets
+   * - east
+     - ``re<lane>_in_*``, ``re<lane>_out_*`` beside each lane's partition
+     - 3,200
+     - 500 ps on ``fab_clk``
+   * - south
+     - ``tile_tx_*``, ``tile_rx_*``
+     - 810
+     - 350 ps on ``fab_clk``
+   * - south
+     - ``fill_s_data``, ``fill_s_valid``
+     - 513
+     - 450 ps on ``fill_clk``
+   * - north
+     - ``fill_n_data``, ``fill_n_valid``
+     - 513
+     - 450 ps on ``fill_clk``
+   * - north
+     - ``reg_*``
+     - 75
+     - 4 ns on ``reg_clk``
+   * - north
+     - ``strap_*``
+     - 22
+     - none, static inputs
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 125
+     - shift mode only (2 ns at the shift period)
+
+The top has 8,464 pins. The clocks and resets enter on the west edge at the
+height of the band, where no ring ports stand, close to the root of the
+``fab_clk`` tree.
+
+Floorplan
+---------
+
+The outline is about 2:3, wide to tall, to match the tile pitch. From north
+to south it stacks a 12 um strip for the register, strap and scan ports,
+``u_ring0``, a channel, ``u_ring1``, the top's band, ``u_ring2``, a channel,
+``u_ring3``, and a 12 um strip for the tile port. Side channels of 12 um on
+the west and east hold the ring port buffers and carry the fill bus. No
+channel is wider than 12 um.
+
+The main sizes come from a first area estimate, and we redo them from the
+first synthesis and placement:
+
+* A partition holds 20,000 cells at about 0.17 um2 each (a D flop is 0.29
+  um2 and a small buffer 0.07 um2 in the 0.27 um rows), about 3,400 um2, and
+  seven 64x64 register files of 8.36 x 28 um, 1,640 um2. That is about
+  5,000 um2, or 10,700 um2 at 47% utilization.
+* The ring pins set the height at about 50 um (see below), so the width is
+  10,700 / 50 = 214 um.
+* The die is the partition width plus two side channels, 214 + 2 x 12 =
+  238 um wide, and at 2:3 it is 238 x 1.5 = 357 um tall.
+* Down the die, the strips take 2 x 12 um and the partitions 4 x 50 um. With
+  the two channels between outer and inner partitions at about 6.5 um each,
+  the band is 357 - 24 - 200 - 13 = 120 um.
+
+The band (214 x 120 um, 25,700 um2) holds the top's logic apart from the port
+buffers, about 8,600 cells or 1,500 um2, and seven 128x64 register files of
+8.36 x 33.6 um, 2,000 um2. Cells and register files fill only about 13% of it.
+Its height is what the outline leaves, and wiring rather than cells fills it,
+because the band-side buses of the four partitions and the tile port's signals
+meet there and the crossbar's 400 bit columns need the horizontal tracks.
+
+Partitions route on M1 to M6, with their supply straps on M5 and M6. The top
+routes signals up to M7, and its supply mesh is on M8 and M9.
+
+Ring pins
+~~~~~~~~~
+
+Each partition edge has 800 ring pins, on the horizontal layers M4 and M6,
+so the average pitch is 50 um / 800 = 62.5 nm. We put them on every second
+track, which is 96 nm on M4 and 128 nm on M6. Keeping 1.5 um clear at each
+corner leaves 47 um, which gives 489 positions on M4 and 367 on M6. The M6
+supply straps (one every 5.4 um) block about 11% of the M6 positions, which
+leaves 327. The M4 pins need not avoid the M6 straps. The 816 positions hold
+the 800 pins with only 2% to spare, so the partition must not lose height
+when the outline is redone, and pins on every M4 track are the fallback.
+
+Each ring bit's input and output pins face the column of that bit, and the
+input and output registers stand near the band side in those columns. The
+ring wires then run straight across on M4 and M6 from the edge to their
+registers. At the top, each lane's 800 ports stand on the die edge beside
+its partition, so the port, its buffer in the side channel and the partition
+pin are on one horizontal line.
+
+M7 over the inner partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outer partitions' band-side signals reach the band on M7 across the inner
+partitions, and the tile port's signals cross ``u_ring3`` and ``u_ring2``.
+``u_ring2`` is the worst case, with the 1,301 band-side signals of
+``u_ring3`` and the tile's 810 above it, 2,111 in all. A partition 214 um
+wide has 214 / 0.064 = 3,343 M7 tracks. The top's supply drops to the
+partition straps through four via-stack columns 3 um wide, placed at 25 um
+and 75 um either side of the partition's centre line, which take about 190
+tracks. M7 over ``u_ring2`` is then (2,111 + 190) / 3,343 = 69% used. We hold
+it under 78%, which leaves about 300 tracks for detours. Over ``u_ring1``
+the load is smaller (``u_ring0``'s signals and the north strip's ports), and
+over ``u_ring3`` only the tile's signals cross.
+
+The fill bus stays off those tracks. Half of it runs down each side channel
+on the vertical layers M5 and M7 (250 and 187 tracks in 12 um), about 257
+signals on 437 tracks, and its two stages stand at the west and east ends of
+the band.
+
+Placement inside the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a partition the seven SRAMs stand in a row along the far edge, away from
+the band side. Their pins are all on one side edge on M4, so each SRAM keeps
+a gap beside its pins for access and hold buffers. The queue logic stands
+between the SRAM row and the slot registers.
+
+In the top, the arbiter stands at the centre of the band, the crossbar in bit
+columns across it, the seven SRAMs beside the injection steering, and the
+fill stages at the band's west and east ends.
+
+Clocking
+--------
+
+The ``fab_clk`` tree is rooted at the centre of the band and reaches each
+partition's clock pin at the centre of its band side. Every copy has the
+same insertion delay from that pin to its registers, so the balance between
+partitions is made in the top's tree, where the pins of ``u_ring0`` and
+``u_ring3`` are about 56 um farther from the root than those of ``u_ring1``
+and ``u_ring2``. The SRAM clock pins hang on the register tree rather than a
+tree of their own, so they land with the flops that feed them.
+
+The tree is balanced so that every ``fab_clk`` register of the stop lands
+within 100 ps of every other, across the levels, and the registers of the
+four partitions within 40 ps of each other at the slow corner. The tighter
+figure comes from the lane-change budget below. ``fill_clk`` and ``reg_clk``
+have trees of their own.
+
+Lane-change timing
+------------------
+
+The lane-change path starts at one partition's input register, crosses the
+top's arbiter and crossbar, and ends at another partition's output register in
+the same cycle. The worst case runs from ``u_ring0`` to ``u_ring3``, across
+two partitions and the band. The flit and the control (the decided bits out,
+take and grant back) are budgeted apart, because the take and the grant fan
+out to every bit of the receiving partition's output muxes. All figures are at
+the slow corner with OCV included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - flit (ps)
+     - take and grant (ps)
+   * - launch, from input register clock to partition output pin
+     - 110
+     - 110
+   * - top, with arbiter, select fan-out, target mux and wire across two
+       partitions
+     - 580
+     - 420
+   * - receive, from partition input pin to output register
+     - 150
+     - 310
+   * - setup uncertainty
+     - 27
+     - 27
+   * - clock skew between the partitions' registers
+     - 40
+     - 40
+   * - clock-path OCV
+     - 26
+     - 26
+   * - reserve for the ECO's refusal term
+     - 30
+     - 30
+   * - margin
+     - 37
+     - 37
+   * - total
+     - 1000
+     - 1000
+
+The clock-path OCV line is 5% of the clock path that launch and capture do
+not share, about 260 ps on each side from the branch at the band centre to
+the registers (5% of 520 ps is 26 ps).
+
+The partition SDC turns the launch and receive lines into port delays of
+1000 - 27 - P, where P is the partition's own segment. The offers and free
+bits get an output delay of 863 ps, the lane-change flit in an input delay
+of 823 ps, and take, take direction and grant an input delay of 663 ps. The
+top keeps the skew, clock OCV, ECO reserve and margin. A flat timing run over
+both levels checks the whole path and the 40 ps between partitions. The
+launch segment needs LVT or faster flops on the offer path.
+
+Power
+-----
+
+Each rail has its own bumps on a 50 um pitch, which feed the top's mesh on
+M9 and M8. The mesh drops to the partitions' M6 straps through M7 in the
+four via-stack columns, and those straps stand symmetric about the
+partition's centre line, so the mirrored copies meet the same mesh. Sign-off
+is given feed points the size of a bump pad, because M9 is thin and a point
+feed would overstate the drop.
+
+The static drop limit is 3% per rail, shared as 0.5% inside a partition and
+2.5% in the top. The two add, because a partition's straps hang off the
+top's mesh. A partition's straps carry only that partition's current to the
+nearest drop column, at most about 32 um away, so 0.5% is enough. The top's
+mesh carries the current of the whole stop (about 2.1 W/mm2 scaled from kit
+data) from bumps 50 um apart, so it gets the larger share.
+
+The register files' views are placeholders with a typical corner only, so
+power and IR drop take 2 mW per 64x64 and 3 mW per 128x64, which is 14 mW in
+each partition and 21 mW in the top. Figures that rest on these values, or on
+the register files' typical-only timing view, are estimates.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement. A chain holds at most 250 flops and never
+mixes clock domains, and every chain has its own ``scan_in`` and
+``scan_out`` bit at the top. Clock gates take ``scan_en`` on their test pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - domain
+     - flops (estimate)
+     - chains
+   * - ``rs_ring``
+     - ``fab_clk``
+     - 2,500
+     - 12
+   * - ``azov_rs``
+     - ``fab_clk``
+     - 1,530
+     - 8
+   * - ``azov_rs``
+     - ``fill_clk``
+     - 1,026
+     - 5
+   * - ``azov_rs``
+     - ``reg_clk``
+     - 40
+     - 1
+
+The fill domain needs five chains (1,026 / 250 = 4.1), and the top's 14
+chains with the partitions' 4 x 12 make the 62 scan bits of the interface
+specification, section Scan.
+
+Note that the RTL as written holds more flops than the estimate: 3,086 in a
+partition and about 3,000 in the top, of which about 1,940 are on
+``fab_clk``. The top still fits, with its eight ``fab_clk`` chains 97% full.
+A partition does not, because 12 chains take at most 3,000 flops. This is
+settled at the first synthesis, either by bringing a partition under 3,000
+flops or by a thirteenth chain per partition, which widens the scan ports in
+the interface specification.
+
+Functional ECO
+--------------
+
+After netlist freeze one functional ECO is planned for the top. It protects
+an injection head that lane changes keep starving. The base revision omits
+it, and both revisions are delivered.
+
+The ECO adds a 5-bit wait counter for each injection head and a refusal term
+in every lane-change grant, all in the top. The rule is:
+
+* The counter counts the cycles in which the head is valid and is not
+  injected. When the head has waited 16 cycles the counter holds at 16 and
+  latches the head's own lane, which stays the head's own lane until it is
+  injected.
+* While the counter is at 16, lane changes into the latched lane, in both
+  directions of that channel, are refused only in the first cycle in which
+  the latched lane's slot in the head's direction is free. In that cycle the
+  lane takes no lane change, so the head is injected there.
+* The counter restarts from zero when the head is injected, into any lane.
+
+Refusing only at the first free slot closes the case where a one-cycle
+refusal at a fixed phase misses every free slot. Refusing both directions
+closes the case where the injection and an opposite-direction lane change
+would need the same partition input bus.
+
+As an example, take the data channel with an eastbound head and lane 2 as
+its own lane. The eastbound slots of every lane arrive full, and whenever
+lane 2's slot is freed by an ejection a lane change from lane 1 takes it, so
+the head waits. After 16 cycles the counter holds at 16 and lane 2 is
+latched. Eight cycles later lane 2's eastbound slot arrives empty. In that
+cycle the arbiter refuses every offer into lane 2 (the eastbound one from
+lane 1 and any westbound one), the head is injected into lane 2 eastbound,
+and the counter returns to zero. The refused flits pass on their own lanes
+and offer again in later cycles.
+
+The ECO adds about 90 cells, and it must stay within 200 added or moved
+instances per level. It leaves the ``fab_clk`` tree frozen, and its new flops
+join existing clock leaves and scan chains. The partitions are not touched.
+The refusal term is one more gate in the grant, for which the lane-change
+budget holds its 30 ps reserve.
