@@ -1,0 +1,223 @@
+Azov-RS design review
+=====================
+
+Before design work started, the plan went through one round of review by
+reviewers who had taken no part in it and were given only the requirements
+and the plan. They worked concrete cases through it cycle by cycle, checked
+area and pin counts against the floorplan, recomputed the timing, clock and
+power budgets, and reported only faults that they could show with a failing
+case. Rows DR1 to DR13 are that round. The plan and the interface
+specification were then fixed as each row says.
+
+A second round went the same way through the cycle rules of the interface
+specification and the planned ECO. Rows R2-1 to R2-4 are settled in the
+interface specification, and R2-5 is settled by the ECO's rule in the plan,
+section Functional ECO.
+
+Severity is high where flits are lost, duplicated or stuck, or where a
+sign-off limit is missed, medium where a stated bound or budget does not
+hold, and low where logic is wasted. Tests are runs of the testbench
+(``+test=NAME``), and the other runs are make targets. Every test and run
+below is still planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - DR1
+     - Free slots were judged from the headers alone. On lane 2 both
+       directions carry a flit for this stop, the westbound one ejects and
+       the eastbound flit A has to pass. The arbiter saw lane 2 as free and
+       granted flit C from lane 1 into it, so A or C was lost. A full queue
+       did the same, and a header with both ``eject`` and ``lc_req`` set
+       produced two copies. Deciding it after the input register cost about
+       100 ps.
+     - high
+     - Eject, room and free are decided ahead of the input register and
+       stored as ``ejects``, ``free`` and ``offers``, so the arbiter reads
+       only flops. The re-decode never sets ``lc_req`` together with
+       ``eject``, and ``eject`` wins on receipt.
+     - ``+test=eject_lane_change_clash`` (planned): both directions eject
+       on a lane that another lane targets, queue at 63 with one flit in
+       flight, both header bits set, every flit leaves once
+   * - DR2
+     - The injection head was bound to one lane. Lane 1 had the lowest
+       eastbound occupancy, but every eastbound slot on it was a passing
+       flit, while the other lanes freed slots by ejecting. The head never
+       left, the 128 entries filled and the tile link stopped.
+     - high
+     - The head goes into any available slot of its direction, its own lane
+       first, with the own lane taken from registered occupancy counts.
+     - ``+test=inject_busy_own_lane`` (planned): one lane saturated by
+       through traffic, the others half loaded, injection must go on
+   * - DR3
+     - The merge served the fullest queue first. Lane 0's queue sat at 40
+       with one flit in and one out every cycle, and a single flit in lane
+       2's queue waited without bound.
+     - medium
+     - Round robin over the non-empty queues.
+     - ``+test=merge_fairness`` (planned): one hot and one light ejection
+       stream, with a bound on the light flit's wait
+   * - DR4
+     - Paths beyond two per direction could never be used. A lane whose
+       slot carries its own offer cannot receive in that direction, so only
+       two lane changes fit per direction, and three or four paths per
+       direction were dead logic.
+     - low
+     - One offer out and one lane change in per lane and channel, in either
+       direction. ``LC_PATHS`` counts paths per channel, and all four can be
+       used (two each way).
+     - ``+test=four_lane_changes`` (planned): four lane changes in one
+       channel in one cycle, and coverage of every path
+   * - DR5
+     - The latency bound failed for flits that arrive together. Four lanes
+       eject into empty queues in one cycle, the merge sends one a cycle,
+       and the last flit reaches the tile ten cycles after it arrived.
+     - medium
+     - The bound is stated for a lone flit (seven cycles against a limit of
+       eight), and flits that meet at the merge leave in round-robin order.
+     - ``+test=eject_latency`` (planned): lone-flit latency and the order of
+       simultaneous arrivals
+   * - DR6
+     - The header re-decode used configuration registers that the fabric
+       reset clears. Stop 37 was reset alone, and for about 90 cycles,
+       until its stop number was written again, it re-decoded passing flits
+       as stop 0 and sent them astray.
+     - high
+     - Stop number and ring length come from static straps.
+     - ``+test=fab_reset_mid_traffic`` (planned): fabric reset alone in
+       traffic, the first flits after it re-decoded right
+   * - DR7
+     - Tile credits could not be set up again after a fabric reset. The
+       reset dropped 88 queued flits. Granting 128 credits afterwards
+       overran a tile that still held 40, and granting none deadlocked the
+       link.
+     - high
+     - A link-ready signal each way. A sender holds no credits while the
+       other side is not ready and starts from zero when it becomes ready.
+       How credits are then returned is R2-1.
+     - ``+test=fab_reset_link`` (planned): fabric reset in traffic in both
+       link directions, and ``+test=tile_ready_drop`` (planned)
+   * - DR8
+     - ``reg_ack`` could rise during a fabric reset, and ``reg_rdata`` could
+       change while ``reg_ack`` was high. With the acknowledge 1 ns ahead of
+       ``fab_rst_n``, its synchronizer raised ``reg_ack`` inside the reset,
+       and with a short reset the access ran twice.
+     - high
+     - ``fab_rst_n`` is synchronized into ``reg_clk`` and holds ``reg_ack``
+       low, read data is captured in a ``reg_clk`` register, the fabric
+       reset has a minimum length, and a pending access runs once after the
+       reset.
+     - ``+test=reg_fab_reset`` (planned): fabric reset of minimum length in
+       each cycle of a register transfer, and an access in the first cycle
+       after it
+   * - DR9
+     - The lane-change budget had no clock skew and no clock-path OCV. With
+       partitions allowed 100 ps apart, ``u_ring0`` launching 100 ps late
+       left -17 ps, and clock OCV took it to -43 ps.
+     - high
+     - Budget lines of 40 ps for skew between the partitions' registers and
+       26 ps for clock-path OCV, with the 40 ps checked by flat timing.
+     - flat timing of both levels at the slow corner, ``make flat-timing``
+       (planned)
+   * - DR10
+     - M7 over ``u_ring2`` was full. About 2,900 crossing signals and the
+       supply needed 93% of its 3,343 tracks.
+     - high
+     - One lane-change bus each way per partition brings the crossing to
+       about 2,110 signals, 69% with the via stacks, and the supply drops
+       through M7 in columns kept clear of the buses.
+     - global route of the top with M7 use over the inner partitions,
+       ``make route-azov_rs`` and its run record (planned)
+   * - DR11
+     - The top's cell count left out the port buffers. The 6,400 ring port
+       buffers and a crossbar of 12,800 cells at four paths put the top
+       above 21,800 cells against its 17,000.
+     - medium
+     - Port buffers are counted in the top, and the crossbar shrinks to
+       about 3,200 cells with each path bound to its target lane.
+     - cell count by unit at first synthesis, ``make cells`` and its run
+       record (planned)
+   * - DR12
+     - The IR split gave the top too little. Kit power scaled to about
+       2.1 W/mm2 gives 1.7% to 3.5% drop in the top's mesh against its
+       share of 2%.
+     - medium
+     - 2.5% for the top and 0.5% for a partition, each rail on its own
+       50 um bump grid, and feed points the size of a bump pad.
+     - static IR drop at both levels in ``make signoff`` (planned)
+   * - DR13
+     - The take fan-out did not fit the 150 ps receive segment. The 320 mux
+       selects across 214 um took 157 to 165 ps at the slow corner.
+     - medium
+     - Take and grant are budgeted apart from the flit, with 310 ps to
+       receive.
+     - partition timing with the split budgets in ``make signoff``
+       (planned)
+   * - R2-1
+     - Full credit depth granted at link-up overflows a receiver that still
+       holds flits. The tile is reset alone while the injection queue holds
+       100 flits, the stop grants 128 credits at link-up, and the tile's
+       128 flits overflow the queue.
+     - high
+     - A sender starts from zero credits at link-up, and a receiver returns
+       one credit pulse for each free entry, then one for each entry freed.
+     - ``+test=tile_reset_link_up`` (planned): each side reset alone with
+       flits held on the other side
+   * - R2-2
+     - Round-robin ejection fails with an even lap. A round robin that
+       alternates the directions every cycle is in the same state every 2N
+       cycles, and a lap of N stops takes 2N cycles. A flit that lost to the
+       other direction therefore comes back when the other direction is
+       favoured again, and in steady traffic it loses on every lap. A flit
+       that finds the queue full can meet the same fate.
+     - high
+     - Lap-phase priority that flips every lap, and one reservation per
+       eject port for a loser that found no room. Lane-change offers take
+       turns by the same priority.
+     - ``+test=even_lap_eject`` (planned): both directions ejecting on one
+       lane every cycle, and a full queue, with a bound on each flit's wait
+   * - R2-3
+     - Two full lanes whose flits prefer each other's lane never progress
+       if ejection depends on the lane. No slot is ever free, so no lane
+       change is granted, and a flit that may only eject on its preferred
+       lane circulates for ever.
+     - high
+     - ``eject`` is decoded from ``dest_stop`` alone on every lane, and
+       ``dest_lane`` is only a preference.
+     - ``+test=crossed_lane_preference`` (planned): two full lanes whose
+       flits all prefer the other lane
+   * - R2-4
+     - An injection and a lane change in the opposite direction need the
+       same partition input bus. The head is injected eastbound into lane 2
+       while a westbound lane change from lane 0 is granted into lane 2, and
+       one of the two flits is lost.
+     - high
+     - A lane that takes a lane change in either direction accepts no
+       injection on that channel in that cycle.
+     - ``+test=inject_lane_change_bus`` (planned): injection and
+       opposite-direction lane changes aimed at one lane
+   * - R2-5
+     - The ECO's one-cycle refusal can miss every free slot. If the refusal
+       falls at a fixed phase and the head's lane is free only at other
+       phases, lane changes keep taking the free slots and the head still
+       starves.
+     - medium
+     - The ECO refuses lane changes into the head's latched lane, in both
+       directions, in the first cycle in which that lane's slot in the head's
+       direction is free.
+       Not built yet, because the ECO comes after netlist freeze.
+     - ``+test=eco_starved_head`` (planned, ECO revision)
+
+The reviewers also worked through these and found them sound: the 800 ring
+pins per partition edge, the lone-flit latency, the full-load throughput with
+pass priority, the slot alignment of the four lanes, the fill bus in the side
+channels, the ring, tile, fill and register port budgets, the scan domains and
+chain lengths, the size of the ECO and the count of 35 SRAMs. The RTL has
+since grown past the flop estimate, so the scan chain lengths are open again
+(the plan, section Scan).
