@@ -529,8 +529,8 @@ Scan
 ----
 
 ``scan_en`` selects shift mode in which every clock runs at 10 ns.
-``scan_in`` and ``scan_out`` are 62 bits wide. Bits 12l to 12l + 11 belong to
-the chains of lane l's ring partition and bits 48 to 61 to the top's own. Each
+``scan_in`` and ``scan_out`` are 72 bits wide. Bits 14l to 14l + 13 belong to
+the chains of lane l's ring partition and bits 56 to 71 to the top's own. Each
 ``scan_in[i]`` feeds one chain that ends at ``scan_out[i]``. Chains never mix
 clock domains and hold at most 250 flops. Until the chains are stitched,
 ``scan_out`` is tied low. In shift mode the ring, tile and register ports
