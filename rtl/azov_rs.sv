@@ -587,7 +587,7 @@ module azov_rs #(
     .request          (fab_request),
     .ack              (fab_ack),
     .write            (reg_write),
-    .word             (reg_addr[7:2]),
+    .address          (reg_addr[7:2]),
     .write_data       (reg_wdata),
     .read_data        (fab_read_data),
     .stop_id          (strap_stop_id),

@@ -1,6 +1,7 @@
-// Register file on fab_clk. An access is performed once, in the cycle in
-// which the synchronized request is first seen high, and the acknowledge
-// then follows the request. The read data is held in a register for the
+// Register file on fab_clk. When the synchronized request is first seen,
+// the address and data, which the requester holds steady, are captured, and
+// the access is performed once in the next cycle. The acknowledge then
+// follows the request, and the read data is held in a register for the
 // reg_clk side and reads zero after a write.
 module rs_reg_file (
   input  logic            clk,
@@ -8,7 +9,7 @@ module rs_reg_file (
   input  logic            request,
   output logic            ack,
   input  logic            write,
-  input  logic [5:0]      word,
+  input  logic [5:0]      address,
   input  logic [31:0]     write_data,
   output logic [31:0]     read_data,
   input  logic [6:0]      stop_id,
@@ -27,8 +28,12 @@ module rs_reg_file (
 
   localparam logic [31:0] IdValue = 32'h4152_5301;
 
+  logic             capture;
   logic             access;
   logic             write_access;
+  logic             held_write;
+  logic [5:0]       word;
+  logic [31:0]      held_data;
   logic             credit_error_flag;
   logic [3:0][15:0] sec_count;
   logic [3:0][15:0] ded_count;
@@ -36,23 +41,36 @@ module rs_reg_file (
   logic [31:0]      read_value;
 
   // handshake
-  assign access = request & ~ack;
-  assign write_access = access & write;
+  assign capture = request & ~ack & ~access;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      access <= 1'b0;
       ack <= 1'b0;
     end else begin
-      ack <= request;
+      access <= capture;
+      ack <= request & (ack | access);
     end
   end
+
+  // The port's address and data come from reg_clk and are only read
+  // through these registers, which load on the synchronized request.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_write <= write;
+      word <= address;
+      held_data <= write_data;
+    end
+  end
+
+  assign write_access = access & held_write;
 
   // SCRATCH
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scratch <= '0;
     end else if (write_access && word == 6'd2) begin
-      scratch <= write_data;
+      scratch <= held_data;
     end
   end
 
@@ -63,7 +81,7 @@ module rs_reg_file (
       credit_error_flag <= 1'b0;
     end else if (|credit_error) begin
       credit_error_flag <= 1'b1;
-    end else if (write_access && word == 6'd3 && write_data[31]) begin
+    end else if (write_access && word == 6'd3 && held_data[31]) begin
       credit_error_flag <= 1'b0;
     end
   end
@@ -120,7 +138,7 @@ module rs_reg_file (
   // may still capture it, even across a fabric reset.
   always_ff @(posedge clk) begin
     if (access) begin
-      read_data <= write ? 32'd0 : read_value;
+      read_data <= held_write ? 32'd0 : read_value;
     end
   end
 
