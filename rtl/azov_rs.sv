@@ -75,9 +75,9 @@ module azov_rs #(
   output logic         fill_s_valid,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [61:0]  scan_in,
+  input  logic [71:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [61:0]  scan_out
+  output logic [71:0]  scan_out
 );
 
   localparam int DataWidth = 320;
@@ -197,8 +197,8 @@ module azov_rs #(
     .fab_clk            (fab_clk),
     .fab_rst_n          (fab_reset_sync_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:0]),
-    .scan_out           (scan_out[11:0]),
+    .scan_in            (scan_in[13:0]),
+    .scan_out           (scan_out[13:0]),
     .cfg_lane           (2'd0),
     .cfg_stop_id        (strap_stop_id),
     .cfg_ring_stops     (strap_ring_stops),
@@ -248,8 +248,8 @@ module azov_rs #(
     .fab_clk            (fab_clk),
     .fab_rst_n          (fab_reset_sync_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[23:12]),
-    .scan_out           (scan_out[23:12]),
+    .scan_in            (scan_in[27:14]),
+    .scan_out           (scan_out[27:14]),
     .cfg_lane           (2'd1),
     .cfg_stop_id        (strap_stop_id),
     .cfg_ring_stops     (strap_ring_stops),
@@ -299,8 +299,8 @@ module azov_rs #(
     .fab_clk            (fab_clk),
     .fab_rst_n          (fab_reset_sync_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[35:24]),
-    .scan_out           (scan_out[35:24]),
+    .scan_in            (scan_in[41:28]),
+    .scan_out           (scan_out[41:28]),
     .cfg_lane           (2'd2),
     .cfg_stop_id        (strap_stop_id),
     .cfg_ring_stops     (strap_ring_stops),
@@ -350,8 +350,8 @@ module azov_rs #(
     .fab_clk            (fab_clk),
     .fab_rst_n          (fab_reset_sync_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[47:36]),
-    .scan_out           (scan_out[47:36]),
+    .scan_in            (scan_in[55:42]),
+    .scan_out           (scan_out[55:42]),
     .cfg_lane           (2'd3),
     .cfg_stop_id        (strap_stop_id),
     .cfg_ring_stops     (strap_ring_stops),
@@ -397,7 +397,7 @@ module azov_rs #(
     .st_ded_error       (ded_error[3])
   );
 
-  assign scan_out[61:48] = '0;
+  assign scan_out[71:56] = '0;
 
   // data channel: arbiter, steering, crossbar
   rs_lc_arbiter #(
