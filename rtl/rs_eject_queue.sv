@@ -47,7 +47,10 @@ module rs_eject_queue #(
   logic              prefetch_from_read;
   logic              read_leaves;
   logic [6:0]        claimed;
-  logic [6:0]        claimed_next;
+  logic [2:0]        claim_step;
+  logic [6:0]        claimed_by_step [5];
+  logic [4:0]        room_by_step;
+  logic [4:0]        held_room_by_step;
 
   // SRAM banks
   assign write_word = PADDED'(push_flit);
@@ -127,7 +130,15 @@ module rs_eject_queue #(
   end
 
   // claims: queued, in flight and reserved
-  assign claimed_next = claimed + {6'd0, claim_eject} + {6'd0, claim_reserve} - {6'd0, release_reserve} - {6'd0, pop_taken};
+  // The claim and pop bits arrive late, so they only pick one of five counts
+  // and room flags that are worked out from the register ahead of them.
+  assign claim_step = 3'd2 + {2'd0, claim_eject} + {2'd0, claim_reserve} - {2'd0, release_reserve} - {2'd0, pop_taken};
+
+  for (genvar step = 0; step < 5; step++) begin : g_claim_step
+    assign claimed_by_step[step] = claimed + 7'(step) - 7'd2;
+    assign room_by_step[step] = claimed_by_step[step] < 7'd64;
+    assign held_room_by_step[step] = claimed_by_step[step] < 7'd65;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,9 +146,9 @@ module rs_eject_queue #(
       room <= 1'b1;
       held_room <= 1'b1;
     end else begin
-      claimed <= claimed_next;
-      room <= claimed_next < 7'd64;
-      held_room <= claimed_next < 7'd65;
+      claimed <= claimed_by_step[claim_step];
+      room <= room_by_step[claim_step];
+      held_room <= held_room_by_step[claim_step];
     end
   end
 

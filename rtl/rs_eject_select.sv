@@ -30,7 +30,8 @@ module rs_eject_select #(
   output logic                  claim_reserve,
   output logic                  release_reserve,
   output logic                  offer_valid,
-  output logic [DIR_COPIES-1:0] offer_dir,
+  output logic [DIR_COPIES-1:0] offer_west,
+  output logic [DIR_COPIES-1:0] offer_east,
   output logic [1:0]            offer_target
 );
 
@@ -113,8 +114,11 @@ module rs_eject_select #(
     end
   end
 
+  // Both polarities of the direction are registered, so the offer mux takes
+  // each select straight from a flop output.
   always_ff @(posedge clk) begin
-    offer_dir <= {DIR_COPIES{west_offers}};
+    offer_west <= {DIR_COPIES{west_offers}};
+    offer_east <= {DIR_COPIES{!west_offers}};
     offer_target <= west_offers ? west_lc_target : east_lc_target;
   end
 

@@ -69,11 +69,12 @@ module rs_ring (
   localparam int DATA_HEADER = 288;
   localparam int REQ_HEADER  = 64;
 
-  // The offer direction is registered in one copy per 16 offer bits, so the
+  // The offer direction is registered in one copy per 8 offer bits, so the
   // select reaches the offer pins within the launch budget without a buffer
   // tree.
-  localparam int DATA_DIR_COPIES = DATA_WIDTH / 16;
-  localparam int REQ_DIR_COPIES  = REQ_WIDTH / 16;
+  localparam int OFFER_GROUP     = 8;
+  localparam int DATA_DIR_COPIES = DATA_WIDTH / OFFER_GROUP;
+  localparam int REQ_DIR_COPIES  = REQ_WIDTH / OFFER_GROUP;
 
   logic       rst_n;
   logic [1:0] lane;
@@ -115,7 +116,8 @@ module rs_ring (
   logic                       data_release_reserve;
   logic                       data_room;
   logic                       data_held_room;
-  logic [DATA_DIR_COPIES-1:0] data_offer_dir;
+  logic [DATA_DIR_COPIES-1:0] data_offer_west;
+  logic [DATA_DIR_COPIES-1:0] data_offer_east;
   logic [DATA_WIDTH-1:0]      data_east_slot;
   logic [DATA_WIDTH-1:0]      data_west_slot;
   logic [DATA_WIDTH-1:0]      data_east_offer;
@@ -124,6 +126,8 @@ module rs_ring (
   logic                       data_west_valid;
   logic                       data_east_slot_ejects;
   logic                       data_west_slot_ejects;
+  logic                       data_eject_load;
+  logic [DATA_WIDTH-1:0]      data_eject_next;
   logic                       data_eject_valid;
   logic [DATA_WIDTH-1:0]      data_eject_flit;
   logic [DATA_WIDTH-1:0]      data_corrected;
@@ -156,7 +160,8 @@ module rs_ring (
     .claim_reserve   (data_claim_reserve),
     .release_reserve (data_release_reserve),
     .offer_valid     (lc_data_offer_valid),
-    .offer_dir       (data_offer_dir),
+    .offer_west      (data_offer_west),
+    .offer_east      (data_offer_east),
     .offer_target    (lc_data_offer_target)
   );
 
@@ -209,30 +214,37 @@ module rs_ring (
   );
 
   // offer mux
-  assign lc_data_offer_dir = data_offer_dir[0];
+  assign lc_data_offer_dir = data_offer_west[0];
 
   for (genvar group = 0; group < DATA_DIR_COPIES; group++) begin : g_data_offer
-    assign lc_data_offer[16*group +: 16] = data_offer_dir[group] ? data_west_offer[16*group +: 16] : data_east_offer[16*group +: 16];
+    assign lc_data_offer[OFFER_GROUP*group +: OFFER_GROUP] = (data_west_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{data_offer_west[group]}}) | (data_east_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{data_offer_east[group]}});
   end
 
   // eject register
+  assign data_eject_load = data_east_slot_ejects || data_west_slot_ejects;
+  assign data_eject_next = data_west_slot_ejects ? data_west_slot : data_east_slot;
+
   always_ff @(posedge fab_clk) begin
     if (!rst_n) begin
       data_eject_valid <= 1'b0;
     end else begin
-      data_eject_valid <= data_east_slot_ejects || data_west_slot_ejects;
+      data_eject_valid <= data_eject_load;
     end
   end
 
   always_ff @(posedge fab_clk) begin
-    if (data_east_slot_ejects || data_west_slot_ejects) begin
-      data_eject_flit <= data_west_slot_ejects ? data_west_slot : data_east_slot;
+    if (data_eject_load) begin
+      data_eject_flit <= data_eject_next;
     end
   end
 
   // payload correction
   for (genvar word = 0; word < 4; word++) begin : g_secded
     rs_secded_decode u_decode (
+      .clk             (fab_clk),
+      .load            (data_eject_load),
+      .incoming_data   (data_eject_next[64*word +: 64]),
+      .incoming_check  (data_eject_next[256 + 8*word +: 8]),
       .data            (data_eject_flit[64*word +: 64]),
       .check           (data_eject_flit[256 + 8*word +: 8]),
       .corrected_data  (data_corrected[64*word +: 64]),
@@ -298,7 +310,8 @@ module rs_ring (
   logic                      req_release_reserve;
   logic                      req_room;
   logic                      req_held_room;
-  logic [REQ_DIR_COPIES-1:0] req_offer_dir;
+  logic [REQ_DIR_COPIES-1:0] req_offer_west;
+  logic [REQ_DIR_COPIES-1:0] req_offer_east;
   logic [REQ_WIDTH-1:0]      req_east_slot;
   logic [REQ_WIDTH-1:0]      req_west_slot;
   logic [REQ_WIDTH-1:0]      req_east_offer;
@@ -336,7 +349,8 @@ module rs_ring (
     .claim_reserve   (req_claim_reserve),
     .release_reserve (req_release_reserve),
     .offer_valid     (lc_req_offer_valid),
-    .offer_dir       (req_offer_dir),
+    .offer_west      (req_offer_west),
+    .offer_east      (req_offer_east),
     .offer_target    (lc_req_offer_target)
   );
 
@@ -389,10 +403,10 @@ module rs_ring (
   );
 
   // offer mux
-  assign lc_req_offer_dir = req_offer_dir[0];
+  assign lc_req_offer_dir = req_offer_west[0];
 
   for (genvar group = 0; group < REQ_DIR_COPIES; group++) begin : g_req_offer
-    assign lc_req_offer[16*group +: 16] = req_offer_dir[group] ? req_west_offer[16*group +: 16] : req_east_offer[16*group +: 16];
+    assign lc_req_offer[OFFER_GROUP*group +: OFFER_GROUP] = (req_west_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{req_offer_west[group]}}) | (req_east_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{req_offer_east[group]}});
   end
 
   // eject register
