@@ -1,9 +1,9 @@
-// Eject and lane-change offer decisions of one channel. Both directions'
-// headers are decided ahead of the input register: with one candidate it
+// Eject and lane-change offer decisions of one channel, made from both
+// directions' headers ahead of the input register. With one candidate it
 // ejects if the queue has room, with two the lap-phase priority direction
 // does, and a due reservation overrides both. A candidate that does not eject
-// takes the port's one reservation if it is free, which holds a queue entry
-// until the slot comes back 2N cycles later.
+// takes the eject port's one reservation if it is free, which holds a queue
+// entry until the slot comes back 2N cycles later.
 module rs_eject_select #(
   parameter int DIR_COPIES = 1
 ) (
