@@ -64,8 +64,10 @@ released two to three cycles after the pin rises.
 The resets are independent. Any of them may be asserted at any time, alone or
 together with others, and the straps are held steady throughout.
 
-While ``fab_rst_n`` is in effect (from two fabric cycles after it falls until
-three fabric cycles after it rises):
+The partitions register the synchronized fabric reset once more, so the
+fabric logic is in reset from at most four fabric cycles after ``fab_rst_n``
+falls until two to four cycles after it rises. A port is judged only outside
+that window of uncertainty. While ``fab_rst_n`` is in effect:
 
 * every ring output sends empty slots (all 320 or 80 bits zero);
 * ring inputs and tile inputs are ignored;
@@ -276,8 +278,10 @@ ejection and not yet written, plus one for a held reservation, is below 64.
 Each eject port keeps one reservation: a direction and a due cycle.
 
 * When a reservation is due in this cycle, its direction ejects if it has a
-  candidate, into the held entry. The reservation ends either way, and the
-  other direction's candidate loses.
+  candidate and the count plus the flits in flight is below 64 (the held entry
+  is its own). The reservation ends either way, and the other direction's
+  candidate loses. A reservation taken while the queue was full can so find
+  no room when due, and its flit then loses like any other.
 * Otherwise, with one candidate it ejects if the queue has room. With two,
   the priority direction ejects if the queue has room.
 * A candidate that does not eject (it lost to the other direction, to a due
@@ -288,7 +292,8 @@ Each eject port keeps one reservation: a direction and a due cycle.
 
 A flit that loses to the other direction with room in the queue ejects on
 its next lap. A flit that finds no room either takes the reservation, and
-then ejects within one lap, or circulates until a lap on which it takes it.
+then ejects within one lap once the tile has made room, or circulates until a
+lap on which it takes it.
 
 Lane changes and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +402,8 @@ high and it holds a credit, and keeps any flit that it could not send. It
 drops its credits in the cycle after ``tile_rx_ready`` falls.
 
 Tile to stop: the injection queues hold 128 flits each. ``tile_tx_ready``
-rises three cycles after the fabric reset ends and stays high. While
+rises when the fabric reset ends (within five fabric cycles after
+``fab_rst_n`` rises) and stays high until the next fabric reset. While
 ``tile_rx_ready`` and ``tile_tx_ready`` are both high, the stop returns
 credits for free entries not yet granted. While ``tile_rx_ready`` is low the
 tile holds no credits, the stop returns none, and a valid flit from the tile
@@ -517,6 +523,12 @@ have no side effects.
 
 A write to a counter clears it in the cycle of the write; an error in the
 same cycle is lost. ``credit_error`` is cleared by writing 1 to bit 31.
+
+The queue counts and credit counts move every cycle under traffic, and a read
+samples them at a fabric cycle that the crossing does not fix. They are exact
+only while the stop is idle. A queue count includes a flit from the cycle
+after it is written into its queue (three cycles after its eject decision)
+until the merge takes it.
 
 Fill bus
 --------
