@@ -146,7 +146,7 @@ module azov_rs #(
   logic [1:0][7:0]              inject_count;
 
   // tile port
-  logic [1:0]                   tx_sent;
+  logic [1:0]                   tx_used;
   logic [1:0][7:0]              tx_credits;
   logic [1:0]                   credit_error;
   logic [1:0]                   rx_accept;
@@ -526,7 +526,7 @@ module azov_rs #(
     .tile_rx_ready (tile_rx_ready),
     .tile_tx_ready (tile_tx_ready),
     .tx_credit     ({tile_tx_req_credit, tile_tx_data_credit}),
-    .tx_sent       (tx_sent),
+    .tx_used       (tx_used),
     .tx_credits    (tx_credits),
     .credit_error  (credit_error),
     .rx_valid      ({tile_rx_req_valid, tile_rx_data_valid}),
@@ -546,7 +546,7 @@ module azov_rs #(
     .queue_pop     (eject_data_pop),
     .tile_rx_ready (tile_rx_ready),
     .credits       (tx_credits[0]),
-    .sent          (tx_sent[0]),
+    .pop           (tx_used[0]),
     .tile_data     (tile_tx_data),
     .tile_valid    (tile_tx_data_valid)
   );
@@ -562,7 +562,7 @@ module azov_rs #(
     .queue_pop     (eject_request_pop),
     .tile_rx_ready (tile_rx_ready),
     .credits       (tx_credits[1]),
-    .sent          (tx_sent[1]),
+    .pop           (tx_used[1]),
     .tile_data     (tile_tx_req),
     .tile_valid    (tile_tx_req_valid)
   );

@@ -1,9 +1,9 @@
 // Credits and link-ready of the tile port, both ways, for the data (0) and
 // request (1) channels. Toward the tile we count the credits that the tile
-// returns, capped at its depth, and drop them all in the cycle after
-// tile_rx_ready falls. From the tile we grant one credit a cycle for every
-// injection queue entry that is neither in use nor already granted, and only
-// while both link-ready signals are high.
+// returns, capped at its depth, less those taken by the merge's picks, and
+// drop them all in the cycle after tile_rx_ready falls. From the tile we grant one credit a cycle for every
+// injection queue entry that is neither in use nor already granted, while
+// both link-ready signals are high.
 module rs_tile_credit (
   input  logic            clk,
   input  logic            rst_n,
@@ -11,7 +11,7 @@ module rs_tile_credit (
   input  logic            tile_rx_ready,
   output logic            tile_tx_ready,
   input  logic [1:0]      tx_credit,
-  input  logic [1:0]      tx_sent,
+  input  logic [1:0]      tx_used,
   output logic [1:0][7:0] tx_credits,
   output logic [1:0]      credit_error,
   input  logic [1:0]      rx_valid,
@@ -44,10 +44,10 @@ module rs_tile_credit (
     logic       grant_pending;
     logic [8:0] promised;
 
-    // Credits held toward the tile. The count after this cycle's send is
+    // Credits held toward the tile. The count after this cycle's pick is
     // compared against the depth by two compares of the register, so the
-    // late send only selects.
-    assign full = tx_sent[channel] ? (tx_credits[channel] == tile_depth + 8'd1)
+    // late pick only selects.
+    assign full = tx_used[channel] ? (tx_credits[channel] == tile_depth + 8'd1)
                                    : (tx_credits[channel] == tile_depth);
     assign credit_in = tx_credit[channel] & tile_tx_ready;
     assign credit_error[channel] = credit_in & tile_rx_ready & full;
@@ -55,15 +55,16 @@ module rs_tile_credit (
     always_ff @(posedge clk) begin
       if (!rst_n || !tile_rx_ready) begin
         tx_credits[channel] <= '0;
-      end else if (credit_in && !full && !tx_sent[channel]) begin
+      end else if (credit_in && !full && !tx_used[channel]) begin
         tx_credits[channel] <= tx_credits[channel] + 8'd1;
-      end else if (tx_sent[channel] && !(credit_in && !full)) begin
+      end else if (tx_used[channel] && !(credit_in && !full)) begin
         tx_credits[channel] <= tx_credits[channel] - 8'd1;
       end
     end
 
-    // credits granted to the tile
-    assign rx_credit[channel] = grant_pending & tile_rx_ready;
+    // A pulse shown while tile_rx_ready has just fallen is not counted, like
+    // every credit that the tile holds then.
+    assign rx_credit[channel] = grant_pending;
     assign rx_accept[channel] = rx_valid[channel] & link_up & (granted != 8'd0);
     assign promised = {1'b0, queue_count[channel]} + {1'b0, granted} + {8'd0, grant_pending};
 

@@ -1,9 +1,9 @@
-// Merge of the four ejection queues of one channel toward the tile. We pick
-// the first non-empty queue from a round-robin pointer and pop its head into
-// the merge register, from where it moves into the tile output register. A
-// pop needs a credit that the two registers have not already taken, so a
-// flit normally leaves two cycles after its pick and waits only when
-// tile_rx_ready falls.
+// Merge of the four ejection queues of one channel toward the tile. While
+// tile_rx_ready is high and a credit is held, we pick the first non-empty
+// queue from a round-robin pointer and pop its head into the merge
+// register, and the pick takes the credit. The flit then moves through the
+// tile output register onto the pins, two cycles after its pick, even if
+// tile_rx_ready falls in between.
 module rs_tile_merge #(
   parameter int WIDTH = 320
 ) (
@@ -15,7 +15,7 @@ module rs_tile_merge #(
   output logic [3:0]            queue_pop,
   input  logic                  tile_rx_ready,
   input  logic [7:0]            credits,
-  output logic                  sent,
+  output logic                  pop,
   output logic [WIDTH-1:0]      tile_data,
   output logic                  tile_valid
 );
@@ -23,16 +23,11 @@ module rs_tile_merge #(
   logic [1:0]       pointer;
   logic [3:0]       pick;
   logic [1:0]       pick_lane;
-  logic             credit_free;
-  logic             pop;
+  logic [WIDTH-1:0] pick_data;
   logic             merge_valid;
   logic [WIDTH-1:0] merge_data;
-  logic [WIDTH-1:0] pick_data;
-  logic             output_valid;
-  logic [WIDTH-1:0] output_complement;
-  logic             move;
   logic             merge_clk;
-  logic             output_clk;
+  logic [WIDTH-1:0] output_complement;
 
   // round robin from the pointer
   always_comb begin
@@ -47,17 +42,8 @@ module rs_tile_merge #(
     end
   end
 
-  // credits left after the flits in the merge and output registers
-  always_comb begin
-    case ({merge_valid, output_valid})
-      2'b00: credit_free = credits != 8'd0;
-      2'b11: credit_free = credits > 8'd2;
-      default: credit_free = credits > 8'd1;
-    endcase
-  end
-
   // The ready pin is the last term of the pop, so it sees only one gate.
-  assign queue_pop = pick & {4{credit_free & tile_rx_ready}};
+  assign queue_pop = pick & {4{(credits != 8'd0) & rst_n & tile_rx_ready}};
   assign pop = |queue_pop;
 
   always_ff @(posedge clk) begin
@@ -76,18 +62,7 @@ module rs_tile_merge #(
     end
   end
 
-  assign sent = output_valid & tile_rx_ready & (credits != 8'd0);
-  assign move = merge_valid & (~output_valid | sent);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid <= 1'b0;
-    end else begin
-      merge_valid <= pop | (merge_valid & ~move);
-    end
-  end
-
-  // The wide registers load through clock gates, which saves a hold
+  // The merge register loads through a clock gate, which saves a hold
   // multiplexer and its inverter on every bit.
   rs_clock_gate u_merge_gate (
     .clk         (clk),
@@ -100,29 +75,29 @@ module rs_tile_merge #(
     merge_data <= pick_data;
   end
 
-  // tile output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
+      merge_valid <= 1'b0;
     end else begin
-      output_valid <= move | (output_valid & ~sent);
+      merge_valid <= pop;
     end
   end
 
-  rs_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (move),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  // The output register holds the complement, so the kit's inverting
-  // flip-flops need no inverter on either side of it.
-  always_ff @(posedge output_clk) begin
-    output_complement <= ~merge_data;
+  // Tile output register: the flit for one cycle, else zero. It holds the
+  // complement, so the kit's inverting flip-flops need no inverter on
+  // either side of it.
+  always_ff @(posedge clk) begin
+    output_complement <= ~(merge_data & {WIDTH{merge_valid & rst_n}});
   end
 
   assign tile_data = ~output_complement;
-  assign tile_valid = sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_valid <= 1'b0;
+    end else begin
+      tile_valid <= merge_valid;
+    end
+  end
 
 endmodule
