@@ -22,19 +22,17 @@ module rs_tile_credit (
 
   localparam logic [8:0] QueueDepth = 9'd128;
 
-  logic [2:0] ready_delay;
   logic       link_up;
 
-  // link-ready, three cycles after the reset ends
+  // link-ready, from the first cycle after the reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_delay <= '0;
+      tile_tx_ready <= 1'b0;
     end else begin
-      ready_delay <= {ready_delay[1:0], 1'b1};
+      tile_tx_ready <= 1'b1;
     end
   end
 
-  assign tile_tx_ready = ready_delay[2];
   assign link_up = tile_rx_ready & tile_tx_ready;
 
   for (genvar channel = 0; channel < 2; channel++) begin : gen_channel
