@@ -23,6 +23,7 @@ module rs_crossbar #(
   logic                  head_eject;
   logic [1:0]            head_lane;
   logic [3:0][WIDTH-1:0] change;
+  logic [3:0]            changes;
 
   assign head_dir = head[HEADER_LSB+14];
   assign head_eject = head[HEADER_LSB+1];
@@ -37,9 +38,13 @@ module rs_crossbar #(
       head_for_lane[HEADER_LSB+2] = ~head_eject & (head_lane != 2'(target));
     end
 
-    assign lane_in[target] = change[target] | (head_for_lane & {WIDTH{inject[target]}});
+    // The head is shown to every lane that takes no lane change, and take
+    // says whether it goes in. That keeps the injection choice, the latest
+    // select, off the wide mux selects.
+    assign changes[target] = |source_select[target];
+    assign lane_in[target] = change[target] | (head_for_lane & {WIDTH{~changes[target]}});
 
-    assign take[target] = (|source_select[target]) | inject[target];
+    assign take[target] = changes[target] | inject[target];
     assign take_dir[target] = (offer_dir[(target + 1) % 4] & source_select[target][0])
                             | (offer_dir[(target + 2) % 4] & source_select[target][1])
                             | (offer_dir[(target + 3) % 4] & source_select[target][2])
