@@ -59,25 +59,20 @@ module rs_crossbar #(
                             | (offer[(target + 3) % 4] & {WIDTH{source_select[target][2]}});
     end
   end else begin : gen_paths
-    logic [3:0]                        served;
     logic [3:0][1:0]                   rank;
     logic [LC_PATHS-1:0][3:0]          path_source;
     logic [LC_PATHS-1:0][WIDTH-1:0]    path;
 
-    for (genvar target = 0; target < 4; target++) begin : gen_rank
-      assign served[target] = |source_select[target];
-    end
-
     assign rank[0] = 2'd0;
-    assign rank[1] = {1'b0, served[0]};
-    assign rank[2] = {1'b0, served[0]} + {1'b0, served[1]};
-    assign rank[3] = {1'b0, served[0]} + {1'b0, served[1]} + {1'b0, served[2]};
+    assign rank[1] = {1'b0, changes[0]};
+    assign rank[2] = {1'b0, changes[0]} + {1'b0, changes[1]};
+    assign rank[3] = {1'b0, changes[0]} + {1'b0, changes[1]} + {1'b0, changes[2]};
 
     for (genvar index = 0; index < LC_PATHS; index++) begin : gen_path
       always_comb begin
         path_source[index] = '0;
         for (int target = 0; target < 4; target++) begin
-          if (served[target] && rank[target] == 2'(index)) begin
+          if (changes[target] && rank[target] == 2'(index)) begin
             for (int k = 0; k < 3; k++) begin
               path_source[index][(target + 1 + k) % 4] = path_source[index][(target + 1 + k) % 4] | source_select[target][k];
             end
@@ -95,7 +90,7 @@ module rs_crossbar #(
       always_comb begin
         change[target] = '0;
         for (int index = 0; index < LC_PATHS; index++) begin
-          if (served[target] && rank[target] == 2'(index)) begin
+          if (changes[target] && rank[target] == 2'(index)) begin
             change[target] = path[index];
           end
         end

@@ -64,8 +64,6 @@ module rs_inject_queue #(
   // takes the inverters off the kit's inverting flip-flops on both sides.
   assign write_data = ~PaddedWidth'(input_data);
 
-  // write side
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
