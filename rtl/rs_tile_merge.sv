@@ -1,9 +1,9 @@
-// Merge of the four ejection queues of one channel toward the tile. While
-// tile_rx_ready is high and a credit is held, we pick the first non-empty
-// queue from a round-robin pointer and pop its head into the merge
-// register, and the pick takes the credit. The flit then moves through the
-// tile output register onto the pins, two cycles after its pick, even if
-// tile_rx_ready falls in between.
+// Merge of the four ejection queues of one channel toward the tile. While a
+// credit is held, we pick the first non-empty queue from a round-robin
+// pointer and pop its head into the merge register, and the pick takes the
+// credit. The flit then moves through the tile output register onto the
+// pins, two cycles after its pick. Credits are dropped in the cycle after
+// tile_rx_ready falls, so a pick in that one cycle still reaches the tile.
 module rs_tile_merge #(
   parameter int WIDTH = 320
 ) (
@@ -13,7 +13,6 @@ module rs_tile_merge #(
   input  logic [3:0]            queue_valid,
   input  logic [3:0][WIDTH-1:0] queue_head,
   output logic [3:0]            queue_pop,
-  input  logic                  tile_rx_ready,
   input  logic [7:0]            credits,
   output logic                  pop,
   output logic [WIDTH-1:0]      tile_data,
@@ -42,8 +41,7 @@ module rs_tile_merge #(
     end
   end
 
-  // The ready pin is the last term of the pop, so it sees only one gate.
-  assign queue_pop = pick & {4{(credits != 8'd0) & rst_n & tile_rx_ready}};
+  assign queue_pop = pick & {4{(credits != 8'd0) & rst_n}};
   assign pop = |queue_pop;
 
   always_ff @(posedge clk) begin
