@@ -1,0 +1,78 @@
+# Kit views, libraries and settings that every layout stage reads
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+source flow/settings/$level.tcl
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# libraries of the corner
+set corner_tags {slow SS fast FF typical TT}
+set tag [dict get $corner_tags $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+
+# The register files come with a typical view only, so every corner reads it.
+# It is read last because it is in ns and pF, and the first library sets the units.
+foreach lib [dict get $macro_libs $corner] {
+  read_liberty $lib
+}
+
+proc micron {dbu} {
+  return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+# Centres of alternating power and ground straps between low and high,
+# placed so that the pattern maps onto itself when mirrored about its middle.
+proc symmetric_straps {low high pitch} {
+  set half [expr {$pitch / 2.0}]
+  set middle [expr {($low + $high) / 2.0}]
+  set count [expr {int(floor(($high - $low) / $half))}]
+  if {$count % 2 == 0} {
+    incr count -1
+  }
+  set first [expr {$middle - ($count - 1) * $half / 2.0}]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [expr {$first + $i * $half}]
+  }
+  return $centres
+}
+
+# Loads a saved stage with its constraints and wire values.
+proc load_stage {name} {
+  global build_dir platform_dir
+  read_db $build_dir/$name.odb
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+proc set_layers {} {
+  global min_routing_layer max_routing_layer min_clock_layer routing_adjustment dont_use_cells
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  set_dont_use $dont_use_cells
+}

@@ -1,0 +1,98 @@
+# Layout of both levels, included by the Makefile
+#
+# Each stage is one script that reads the database of the stage before and
+# saves its own, so an edit reruns only the stages from the one it touches.
+
+LAYOUT_THREADS ?= 8
+OPENROAD_EXE ?= openroad
+CORNERS := slow fast typical
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
+COMMON_FLOW := flow/common/setup.tcl
+
+# Scripts of each stage, the first of them run
+stage_scripts_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl
+stage_scripts_2_pdn = flow/$(1)/pdn.tcl
+stage_scripts_3_scan_swap = flow/common/scan_swap.tcl
+stage_scripts_4_place_global = flow/common/place_global.tcl
+stage_scripts_5_scan_stitch = flow/common/scan_stitch.tcl
+stage_scripts_6_place_detail = flow/common/place_detail.tcl
+
+# What each level reads beside its netlist
+LAYOUT_INPUTS_rs_ring :=
+LAYOUT_INPUTS_azov_rs := $(BUILD)/rs_ring/rs_ring.lef $(foreach corner,$(CORNERS),$(BUILD)/rs_ring/rs_ring_$(corner).lib)
+
+layout_env = THREADS=$(THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc
+
+# stage $(2) of level $(1), after stage $(3)
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: FORCE $(3) $(LAYOUT_INPUTS_$(1))
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ -s "$(PNR_VERSION)" $(3) $(call stage_scripts_$(2),$(1)) $(COMMON_FLOW) \
+		flow/settings/$(1).tcl $(SDC_$(1)) $(LAYOUT_INPUTS_$(1))
+
+$(BUILD)/$(1)/$(2).odb: private THREADS = $(LAYOUT_THREADS)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "layout of $(1): $(2), log in $(BUILD)/$(1)/$(2).log"
+	@$$(call layout_env,$(1)) $$(PNR_CMD) $(firstword $(call stage_scripts_$(2),$(1))) > $(BUILD)/$(1)/$(2).log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+define level_rules
+$(call stage_rules,$(1),1_floorplan,$(BUILD)/$(1)/synth.v)
+$(call stage_rules,$(1),2_pdn,$(BUILD)/$(1)/1_floorplan.odb)
+$(call stage_rules,$(1),3_scan_swap,$(BUILD)/$(1)/2_pdn.odb)
+$(call stage_rules,$(1),4_place_global,$(BUILD)/$(1)/3_scan_swap.odb)
+$(call stage_rules,$(1),5_scan_stitch,$(BUILD)/$(1)/4_place_global.odb)
+$(call stage_rules,$(1),6_place_detail,$(BUILD)/$(1)/5_scan_stitch.odb)
+
+$(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/6_place_detail.odb
+
+.PHONY: place-$(1) floorplan-$(1)
+place-$(1): $(BUILD)/$(1)/6_place_detail.odb
+floorplan-$(1): $(BUILD)/$(1)/2_pdn.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top, one corner a session, because with several
+# corners loaded every view takes the slow clock-to-output. The SDC leaves
+# out the driving cell, which would be counted into every arc.
+$(BUILD)/rs_ring/abstract.stamp: FORCE $(BUILD)/rs_ring/6_place_detail.odb
+	@$(STAMP) $@ -s "$(PNR_VERSION)" $(BUILD)/rs_ring/6_place_detail.odb flow/rs_ring/abstract.tcl \
+		$(COMMON_FLOW) flow/settings/rs_ring.tcl $(SDC_rs_ring)
+
+$(BUILD)/rs_ring/rs_ring_%.lib: private THREADS = 4
+$(BUILD)/rs_ring/rs_ring_%.lib: $(BUILD)/rs_ring/abstract.stamp
+	@echo "partition view, $* corner, log in $(BUILD)/rs_ring/abstract_$*.log"
+	@$(call layout_env,rs_ring) CORNER=$* SDC_IDEAL_DRIVERS=1 $(PNR_CMD) flow/rs_ring/abstract.tcl \
+		> $(BUILD)/rs_ring/abstract_$*.log 2>&1 || { tail -n 20 $(BUILD)/rs_ring/abstract_$*.log; exit 1; }
+
+$(BUILD)/rs_ring/rs_ring.lef: $(BUILD)/rs_ring/rs_ring_slow.lib
+
+.PHONY: abstract-rs_ring
+abstract-rs_ring: $(BUILD)/rs_ring/rs_ring.lef $(foreach corner,$(CORNERS),$(BUILD)/rs_ring/rs_ring_$(corner).lib)
+
+# Placed design held to the floorplan and scan targets. The check runs a
+# second time with a ring pin moved to the far edge, and must fail there.
+floorplan_check = python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/placed.def \
+	--settings flow/settings/$(1).tcl --limits signoff/$(1).limits.toml --platform $(PLATFORM_DIR) \
+	$(if $(filter azov_rs,$(1)),--lef $(BUILD)/rs_ring/rs_ring.lef)
+FLOORPLAN_PROBE_rs_ring := rw_in_data[0]
+FLOORPLAN_PROBE_azov_rs := rw0_in_data[0]
+
+.PHONY: check-floorplan check-floorplan-rs_ring check-floorplan-azov_rs
+check-floorplan: check-floorplan-rs_ring
+check-floorplan-%: $(BUILD)/%/placed.def
+	@$(call floorplan_check,$*) --move-pin '$(FLOORPLAN_PROBE_$*)' > $(BUILD)/$*/floorplan_probe.log || true
+	@grep -q "^FAIL  pin sides" $(BUILD)/$*/floorplan_probe.log \
+		|| { echo "check_floorplan: a moved pin went unseen, see $(BUILD)/$*/floorplan_probe.log"; exit 1; }
+	$(call floorplan_check,$*)
+
+# Pictures of the placed levels
+PICTURE_WIDTH ?= 1200
+runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(call layout_env,$*) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD_EXE) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)

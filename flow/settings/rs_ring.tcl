@@ -1,0 +1,69 @@
+# rs_ring layout settings
+
+# views
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_libs [dict create]
+foreach c {slow fast typical} {
+  dict set macro_libs $c [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
+}
+
+# floorplan
+# The width leaves the top enough M7 tracks over the inner partitions for the
+# band signals that cross them. It is a multiple of the 0.432 um step of sites
+# and M5 tracks together.
+set die_width 213.84
+set core_margin 0.54
+set target_utilization 47.0
+set utilization_tolerance 3.0
+set repair_allowance 0.05
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# pins
+set band_layer M5
+set ring_layers {M4 M6}
+set ring_pin_strides {M4 2 M6 2}
+set corner_keepout 1.5
+set clock_port fab_clk
+
+# The top drops its supply to our M6 straps through M7 in these columns,
+# measured from the partition's centre line, so no band pin may sit in them.
+set supply_columns {-75.0 -25.0 25.0 75.0}
+set supply_column_width 3.0
+
+# macros
+set west_orientation R0
+set east_orientation MY
+set macro_halo 1.0
+set hold_zone_width 5.0
+set hold_zone_density 50
+set min_row_width 14.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25
+set place_density 0.60
+set setup_margin 0.0
+# Repair keeps to RVT and LVT, so SLVT stays where synthesis put it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_bit 0
+set scan_chains 14
+set scan_max_length 250
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set sync_first_stage_pattern {*stage1*}
