@@ -21,7 +21,7 @@ SIM_CMD = $(SIM_EXE) sim
 
 # Synthesis of level $(1) into $(BUILD)/$(1)
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 define synth_command
 @echo "synthesis of $(1), log in $(BUILD)/$(1)/synth.log"
 @$(SYNTH_EXE) $(SYNTH_SCRIPT) -top $(1) -out $(BUILD)/$(1) -sdc constraints/$(1)_func.sdc \
