@@ -37,6 +37,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--depth", type=int, default=1, help="module levels that make a unit")
     parser.add_argument("--macros", default="fakeregfile_*,rs_ring", help="cells counted as macros")
+    parser.add_argument("--max-slvt", type=float, default=28.0, help="largest SLVT share in percent")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -85,7 +86,9 @@ def main():
     print(f"{'port buffers':<{width}}{'':>7}{port_bits:>9}")
     print(f"{'total':<{width}}{'':>7}{totals['cells'] + port_bits:>9}")
     share = 100.0 * totals["slvt"] / totals["cells"]
-    print(f"SLVT cells: {totals['slvt']} of {totals['cells']} ({share:.1f}%, at most 28% allowed)")
+    print(f"SLVT cells: {totals['slvt']} of {totals['cells']} ({share:.1f}%, at most {args.max_slvt:g}% allowed)")
+    if share > args.max_slvt:
+        sys.exit(f"cell_count: SLVT share {share:.1f}% is over {args.max_slvt:g}%")
 
 
 if __name__ == "__main__":
