@@ -19,6 +19,13 @@ foreach lef $option(-lefs) {
 flow_source $option(-wire_rc)
 set_thread_count $option(-threads)
 
+# Layout estimate
+# Signals read by eight or more register pins get their buffer trees here, so
+# the reported paths carry their fan-out; placement builds them anew. SLVT
+# cells count 10% larger than their twins, which holds their share well
+# under the 28% that leakage allows.
+set_layout_estimate -figures {pin_trees 8 leak_price 0.1}
+
 # Sources
 set rtl_options [list -top $top -ignore_assertions]
 foreach box $option(-blackbox) {
