@@ -55,10 +55,11 @@ set_input_delay {*}$fab -max 496 $pop_in
 set_input_delay {*}$fab -min 0 $pop_in
 
 # Error pulses to the register file
-# The top needs wire 90, a 16-bit saturating increment 200 and setup 30, plus
-# skew and clock OCV 66: 386, so P = 587.
+# They leave from flops like the queue outputs, P = 150: 823. The top keeps
+# 823 - 66 for the wire and the 16-bit saturating count, which needed more
+# than the 320 first planned for it.
 set status_out [get_ports {st_sec_error st_ded_error}]
-set_output_delay {*}$fab -max 386 $status_out
+set_output_delay {*}$fab -max 823 $status_out
 set_output_delay {*}$fab -min 0 $status_out
 
 # Configuration and reset from the top
