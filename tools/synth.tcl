@@ -49,7 +49,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
+# Port budgets count from the registers' mean clock arrival, as sign-off takes
+# them after the tree. A latency of 0 stops the estimate from adding the
+# tree's depth to inputs and taking it from outputs.
 read_sdc -read_dir /opt/signoff $option(-sdc)
+set_clock_latency 0 [all_clocks]
 
 # Clock gates
 # The SRAM wrappers place their own gates, some held open by a tied enable.
