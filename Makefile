@@ -96,12 +96,20 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Partition budgets for the top
+# The lane-change table keeps 133 ps of the cycle for skew between partitions
+# (40), clock-path OCV (26), the ECO's refusal term (30) and margin (37). The
+# view adds it to the lane-change inputs, so the top is built to its own share
+# of 580 ps for the flit and 420 ps for take and grant.
+LANE_CHANGE_RESERVE := lc_*_in* 133 lc_*_take* 133 lc_*_grant 133
+
 $(BUILD)/azov_rs/budget.stamp: FORCE $(BUILD)/rs_ring/synth.v
 	@mkdir -p $(@D)
-	@$(STAMP) $@ constraints/rs_ring_func.sdc constraints/common.sdc scripts/budget_lib.tcl $(BUILD)/rs_ring/synth.v
+	@$(STAMP) $@ -s "$(LANE_CHANGE_RESERVE)" constraints/rs_ring_func.sdc constraints/common.sdc \
+		scripts/budget_lib.tcl $(BUILD)/rs_ring/synth.v
 
 $(BUDGET_LIB): $(BUILD)/azov_rs/budget.stamp
-	tclsh scripts/budget_lib.tcl constraints/rs_ring_func.sdc $(BUILD)/rs_ring/synth.v rs_ring > $@
+	tclsh scripts/budget_lib.tcl constraints/rs_ring_func.sdc $(BUILD)/rs_ring/synth.v rs_ring \
+		$(LANE_CHANGE_RESERVE) > $@
 
 # Equivalence of each synthesized netlist with its RTL
 define equiv_rules

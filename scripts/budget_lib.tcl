@@ -1,13 +1,17 @@
-# Liberty view of a partition's port budgets: tclsh budget_lib.tcl SDC NETLIST CELL > CELL_budget.lib
+# Liberty view of a partition's port budgets:
+#   tclsh budget_lib.tcl SDC NETLIST CELL [PATTERN RESERVE]... > CELL_budget.lib
 #
 # The partition SDC is run with its timing commands recorded instead of
 # applied. Each input then needs its budget as a setup time and each output
 # its budget as clock-to-output, so the top can be synthesized against the
-# partition's share before the partition has a layout.
+# partition's share before the partition has a layout. A reserve in ps is
+# added to the setup of the inputs that match its pattern, for time that
+# neither level may spend.
 
 lassign $argv sdc_file netlist_file cell_name
-if {$cell_name eq ""} {
-    puts stderr "usage: tclsh budget_lib.tcl SDC NETLIST CELL"
+set reserves [lrange $argv 3 end]
+if {$cell_name eq "" || [llength $reserves] % 2} {
+    puts stderr "usage: tclsh budget_lib.tcl SDC NETLIST CELL \[PATTERN RESERVE\]..."
     exit 2
 }
 
@@ -107,6 +111,11 @@ dict for {name direction} $ports {
     if {$found eq ""} {
         puts stderr "budget_lib: $direction $name has no budget in $sdc_file"
         exit 1
+    }
+    foreach {pattern reserve} $reserves {
+        if {$direction eq "input" && [string match $pattern $name]} {
+            lset found 1 [expr {[lindex $found 1] + $reserve}]
+        }
     }
     dict set budgets $name $found
 }
