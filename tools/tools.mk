@@ -34,24 +34,29 @@ define synth_command
 endef
 
 # Equivalence of netlist $(2) of level $(1) with the RTL, guided by the stages
-# folder $(3). The checker refuses inputs in its working folder and paths
-# through links, so the job runs in the real folder with its inputs in in/.
+# folder $(3) if there is one. Outputs listed in $(4) (the stitched scan
+# outputs of a layout) leave both designs; $(5) is the folder, by default
+# $(BUILD)/$(1)/equiv. The checker refuses inputs in its working folder and
+# paths through links, so the job runs in the real folder with its inputs in
+# in/.
+equiv_dir = $(if $(5),$(5),$(BUILD)/$(1)/equiv)
 equiv_libs = $(foreach lib,$(SLOW_LIB_FILES) $(call macro_libs,$(1)),--lib $(lib)) \
 	$(foreach lib,$(BOX_LIBS_$(1)),--lib in/$(notdir $(lib)))
 equiv_quoted = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIB_FILES) $(call macro_libs,$(1)) $(addprefix in/,$(notdir $(BOX_LIBS_$(1)))),'$(lib)'))
 define equiv_command
-rm -rf $(BUILD)/$(1)/equiv
-mkdir -p $(BUILD)/$(1)/equiv/in
-cp $(2) $(BUILD)/$(1)/equiv/in/netlist.v
-cp -r $(3) $(BUILD)/$(1)/equiv/in/stages
-$(if $(BOX_LIBS_$(1)),cp $(BOX_LIBS_$(1)) $(BUILD)/$(1)/equiv/in/)
-@sed -e "s|@LIBS@|$(call equiv_quoted,$(1))|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(1).yaml > $(BUILD)/$(1)/equiv/job.yaml
-@echo "equivalence of $(2) with the RTL, in $(BUILD)/$(1)/equiv"
-@cd -P $(BUILD)/$(1)/equiv && $(SYNTH_EXE) ref --top $(1) $(call equiv_libs,$(1)) \
+rm -rf $(call equiv_dir,$(1),,,,$(5))
+mkdir -p $(call equiv_dir,$(1),,,,$(5))/in/stages
+$(if $(4),python3 scripts/drop_ports.py $(2) $(call equiv_dir,$(1),,,,$(5))/in/netlist.v $(4),cp $(2) $(call equiv_dir,$(1),,,,$(5))/in/netlist.v)
+$(if $(3),cp -r $(3)/. $(call equiv_dir,$(1),,,,$(5))/in/stages/)
+$(if $(BOX_LIBS_$(1)),cp $(BOX_LIBS_$(1)) $(call equiv_dir,$(1),,,,$(5))/in/)
+@sed -e "s|@LIBS@|$(call equiv_quoted,$(1))|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(1).yaml > $(call equiv_dir,$(1),,,,$(5))/job.yaml
+@echo "equivalence of $(2) with the RTL, in $(call equiv_dir,$(1),,,,$(5))"
+@cd -P $(call equiv_dir,$(1),,,,$(5)) && $(SYNTH_EXE) ref --top $(1) $(call equiv_libs,$(1)) \
 	$(foreach box,$(BLACKBOX_$(1)),--blackbox $(box)) $(if $(PARAMETERS_$(1)),-G $(subst $(space),=,$(PARAMETERS_$(1)))) \
+	$(foreach port,$(4),--remove-port $(port)) \
 	--ignore-assertions --findings in/reference.findings -o in/reference.v $(abspath $(RTL_FILES)) > ref.log 2>&1 \
 	|| { grep ERROR ref.log; exit 1; }
-@cd -P $(BUILD)/$(1)/equiv && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1 \
+@cd -P $(call equiv_dir,$(1),,,,$(5)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1 \
 	|| { grep -A3 Verdict eqcheck.out; exit 1; }
-@grep Verdict $(BUILD)/$(1)/equiv/eqcheck.out
+@grep Verdict $(call equiv_dir,$(1),,,,$(5))/eqcheck.out
 endef
