@@ -131,6 +131,23 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 .PHONY: equiv
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
+# Equivalence of the placed netlist, whose scan outputs the layout stitched
+define equiv_placed_rules
+$(BUILD)/$(1)/equiv_placed.stamp: FORCE $(BUILD)/$(1)/placed.v
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ -s "$(EQUIV_VERSION) $(SYNTH_VERSION) $(call SYNTH_SETTINGS,$(1))" \
+		$(call SYNTH_INPUTS,$(1)) $(BUILD)/$(1)/placed.v tools/equiv/$(1).yaml scripts/drop_ports.py
+
+$(BUILD)/$(1)/equiv_placed/passed: $(BUILD)/$(1)/equiv_placed.stamp
+	rm -f $$@
+	$$(call equiv_command,$(1),$(BUILD)/$(1)/placed.v,,scan_out,$(BUILD)/$(1)/equiv_placed)
+	touch $$@
+
+.PHONY: equiv-placed-$(1)
+equiv-placed-$(1): $(BUILD)/$(1)/equiv_placed/passed
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_placed_rules,$(level))))
+
 # Cell count by unit
 define cells_rules
 $(BUILD)/$(1)/cells.stamp: FORCE $(BUILD)/$(1)/synth.v
