@@ -79,13 +79,18 @@ floorplan_check = python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)
 FLOORPLAN_PROBE_rs_ring := rw_in_data[0]
 FLOORPLAN_PROBE_azov_rs := rw0_in_data[0]
 
-.PHONY: check-floorplan check-floorplan-rs_ring check-floorplan-azov_rs
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def $(LAYOUT_INPUTS_$(1))
+	@$$(call floorplan_check,$(1)) --move-pin '$(FLOORPLAN_PROBE_$(1))' > $(BUILD)/$(1)/floorplan_probe.log || true
+	@grep -q "^FAIL  pin sides" $(BUILD)/$(1)/floorplan_probe.log \
+		|| { echo "check_floorplan: a moved pin went unseen, see $(BUILD)/$(1)/floorplan_probe.log"; exit 1; }
+	$$(call floorplan_check,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+.PHONY: check-floorplan
 check-floorplan: check-floorplan-rs_ring
-check-floorplan-%: $(BUILD)/%/placed.def
-	@$(call floorplan_check,$*) --move-pin '$(FLOORPLAN_PROBE_$*)' > $(BUILD)/$*/floorplan_probe.log || true
-	@grep -q "^FAIL  pin sides" $(BUILD)/$*/floorplan_probe.log \
-		|| { echo "check_floorplan: a moved pin went unseen, see $(BUILD)/$*/floorplan_probe.log"; exit 1; }
-	$(call floorplan_check,$*)
 
 # Pictures of the placed levels
 PICTURE_WIDTH ?= 1200

@@ -112,13 +112,37 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self):
+    """Counts failed items. An item listed in signoff/pending as floorplan_LEVEL_ITEM
+    is reported but not counted, and a listed item that passes counts as failed."""
+
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failures = 0
+        self.seen = set()
 
     def check(self, ok, item, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {item}: {detail}")
-        if not ok:
+        key = f"floorplan_{self.level}_" + re.sub(r"\W+", "_", item).strip("_")
+        self.seen.add(key)
+        if key in self.pending:
+            verdict = "STALE" if ok else "OPEN"
+            detail += f" (pending: {self.pending[key]})"
+        else:
+            verdict = "PASS" if ok else "FAIL"
+        print(f"{verdict}  {item}: {detail}")
+        if verdict in ("FAIL", "STALE"):
             self.failures += 1
+
+
+def read_pending(path):
+    pending = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                parts = line.split(None, 1)
+                if parts and not parts[0].startswith("#") and ":" not in parts[0]:
+                    pending[parts[0]] = parts[1].strip() if len(parts) > 1 else ""
+    return pending
 
 
 def overlap(a, b):
@@ -334,6 +358,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--move-pin", help="move this pin across the die first, to see the check fail")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -350,7 +375,7 @@ def main():
     if unknown:
         raise SystemExit(f"check_floorplan: no LEF for {sorted(unknown)[:3]}")
 
-    checker = Checker()
+    checker = Checker(arguments.level, read_pending(arguments.pending))
     if arguments.level == "rs_ring":
         check_partition(design, settings, limits, sizes, classes, checker)
     else:

@@ -9,13 +9,39 @@ file mkdir $report_dir
 detailed_placement
 estimate_parasitics -placement
 repair_design
+
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
+
+# The cells of the paths still late take their SLVT twins, same size and
+# footprint. Repair would spread SLVT far wider, so it does not run again.
+set db [ord::get_db]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+        $inst swapMaster [$db findMaster ${stem}SL]
+        incr swapped
+      }
+    }
+  }
+  puts "place_detail: $swapped cells on late paths made SLVT"
+  if {$swapped == 0} {
+    break
+  }
+}
 check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
+report_vt_share
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/place_setup.rpt

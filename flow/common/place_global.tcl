@@ -12,6 +12,7 @@ buffer_ports -buffer_cell $port_buffer_cell
 repair_design
 
 report_design_area
+report_vt_share
 report_worst_slack -max
 report_tns
 save_stage 4_place_global

@@ -221,6 +221,7 @@ while {$removed} {
 # held by case analysis in the functional constraints, so later repair would
 # take the tree apart; it is marked dont-touch to keep it.
 set net [[$block findBTerm $scan_enable_port] getNet]
+$net setDoNotTouch 0
 set loads {}
 set pending [list $net]
 while {[llength $pending] > 0} {

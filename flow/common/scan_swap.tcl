@@ -40,5 +40,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped"
 
+# Repair during placement would buffer scan enable for a case-analysis
+# constant. Stitching builds its tree instead, so the net stays as it is till then.
+$scan_enable setDoNotTouch 1
+
 report_design_area
 save_stage 3_scan_swap

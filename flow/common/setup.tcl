@@ -71,8 +71,25 @@ proc save_stage {name} {
 }
 
 proc set_layers {} {
-  global min_routing_layer max_routing_layer min_clock_layer routing_adjustment dont_use_cells
+  global min_routing_layer max_routing_layer min_clock_layer routing_adjustment dont_use_cells last_resort_cells
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  set_dont_use $dont_use_cells
+  set_dont_use [concat $dont_use_cells $last_resort_cells]
+}
+
+# Share of SLVT cells, taps and fillers aside, against the stop's leakage budget.
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }

@@ -54,8 +54,11 @@ set min_clock_layer M4
 set routing_adjustment 0.25
 set place_density 0.60
 set setup_margin 0.0
-# Repair keeps to RVT and LVT, so SLVT stays where synthesis put it.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# SLVT is the leakage budget's scarce flavour. Placement and the first setup
+# repair go without it, and only the paths still late after that may take it.
+set last_resort_cells {*_ASAP7_75t_SL}
 
 # scan
 set scan_enable_port scan_en
