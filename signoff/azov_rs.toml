@@ -35,6 +35,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Ports that the specification gives no budget: scan is timed in shift mode,
+# straps are static, and clocks and resets only take the driver and load
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n", "fill_rst_n", "reg_rst_n"]

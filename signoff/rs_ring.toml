@@ -24,3 +24,85 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Port budgets of the partition, derived in its SDC from the top's port
+# budgets and the lane-change budget (the plan, section Lane-change timing)
+[[timing.port]]
+name = "lc_*_take*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.863]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lc_*_grant"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.863]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lc_*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.863]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ej_*_pop"
+modes = ["func"]
+input_ns = [0.0, 0.496]
+output_ns = [0.0, 0.823]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ej_*"
+modes = ["func"]
+input_ns = [0.0, 0.496]
+output_ns = [0.0, 0.823]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.616]
+output_ns = [0.0, 0.616]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
