@@ -75,7 +75,7 @@ abstract-rs_ring: $(BUILD)/rs_ring/rs_ring.lef $(foreach corner,$(CORNERS),$(BUI
 # second time with a ring pin moved to the far edge, and must fail there.
 floorplan_check = python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/placed.def \
 	--settings flow/settings/$(1).tcl --limits signoff/$(1).limits.toml --platform $(PLATFORM_DIR) \
-	$(if $(filter azov_rs,$(1)),--lef $(BUILD)/rs_ring/rs_ring.lef)
+	--crossing $(BUILD)/$(1)/reports/layer_use.rpt $(if $(filter azov_rs,$(1)),--lef $(BUILD)/rs_ring/rs_ring.lef)
 FLOORPLAN_PROBE_rs_ring := rw_in_data[0]
 FLOORPLAN_PROBE_azov_rs := rw0_in_data[0]
 

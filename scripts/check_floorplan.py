@@ -45,6 +45,21 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
+def read_lef_pins(path, macro):
+    """Centre and layer of each signal pin of one macro."""
+    with open(path) as handle:
+        text = handle.read()
+    body = re.search(rf"MACRO\s+{re.escape(macro)}\b(.*?)END\s+{re.escape(macro)}", text, re.S).group(1)
+    pins = {}
+    for match in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\s", body, re.S):
+        if "USE SIGNAL" not in match.group(2):
+            continue
+        shape = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", match.group(2))
+        x0, y0, x1, y1 = (float(v) for v in shape.groups()[1:])
+        pins[match.group(1)] = (shape.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
+    return pins
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -100,10 +115,10 @@ def read_def(path):
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if section:
         for entry in section.group(1).split(";"):
-            match = re.search(r"PLACEMENT.*?(?:PARTIAL\s+([\d.]+))?\s*RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+            match = re.search(r"PLACEMENT(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
             if match:
-                density = float(match.group(1)) if match.group(1) else 0.0
-                design["blockages"].append((density, [float(v) / units for v in match.groups()[1:]]))
+                kind = "soft" if "SOFT" in match.group(1) else "partial" if "PARTIAL" in match.group(1) else "hard"
+                design["blockages"].append((kind, [float(v) / units for v in match.groups()[1:]]))
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if section:
@@ -264,6 +279,20 @@ def trace_chains(design, settings, checker, first_bit, chains):
                   "scan enable tree", f"{reached} enable pins, largest fanout {worst} (at most {fanout})")
 
 
+def check_zones(design, settings, sizes, classes, checker):
+    """The hold-buffer zones beside the register file pins stay mostly free."""
+    limit = float(settings["hold_zone_density"])
+    zones = [box for kind, box in design["blockages"] if kind == "soft"]
+    macros = [c for c, value in design["components"].items() if classes.get(value[0]) == "BLOCK" and not value[0].startswith(settings.get("partition_master", "~"))]
+    checker.check(len(zones) == len(macros), "hold zones", f"{len(zones)} zones for {len(macros)} register files")
+    for box in zones:
+        zone_area = (box[2] - box[0]) * (box[3] - box[1])
+        used = sum(overlap(box, component_box(design, sizes, c)) for c, value in design["components"].items()
+                   if classes.get(value[0]) != "BLOCK")
+        checker.check(100.0 * used / zone_area <= limit, f"hold zone at {box[0]:.1f} {box[1]:.1f}",
+                      f"{100.0 * used / zone_area:.0f}% filled (at most {limit:.0f})")
+
+
 def check_partition(design, settings, limits, sizes, classes, checker):
     die = design["die"]
     margin = float(settings["core_margin"])
@@ -299,14 +328,7 @@ def check_partition(design, settings, limits, sizes, classes, checker):
                      and overlap(keepout, component_box(design, sizes, c)) > 1e-6]
         checker.check(orientation == expected and not intruders, f"macro {name}",
                       f"{orientation} (expected {expected}), {len(intruders)} cells inside its {halo} um keep-out")
-    for density, box in design["blockages"]:
-        if density <= 0:
-            continue
-        zone_area = (box[2] - box[0]) * (box[3] - box[1])
-        used = sum(overlap(box, component_box(design, sizes, c)) for c, value in components.items()
-                   if classes.get(value[0]) != "BLOCK")
-        checker.check(100.0 * used / zone_area <= density + 5.0, f"hold zone at {box[0]:.1f} {box[1]:.1f}",
-                      f"{100.0 * used / zone_area:.0f}% filled (at most {density:.0f})")
+    check_zones(design, settings, sizes, classes, checker)
 
     # pins: ring ports on their edge, straight across, band ports on the south edge
     ring_layers = settings["ring_layers"]
@@ -349,6 +371,103 @@ def check_partition(design, settings, limits, sizes, classes, checker):
     trace_chains(design, settings, checker, int(settings["scan_first_bit"]), int(settings["scan_chains"]))
 
 
+def check_top(design, settings, limits, sizes, classes, checker, partition_lef):
+    die = design["die"]
+    components = design["components"]
+    partition = settings["partition_master"]
+    partitions = sorted(name for name, value in components.items() if value[0] == partition)
+    boxes = {name: component_box(design, sizes, name) for name in partitions}
+    expected = settings["partition_orientations"]
+    checker.check(len(partitions) == len(expected), "partitions", f"{len(partitions)} placed, {len(expected)} planned")
+    for name, orientation in zip(partitions, expected):
+        found = ORIENTATIONS[components[name][3]]
+        checker.check(found == orientation, f"partition {name}", f"{found} (expected {orientation})")
+
+    # outline and channels
+    ratio = (die[3] - die[1]) / (die[2] - die[0])
+    checker.check(abs(ratio - float(settings["aspect"])) < 0.02, "outline", f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {ratio:.3f} tall to wide")
+    limit = float(settings["max_channel"])
+    north, south = boxes[partitions[0]], boxes[partitions[-1]]
+    channels = {"north strip": die[3] - north[3], "south strip": south[1] - die[1]}
+    for name, box in boxes.items():
+        channels[f"west of {name}"] = box[0] - die[0]
+        channels[f"east of {name}"] = die[2] - box[2]
+    channels[f"between {partitions[0]} and {partitions[1]}"] = boxes[partitions[0]][1] - boxes[partitions[1]][3]
+    channels[f"between {partitions[2]} and {partitions[3]}"] = boxes[partitions[2]][1] - boxes[partitions[3]][3]
+    for name, width in channels.items():
+        checker.check(0 < width <= limit + 0.001, f"channel {name}", f"{width:.3f} um (at most {limit:.0f})")
+    band = (boxes[partitions[1]][0], boxes[partitions[2]][3], boxes[partitions[1]][2], boxes[partitions[1]][1])
+
+    # register files in the band, turned by side, keep-outs free
+    halo = float(settings["macro_halo"])
+    middle = (die[0] + die[2]) / 2
+    macros = [name for name, value in components.items() if classes.get(value[0]) == "BLOCK" and value[0] != partition]
+    for name in sorted(macros):
+        box = component_box(design, sizes, name)
+        orientation = ORIENTATIONS[components[name][3]]
+        centre = (box[0] + box[2]) / 2
+        wanted = settings["west_orientation"] if centre <= middle else settings["east_orientation"]
+        if abs(centre - middle) < 1.0:
+            wanted = orientation
+        inside = box[0] >= band[0] and box[2] <= band[2] and box[1] >= band[1] and box[3] <= band[3]
+        keepout = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        intruders = [c for c, value in components.items() if classes.get(value[0]) != "BLOCK"
+                     and overlap(keepout, component_box(design, sizes, c)) > 1e-6]
+        checker.check(orientation == wanted and inside and not intruders, f"macro {name}",
+                      f"{orientation} (expected {wanted}), {'in' if inside else 'outside'} the band, {len(intruders)} cells in its keep-out")
+    check_zones(design, settings, sizes, classes, checker)
+
+    # pins: ring ports in line with their partition pin, the rest on their edges
+    lef_pins = read_lef_pins(partition_lef, partition)
+    wrong = []
+    for name, (layer, x, y) in design["pins"].items():
+        edge = edge_of(design, x, y)
+        ring = re.match(r"^(rw|re)(\d)_(.*)$", name)
+        if ring:
+            instance = partitions[int(ring.group(2))]
+            pin_layer, px, py = lef_pins[f"{ring.group(1)}_{ring.group(3)}"]
+            master, ix, iy, orient = components[instance]
+            top_y = iy + py if orient == "N" else iy + sizes[partition][1] - py
+            if edge != ("west" if ring.group(1) == "rw" else "east") or layer != pin_layer or abs(top_y - y) > 0.001:
+                wrong.append(f"{name} on the {edge} edge at y {y:.3f} on {layer}, its partition pin at {top_y:.3f} on {pin_layer}")
+            continue
+        if any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["clock_ports"]):
+            ok = edge == "west" and band[1] <= y <= band[3]
+        elif any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["fill_north_ports"]):
+            ok = edge == "north" and not (north[0] < x < north[2])
+        elif any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["fill_south_ports"]):
+            ok = edge == "south" and not (north[0] < x < north[2])
+        elif any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["north_ports"]):
+            ok = edge == "north"
+        elif any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["south_ports"]):
+            ok = edge == "south"
+        else:
+            ok = False
+        if not ok:
+            wrong.append(f"{name} on the {edge} edge at {x:.2f} {y:.2f}")
+    checker.check(not wrong, "pin sides", f"{len(design['pins'])} pins, {len(wrong)} misplaced" + (f", such as {wrong[0]}" if wrong else ""))
+
+    # routing layers
+    top = limits["routing"]["top_layer"]
+    checker.check(settings["max_routing_layer"] == top, "routing layers",
+                  f"signals {settings['min_routing_layer']} to {settings['max_routing_layer']} (limit {top})")
+    high = [layer for layer, x, y in design["pins"].values() if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top)]
+    checker.check(not high, "pin layers", f"{len(high)} pins above {top}")
+
+    trace_chains(design, settings, checker, int(settings["scan_first_bit"]), int(settings["scan_chains"]))
+
+
+def check_crossing(report, settings, checker):
+    """Use of the crossing layer over the inner partitions, from the global route's report."""
+    limit = float(settings.get("max_crossing_use", 100))
+    lines = open(report).read().splitlines() if os.path.exists(report) else []
+    checker.check(len(lines) == len(settings["crossing_regions"]), "crossing report", f"{len(lines)} regions in {report}")
+    for line in lines:
+        match = re.match(r"(\S+) use over (\S+): ([\d.]+)%.*?by (\d+) tracks", line)
+        checker.check(match is not None and float(match.group(3)) <= limit and match.group(4) == "0",
+                      f"{match.group(1)} over {match.group(2)}" if match else "crossing line", line.split(": ", 1)[-1])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -359,6 +478,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--move-pin", help="move this pin across the die first, to see the check fail")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--crossing", help="layer use report of the global route")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -379,7 +499,9 @@ def main():
     if arguments.level == "rs_ring":
         check_partition(design, settings, limits, sizes, classes, checker)
     else:
-        check_top(design, settings, limits, sizes, classes, checker)
+        check_top(design, settings, limits, sizes, classes, checker, arguments.lef[0])
+    if arguments.crossing and settings.get("crossing_regions"):
+        check_crossing(arguments.crossing, settings, checker)
     print(f"check_floorplan: {arguments.level} {'FAIL' if checker.failures else 'PASS'}, {checker.failures} failed")
     return 1 if checker.failures else 0
 

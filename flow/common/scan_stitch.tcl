@@ -64,23 +64,50 @@ proc clock_domain {inst} {
   error "scan_stitch: no clock port found for [$inst getName]"
 }
 
-# flops by domain
+# Flops by domain, and within a domain by cluster: a gap in x wider than
+# scan_cluster_gap parts the clusters, so no chain runs across an empty stretch.
+# A cluster too small for a chain of its own joins its nearest neighbour.
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^SDF} [[$inst getMaster] getName]]} {
     dict lappend domains [clock_domain $inst] $inst
   }
 }
+set clusters [dict create]
+dict for {domain flops} $domains {
+  set placed [lsort -real -index 0 [lmap inst $flops {list {*}[centre $inst] $inst}]]
+  set part 0
+  set parts [dict create]
+  set last [lindex $placed 0 0]
+  foreach member $placed {
+    if {[lindex $member 0] - $last > $scan_cluster_gap} {
+      incr part
+    }
+    set last [lindex $member 0]
+    dict lappend parts $part $member
+  }
+  dict for {part members} $parts {
+    if {[llength $members] < $scan_cluster_min && [dict size $parts] > 1} {
+      set others [lmap key [dict keys $parts] {expr {$key == $part ? [continue] : $key}}]
+      set neighbour [lindex [lsort -integer -command {apply {{a b} {upvar part part; expr {abs($a - $part) - abs($b - $part)}}}} $others] 0]
+      dict set parts $neighbour [lsort -real -index 0 [concat [dict get $parts $neighbour] $members]]
+      dict unset parts $part
+    }
+  }
+  dict for {part members} $parts {
+    dict set clusters "$domain $part" $members
+  }
+}
 
-# Each domain gets enough chains for the length limit, and the spare chain
-# inputs go to whichever domain then has the longest chains.
+# Each cluster gets enough chains for the length limit, and the spare chain
+# inputs go to whichever cluster then has the longest chains.
 set bits {}
 for {set bit $scan_first_bit} {$bit < $scan_first_bit + $scan_chains} {incr bit} {
   lappend bits $bit
 }
 set chain_counts [dict create]
-dict for {domain flops} $domains {
-  dict set chain_counts $domain [expr {int(ceil(double([llength $flops]) / $scan_max_length))}]
+dict for {cluster members} $clusters {
+  dict set chain_counts $cluster [expr {int(ceil(double([llength $members]) / $scan_max_length))}]
 }
 set used [tcl::mathop::+ {*}[dict values $chain_counts]]
 if {$used > $scan_chains} {
@@ -89,25 +116,21 @@ if {$used > $scan_chains} {
 for {} {$used < $scan_chains} {incr used} {
   set longest ""
   set longest_length 0
-  dict for {domain flops} $domains {
-    set length [expr {double([llength $flops]) / [dict get $chain_counts $domain]}]
+  dict for {cluster members} $clusters {
+    set length [expr {double([llength $members]) / [dict get $chain_counts $cluster]}]
     if {$length > $longest_length} {
-      set longest $domain
+      set longest $cluster
       set longest_length $length
     }
   }
   dict incr chain_counts $longest
 }
 
-# Split each domain into strips of equal count by x.
+# Split each cluster into strips of equal count by x.
 set groups {}
-dict for {domain flops} $domains {
-  set placed {}
-  foreach inst $flops {
-    lappend placed [list {*}[centre $inst] $inst]
-  }
-  set placed [lsort -real -index 0 $placed]
-  set count [dict get $chain_counts $domain]
+dict for {cluster placed} $clusters {
+  set domain [lindex $cluster 0]
+  set count [dict get $chain_counts $cluster]
   set size [expr {double([llength $placed]) / $count}]
   for {set i 0} {$i < $count} {incr i} {
     set members [lrange $placed [expr {int(round($i * $size))}] [expr {int(round(($i + 1) * $size)) - 1}]]
@@ -144,10 +167,17 @@ foreach group $groups port $ports {
   }
   set chain [lmap member $chain {lindex $member 2}]
 
-  # A chain must not end on the first stage of a synchronizer.
-  if {[string match $sync_first_stage_pattern [[lindex $chain end] getName]]} {
-    set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+  # A chain must not end on the first stage of a synchronizer, so the last
+  # flop that is none moves to the end.
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match $sync_first_stage_pattern [[lindex $chain $last] getName]]} {
+      break
+    }
   }
+  if {$last < 0} {
+    error "scan_stitch: chain $bit holds only first synchronizer stages"
+  }
+  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
   # scan input to the first flop
   set input [$block findBTerm "$scan_in_port\[$bit\]"]

@@ -70,6 +70,23 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
 }
 
+# The kit's tracks, with the offsets of some layers moved.
+proc make_layout_tracks {} {
+  global platform_dir track_y_offsets
+  source $platform_dir/openRoad/make_tracks.tcl
+  set block [ord::get_db_block]
+  foreach {name offset} $track_y_offsets {
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $name]]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set x_step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set y_step [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $name -x_offset [micron [expr {[lindex $xs 0] % $x_step}]] -x_pitch [micron $x_step] \
+      -y_offset $offset -y_pitch [micron $y_step]
+  }
+}
+
 proc set_layers {} {
   global min_routing_layer max_routing_layer min_clock_layer routing_adjustment dont_use_cells last_resort_cells
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -74,7 +74,7 @@ puts [format "floorplan: core %.3f x %.3f um, %d rows" $core_width $core_height 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site [$site getName]
-source $platform_dir/openRoad/make_tracks.tcl
+make_layout_tracks
 set_layers
 
 source flow/rs_ring/pins.tcl

@@ -106,8 +106,8 @@ foreach entry $macros {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 
-  # Hold buffers for the register file's inputs will stand in this zone on
-  # its pin side, which stops short of the row ends so that it holds no end cap.
+  # Hold buffers for the register file's inputs will stand in this zone on its
+  # pin side, which global placement leaves empty and which stops short of the row ends.
   if {$west} {
     set zone_end [expr {$core_x0 + floor(($x - $macro_halo - $core_x0) / $site_width) * $site_width - $endcap_width - $site_width}]
     set zone [list [expr {$zone_end - $hold_zone_width}] $y $zone_end [expr {$y + $macro_height}]]
@@ -115,7 +115,7 @@ foreach entry $macros {
     set zone_start [expr {$core_x0 + ceil(($x + $macro_width + $macro_halo - $core_x0) / $site_width) * $site_width + $endcap_width + $site_width}]
     set zone [list $zone_start $y [expr {$zone_start + $hold_zone_width}] [expr {$y + $macro_height}]]
   }
-  create_blockage -region $zone -max_density $hold_zone_density
+  create_blockage -region $zone -soft
   puts [format "macros: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
   incr slot
 }

@@ -20,6 +20,11 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 
+# M6 tracks take the offset of the M4 tracks. With the kit's offsets no
+# partition mirrored about x could have both its M4 and M6 ring pins on the
+# top's tracks, since mirroring flips the 4 nm between the two grids.
+set track_y_offsets {M6 0.012}
+
 # pins
 set band_layer M5
 set ring_layers {M4 M6}
@@ -54,6 +59,10 @@ set min_clock_layer M4
 set routing_adjustment 0.25
 set place_density 0.60
 set setup_margin 0.0
+
+# global route report
+set crossing_layer M6
+set crossing_regions {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # SLVT is the leakage budget's scarce flavour. Placement and the first setup
@@ -67,6 +76,8 @@ set scan_out_port scan_out
 set scan_first_bit 0
 set scan_chains 14
 set scan_max_length 250
+set scan_cluster_gap 20.0
+set scan_cluster_min 50
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1*}

@@ -1,0 +1,98 @@
+# azov_rs layout settings
+
+# views
+set partition_master rs_ring
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef build/rs_ring/rs_ring.lef]
+set macro_libs [dict create]
+foreach c {slow fast typical} {
+  dict set macro_libs $c [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib build/rs_ring/rs_ring_$c.lib]
+}
+
+# floorplan
+# Height over width is 3:2, from the tile pitch. The band takes what the
+# partitions, strips and channels leave.
+set aspect 1.5
+set side_channel 12.0
+set strip 12.0
+set inner_channel 6.48
+set core_margin 0.54
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# M6 tracks take the offset of the M4 tracks. With the kit's offsets no
+# partition mirrored about x could have both its M4 and M6 ring pins on the
+# top's tracks, since mirroring flips the 4 nm between the two grids.
+set track_y_offsets {M6 0.012}
+set max_channel 12.0
+
+# partitions, north to south, with the south pair mirrored so that every
+# band side faces the band
+set partition_pattern {u_ring*}
+set partition_orientations {R0 R0 MX MX}
+set partition_halo 0.54
+
+# pins
+set edge_layers {M5 M7}
+set side_layers {M4 M6}
+set corner_keepout 1.5
+set clock_ports {fab_clk fill_clk reg_clk fab_rst_n fill_rst_n reg_rst_n}
+set north_ports {reg_* strap_* scan_*}
+set south_ports {tile_*}
+set fill_north_ports {fill_n_*}
+set fill_south_ports {fill_s_*}
+
+# The supply drops through M7 at these offsets from the centre line, over
+# the partitions and the band alike, so no M7 signal pin may sit in them.
+set supply_columns {-75.0 -25.0 25.0 75.0}
+set supply_column_width 3.0
+
+# macros
+set west_orientation R0
+set east_orientation MY
+set macro_halo 1.0
+set hold_zone_width 5.0
+set hold_zone_density 50
+set min_row_width 10.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m8_strap_width 1.6
+set m8_strap_pitch 25.0
+set m9_strap_width 1.6
+set m9_strap_pitch 25.0
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set routing_adjustment 0.25
+set place_density 0.50
+set setup_margin 0.0
+
+# global route report
+set crossing_layer M7
+set crossing_regions {u_ring1 u_ring2}
+set max_crossing_use 78.0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set last_resort_cells {*_ASAP7_75t_SL}
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_bit 56
+set scan_chains 16
+set scan_max_length 250
+set scan_cluster_gap 20.0
+set scan_cluster_min 50
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set sync_first_stage_pattern {*stage1*}
