@@ -92,12 +92,15 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-rs_ring
 
-# Pictures of the placed levels
-PICTURE_WIDTH ?= 1200
+# Pictures of the placed levels. The layout is drawn large, where the cells
+# still show, and then scaled down.
+PICTURE_WIDTH ?= 900
+PICTURE_DRAW_WIDTH ?= 2400
 runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	$(call layout_env,$*) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD_EXE) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	$(call layout_env,$*) DEF_FILE=$< IMAGE_FILE=$(BUILD)/$*/placed_full.png IMAGE_WIDTH=$(PICTURE_DRAW_WIDTH) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	convert $(BUILD)/$*/placed_full.png -resize $(PICTURE_WIDTH)x -strip -colors 32 PNG8:$@
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
