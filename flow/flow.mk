@@ -19,7 +19,8 @@ stage_scripts_6_place_detail = flow/common/place_detail.tcl
 
 # What each level reads beside its netlist
 LAYOUT_INPUTS_rs_ring :=
-LAYOUT_INPUTS_azov_rs := $(BUILD)/rs_ring/rs_ring.lef $(foreach corner,$(CORNERS),$(BUILD)/rs_ring/rs_ring_$(corner).lib)
+VIEWS := $(BUILD)/rs_ring/views
+LAYOUT_INPUTS_azov_rs := $(VIEWS)/rs_ring.lef $(foreach corner,$(CORNERS),$(VIEWS)/rs_ring_$(corner).lib)
 
 layout_env = THREADS=$(THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc
 
@@ -60,22 +61,23 @@ $(BUILD)/rs_ring/abstract.stamp: FORCE $(BUILD)/rs_ring/6_place_detail.odb
 	@$(STAMP) $@ -s "$(PNR_VERSION)" $(BUILD)/rs_ring/6_place_detail.odb flow/rs_ring/abstract.tcl \
 		$(COMMON_FLOW) flow/settings/rs_ring.tcl $(SDC_rs_ring)
 
-$(BUILD)/rs_ring/rs_ring_%.lib: private THREADS = 4
-$(BUILD)/rs_ring/rs_ring_%.lib: $(BUILD)/rs_ring/abstract.stamp
+$(VIEWS)/rs_ring_%.lib: private THREADS = 4
+$(VIEWS)/rs_ring_%.lib: $(BUILD)/rs_ring/abstract.stamp
+	@mkdir -p $(@D)
 	@echo "partition view, $* corner, log in $(BUILD)/rs_ring/abstract_$*.log"
-	@$(call layout_env,rs_ring) CORNER=$* SDC_IDEAL_DRIVERS=1 $(PNR_CMD) flow/rs_ring/abstract.tcl \
+	@$(call layout_env,rs_ring) VIEW_DIR=$(VIEWS) CORNER=$* SDC_IDEAL_DRIVERS=1 $(PNR_CMD) flow/rs_ring/abstract.tcl \
 		> $(BUILD)/rs_ring/abstract_$*.log 2>&1 || { tail -n 20 $(BUILD)/rs_ring/abstract_$*.log; exit 1; }
 
-$(BUILD)/rs_ring/rs_ring.lef: $(BUILD)/rs_ring/rs_ring_slow.lib
+$(VIEWS)/rs_ring.lef: $(VIEWS)/rs_ring_slow.lib
 
 .PHONY: abstract-rs_ring
-abstract-rs_ring: $(BUILD)/rs_ring/rs_ring.lef $(foreach corner,$(CORNERS),$(BUILD)/rs_ring/rs_ring_$(corner).lib)
+abstract-rs_ring: $(LAYOUT_INPUTS_azov_rs)
 
 # Placed design held to the floorplan and scan targets. The check runs a
 # second time with a ring pin moved to the far edge, and must fail there.
 floorplan_check = python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/placed.def \
 	--settings flow/settings/$(1).tcl --limits signoff/$(1).limits.toml --platform $(PLATFORM_DIR) \
-	--crossing $(BUILD)/$(1)/reports/layer_use.rpt $(if $(filter azov_rs,$(1)),--lef $(BUILD)/rs_ring/rs_ring.lef)
+	--crossing $(BUILD)/$(1)/reports/layer_use.rpt $(if $(filter azov_rs,$(1)),--lef $(VIEWS)/rs_ring.lef)
 FLOORPLAN_PROBE_rs_ring := rw_in_data[0]
 FLOORPLAN_PROBE_azov_rs := rw0_in_data[0]
 

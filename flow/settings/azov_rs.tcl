@@ -2,10 +2,10 @@
 
 # views
 set partition_master rs_ring
-set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef build/rs_ring/rs_ring.lef]
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef [file dirname $build_dir]/rs_ring/views/rs_ring.lef]
 set macro_libs [dict create]
 foreach c {slow fast typical} {
-  dict set macro_libs $c [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib build/rs_ring/rs_ring_$c.lib]
+  dict set macro_libs $c [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib [file dirname $build_dir]/rs_ring/views/rs_ring_$c.lib]
 }
 
 # floorplan
