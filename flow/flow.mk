@@ -1,12 +1,8 @@
 # Layout of both levels, included by the Makefile
-#
-# Each stage is one script that reads the database of the stage before and
-# saves its own, so an edit reruns only the stages from the one it touches.
 
 LAYOUT_THREADS ?= 8
 OPENROAD_EXE ?= openroad
 CORNERS := slow fast typical
-STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
 COMMON_FLOW := flow/common/setup.tcl
 
 # Scripts of each stage, the first of them run
@@ -15,7 +11,7 @@ stage_scripts_2_pdn = flow/$(1)/pdn.tcl
 stage_scripts_3_scan_swap = flow/common/scan_swap.tcl
 stage_scripts_4_place_global = flow/common/place_global.tcl
 stage_scripts_5_scan_stitch = flow/common/scan_stitch.tcl
-stage_scripts_6_place_detail = flow/common/place_detail.tcl
+stage_scripts_6_place_detail = flow/common/place_detail.tcl flow/common/crossing_report.tcl
 
 # What each level reads beside its netlist
 LAYOUT_INPUTS_rs_ring :=
@@ -24,7 +20,9 @@ LAYOUT_INPUTS_azov_rs := $(VIEWS)/rs_ring.lef $(foreach corner,$(CORNERS),$(VIEW
 
 layout_env = THREADS=$(THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc
 
-# stage $(2) of level $(1), after stage $(3)
+# Stage $(2) of level $(1), after stage $(3). Each stage reads the database
+# of the one before and saves its own, so an edit reruns the stages from the
+# one it touches onwards.
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: FORCE $(3) $(LAYOUT_INPUTS_$(1))
 	@mkdir -p $$(@D)
