@@ -14,13 +14,14 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 
-# The cells of the paths still late take their SLVT twins, same size and
-# footprint. Repair would spread SLVT far wider, so it does not run again.
+# The cells of the paths still within the setup margin take their SLVT
+# twins, same size and footprint. Repair would spread SLVT far wider, so it
+# does not run again.
 set db [ord::get_db]
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL"} {

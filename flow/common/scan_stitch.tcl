@@ -179,13 +179,19 @@ foreach group $groups port $ports {
   }
   set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
-  # scan input to the first flop
+  # The scan input reaches the first flop through a port buffer, as every other input does.
   set input [$block findBTerm "$scan_in_port\[$bit\]"]
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "$scan_in_port\[$bit\]"]
-    $input connect $net
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "$scan_in_port\[$bit\]"]
+    $input connect $port_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$bit"]
+  set net [odb::dbNet_create $block "scan_in_buffer_$bit"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [dbu [port_x "$scan_in_port\[$bit\]"]] [dbu [port_y "$scan_in_port\[$bit\]"]]
+  $buffer setPlacementStatus PLACED
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]

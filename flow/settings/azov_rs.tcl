@@ -75,7 +75,8 @@ set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
 set place_density 0.50
-set setup_margin 0.0
+# Setup repair aims 20 ps past zero, which the detours of the global route take back.
+set setup_margin 20.0
 
 # global route report
 set crossing_layer M7
