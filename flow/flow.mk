@@ -104,3 +104,7 @@ runs/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+
+# Clock tree, routing, finishing and views of each level
+-include flow/backend_rs_ring.mk
+-include flow/backend_azov_rs.mk
