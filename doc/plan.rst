@@ -238,6 +238,15 @@ Size
 set the parameter to bring the stop nearest 97,000 cells. If no setting comes
 near, the estimate is corrected instead.
 
+The first synthesis (run ``synth1``) gave 14,079 cells per partition and
+19,247 in the top, port buffers included, so the stop holds about 75,600
+cells. Two and three paths gave about 76,100 and 77,900, because fewer paths
+add a path allocation ahead of the crossbar. No setting comes near 97,000, so
+``LC_PATHS`` stays at 4, the fastest, and the planned size is corrected to
+about 76,000 cells. The partition's cells took about 1,690 um2, half of the
+estimate below, which is why its utilization ends below target (section
+Floorplan).
+
 SLVT cells may make up at most 28% of the cells of the stop, which is its
 leakage budget. The partitions start without them.
 
@@ -286,7 +295,7 @@ are those of the RTL.
      - 2
    * - ``scan_``
      - band
-     - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``scan_en``, ``scan_in[13:0]``, ``scan_out[13:0]``
      - 25
    * - clock and reset
      - band, at the centre
@@ -547,36 +556,37 @@ mixes clock domains, and every chain has its own ``scan_in`` and
 
    * - level
      - domain
-     - flops (estimate)
+     - flops (first synthesis)
      - chains
+     - flops per chain (first placement)
    * - ``rs_ring``
      - ``fab_clk``
-     - 2,500
-     - 12
+     - 3,193
+     - 14
+     - 228 to 229
    * - ``azov_rs``
      - ``fab_clk``
-     - 1,530
-     - 8
+     - about 1,970
+     - 9
+     - up to 220
    * - ``azov_rs``
      - ``fill_clk``
      - 1,026
-     - 5
+     - 6
+     - 171
    * - ``azov_rs``
      - ``reg_clk``
      - 40
      - 1
+     - 40
 
-The fill domain needs five chains (1,026 / 250 = 4.1), and the top's 14
-chains with the partitions' 4 x 12 make the 62 scan bits of the interface
-specification, section Scan.
-
-Note that the RTL as written holds more flops than the estimate: 3,086 in a
-partition and about 3,000 in the top, of which about 1,940 are on
-``fab_clk``. The top still fits, with its eight ``fab_clk`` chains 97% full.
-A partition does not, because 12 chains take at most 3,000 flops. This is
-settled at the first synthesis, either by bringing a partition under 3,000
-flops or by a thirteenth chain per partition, which widens the scan ports in
-the interface specification.
+The partition holds more flops than the first estimate of 2,500, mainly the
+registered room and reservation state, the syndrome register beside the eject
+register and the queues' prefetch registers. Twelve chains would take at most
+3,000, so the partition has 14 chains and the top 16 of its own, which make
+the 72 scan bits of the interface specification, section Scan. The figures in
+the last column come from run ``place1`` (runs, First placement of both
+levels).
 
 Functional ECO
 --------------
