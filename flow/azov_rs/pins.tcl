@@ -131,9 +131,42 @@ spread_pins [lrange $fill_north $half end] $east_slots $die_y1 1
 spread_pins [lrange $fill_south 0 [expr {$half - 1}]] $west_slots $die_y0 1
 spread_pins [lrange $fill_south $half end] $east_slots $die_y0 1
 
-# Register, strap and scan ports spread across the north strip.
-set slots [slots_on [lindex $edge_layers 0] [expr {$partition_x0 + $corner_keepout}] [expr {$partition_x1 - $corner_keepout}] $windows]
-spread_pins [lsort -dictionary [dict get $groups north]] $slots $die_y1 1
+# Register, strap and scan ports on the north strip. A port that feeds the
+# partitions stands above the partition pin it reaches, because the pins of
+# u_ring3 lie about 300 um south and every micron sideways adds to that.
+# Straps that reach no partition stand at the middle, and the others keep an
+# even spread in name order. Crowded pins slide east onto free tracks.
+set north [lsort -dictionary [dict get $groups north]]
+set tracks [outside_windows [track_positions [lindex $edge_layers 0] [expr {$partition_x0 + $corner_keepout}] \
+  [expr {$partition_x1 - $corner_keepout}]] $windows]
+set step [expr {double([llength $tracks]) / [llength $north]}]
+set wanted {}
+set index 0
+foreach name $north {
+  set target [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+  if {[string match strap_* $name]} {
+    set target $middle
+  }
+  set iterm [partition_pin [$block findBTerm $name]]
+  if {$iterm ne "NULL"} {
+    set box [$iterm getBBox]
+    set target [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  lappend wanted [list $target $name]
+  incr index
+}
+set index 0
+foreach entry [lsort -real -index 0 $wanted] {
+  lassign $entry target name
+  while {$index < [llength $tracks] && [lindex $tracks $index] < $target - 5.0} {
+    incr index
+  }
+  if {$index >= [llength $tracks]} {
+    error "pins: no track left on the north edge for $name"
+  }
+  place_pin -pin_name $name -layer [lindex $edge_layers 0] -location [list [lindex $tracks $index] $die_y1] -force_to_die_boundary
+  incr index 2
+}
 
 # Each tile bit leaves the south edge under the partition pins of its bit, the
 # others in order beside the middle. Crowded pins slide east onto free tracks.
