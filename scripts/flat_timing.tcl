@@ -1,0 +1,246 @@
+# Flat timing of the stop, every partition copy linked in with its own parasitics
+
+# inputs
+set platform_dir $::env(PLATFORM_DIR)
+set top $::env(FLAT_TOP)
+set netlists $::env(FLAT_NETLISTS)
+set macros $::env(FLAT_MACROS)
+set blocks $::env(FLAT_BLOCKS)
+set top_spef_dir $::env(FLAT_TOP_SPEF)
+set block_spef_dir $::env(FLAT_BLOCK_SPEF)
+set modes $::env(FLAT_MODES)
+set corners $::env(FLAT_CORNERS)
+set out_dir $::env(FLAT_OUT)
+set pending_file $::env(FLAT_PENDING)
+set skew_clock fab_clk
+file mkdir $out_dir
+file delete $out_dir/summary.tsv $out_dir/arrivals_$skew_clock.tsv
+
+# kit views
+# The register files have a typical view only, which each corner reads last
+# because it is in ns and pF.
+define_corners {*}$corners
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform_dir/lef/$macro.lef
+}
+set corner_tags {slow SS fast FF typical TT}
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+
+# The top's parasitics of one corner, then each partition copy's under its
+# instance. Without folders the netlists are timed with no wires, which
+# serves only to try the script on placed netlists.
+proc read_parasitics {corner} {
+  global top_spef_dir block_spef_dir blocks
+  if {$top_spef_dir eq "" && $block_spef_dir eq ""} {
+    return "none"
+  }
+  foreach dir [list $top_spef_dir $block_spef_dir] {
+    if {![file readable $dir/$corner.spef]} {
+      error "flat_timing: no parasitics $dir/$corner.spef"
+    }
+  }
+  read_spef -corner $corner $top_spef_dir/$corner.spef
+  foreach block $blocks {
+    read_spef -corner $corner -path $block $block_spef_dir/$corner.spef
+  }
+  return "extracted"
+}
+
+# Worst endpoint and slack of a report in end format. A report with no path
+# is an error, since the stop has paths of every kind asked for.
+proc worst_end {report} {
+  set worst {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> endpoint slack]} {
+      if {$worst eq "" || $slack < [lindex $worst 1]} {
+        set worst [list $endpoint $slack]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "flat_timing: no path in the report:\n$report"
+  }
+  return $worst
+}
+
+proc block_cells {names} {
+  set cells {}
+  foreach name $names {
+    lappend cells {*}[get_cells $name/*]
+  }
+  return $cells
+}
+
+# rows of the summary: check mode corner slack_ps endpoint
+set rows {}
+set parasitics ""
+
+foreach mode $modes {
+  # Linking afresh clears the constraints and parasitics of the last mode.
+  link_design $top
+  foreach corner $corners {
+    set parasitics [read_parasitics $corner]
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/${top}_$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      report_checks -path_delay $delay -scenes $corner -group_path_count 5 -fields {slew capacitance} \
+        -digits 1 > $out_dir/${mode}_${corner}_$check.rpt
+      with_output_to_variable ends {
+        report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end -digits 1
+      }
+      lappend rows [list $check $mode $corner {*}[lreverse [worst_end $ends]]]
+    }
+  }
+
+  # paths between partitions
+  # Lane changes and the merge's pops join partitions in functional mode
+  # only. No scan path does.
+  if {$mode ne "func"} {
+    continue
+  }
+  foreach block $blocks {
+    set targets [block_cells $block]
+    set sources [block_cells [lsearch -all -inline -not -exact $blocks $block]]
+    foreach corner $corners {
+      foreach {check delay} {setup max hold min} {
+        with_output_to_variable ends {
+          report_checks -path_delay $delay -scenes $corner -from $sources -to $targets -format end -digits 1
+        }
+        lappend rows [list between_$check $mode $corner {*}[lreverse [worst_end $ends]]]
+      }
+    }
+  }
+
+  # fabric clock arrivals
+  # Register files are left out, since they are no registers of the tree.
+  set arrivals [open $out_dir/arrivals_$skew_clock.tsv w]
+  puts $arrivals "corner\tpin\tearly_ps\tlate_ps"
+  foreach pin [all_registers -rise_clock $skew_clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects [get_pins $name]] ref_name]
+    if {$cell in $macros} {
+      continue
+    }
+    foreach corner $corners {
+      with_output_to_variable text {
+        report_arrival -scene $corner -digits 2 $pin
+      }
+      if {![regexp "\\($skew_clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+        error "flat_timing: no rising arrival of $skew_clock at $name:\n$text"
+      }
+      puts $arrivals "$corner\t$name\t$early\t$late"
+    }
+  }
+  close $arrivals
+
+  # probe
+  # The first partition's cells are made half as slow again. Its paths must
+  # then fail at the first corner, and read worse than before. Partitions
+  # linked as empty boxes would show no change.
+  if {[info exists ::env(FLAT_PROBE)] && $::env(FLAT_PROBE)} {
+    set slowed [block_cells [lindex $blocks 0]]
+    set corner [lindex $corners 0]
+    with_output_to_variable ends {
+      report_checks -path_delay max -scenes $corner -to $slowed -format end -digits 1
+    }
+    set before [lindex [worst_end $ends] 1]
+    set_timing_derate -late 1.5 -cell_delay $slowed
+    with_output_to_variable ends {
+      report_checks -path_delay max -scenes $corner -to $slowed -format end -digits 1
+    }
+    lassign [worst_end $ends] endpoint after
+    lappend rows [list probe $mode $corner $after $endpoint $before]
+    set_timing_derate -late 1.05 -cell_delay $slowed
+  }
+}
+
+set summary [open $out_dir/summary.tsv w]
+puts $summary "check\tmode\tcorner\tslack_ps\tendpoint"
+foreach row $rows {
+  puts $summary [join [lrange $row 0 4] "\t"]
+}
+close $summary
+
+# verdicts
+# A row of the pending list under flat_timing_CHECK_MODE or flat_timing_CHECK
+# makes a miss open. A row under which nothing fails is stale and fails.
+set pending {}
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  while {[gets $handle line] >= 0} {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match #* $key] && [string first : $key] < 0} {
+      dict set pending $key [string trim [string range [string trim $line] [string length $key] end]]
+    }
+  }
+  close $handle
+}
+
+set failures 0
+set keys_failing {}
+set keys_used {}
+foreach row $rows {
+  lassign $row check mode corner slack endpoint
+  set ok [expr {$slack >= 0}]
+  if {$check eq "probe"} {
+    continue
+  }
+  set verdict [expr {$ok ? "PASS" : "FAIL"}]
+  foreach key [list flat_timing_${check}_$mode flat_timing_$check] {
+    if {[dict exists $pending $key]} {
+      dict set keys_used $key 1
+      if {!$ok} {
+        set verdict OPEN
+        dict set keys_failing $key 1
+        append endpoint " (pending: [dict get $pending $key])"
+      }
+      break
+    }
+  }
+  puts "$verdict  $check $mode $corner: $slack ps at $endpoint"
+  incr failures [expr {$verdict eq "FAIL"}]
+}
+foreach key [dict keys $keys_used] {
+  if {![dict exists $keys_failing $key]} {
+    puts "STALE  $key: listed in $pending_file, and nothing under it fails"
+    incr failures
+  }
+}
+
+# The probe must miss, whatever the pending list says.
+if {[info exists ::env(FLAT_PROBE)] && $::env(FLAT_PROBE)} {
+  set probe [lsearch -inline -index 0 $rows probe]
+  lassign $probe check mode corner after endpoint before
+  if {$probe eq "" || $after >= 0 || $after >= $before} {
+    puts "FAIL  probe: a slowed partition went unseen"
+    incr failures
+  } else {
+    puts "PASS  probe: the slowed partition reads $after ps at $corner, against $before ps"
+  }
+}
+puts "parasitics: $parasitics"
+puts "flat_timing: $top [expr {$failures ? "FAIL" : "PASS"}], $failures failed"
+exit [expr {$failures ? 1 : 0}]
