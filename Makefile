@@ -173,3 +173,4 @@ cells: $(foreach level,$(LEVELS),cells-$(level))
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+-include flow/checks.mk

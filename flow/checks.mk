@@ -1,0 +1,172 @@
+# The project's own sign-off checks, which the sign-off command leaves out,
+# and make signoff, which builds every level and runs both
+
+CHECKS := $(BUILD)/checks
+PARTITION := rs_ring
+PARTITION_COPIES := u_ring0 u_ring1 u_ring2 u_ring3
+CHECK_CORNERS := slow fast typical
+PENDING := signoff/pending
+
+include tools/checks.mk
+
+# Inputs
+# The checks read the final netlists, layouts and parasitics that sign-off
+# writes for each level. CHECK_SOURCE=placed points them at the placed
+# levels instead, with no parasitics, to try a check before routing.
+CHECK_SOURCE ?= signoff
+ifeq ($(CHECK_SOURCE),placed)
+check_netlist = $(BUILD)/$(1)/placed.v
+check_def = $(BUILD)/$(1)/placed.def
+check_spef_dir =
+else
+check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_def = $(BUILD)/signoff/$(1)/layout/final.def
+check_spef_dir = $(BUILD)/signoff/$(1)/parasitics
+endif
+check_spefs = $(if $(call check_spef_dir,$(1)),$(foreach corner,$(CHECK_CORNERS),$(call check_spef_dir,$(1))/$(corner).spef))
+
+# Flat timing
+# Both levels' netlists linked under the top, every mode and corner, with a
+# probe that slows one partition and must be seen to fail.
+FLAT_DIR := $(CHECKS)/flat_timing
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=azov_rs FLAT_OUT=$(FLAT_DIR) FLAT_PENDING=$(PENDING) \
+	FLAT_NETLISTS="$(call check_netlist,$(PARTITION)) $(call check_netlist,azov_rs)" \
+	FLAT_MACROS="$(sort $(MACROS_rs_ring) $(MACROS_azov_rs))" FLAT_BLOCKS="$(PARTITION_COPIES)" \
+	FLAT_TOP_SPEF="$(call check_spef_dir,azov_rs)" FLAT_BLOCK_SPEF="$(call check_spef_dir,$(PARTITION))" \
+	FLAT_MODES="func shift" FLAT_CORNERS="$(CHECK_CORNERS)" FLAT_PROBE=1
+
+.PHONY: check-flat-timing
+check-flat-timing: $(call check_netlist,$(PARTITION)) $(call check_netlist,azov_rs) \
+		$(call check_spefs,$(PARTITION)) $(call check_spefs,azov_rs)
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing of both levels, log in $(FLAT_DIR)/flat_timing.log"
+	@$(flat_env) timeout 1800 $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1 \
+		|| { grep -E "^(PASS|FAIL|STALE|OPEN)  |^Error|^flat_timing:" $(FLAT_DIR)/flat_timing.log; exit 1; }
+	@grep -E "^(PASS|FAIL|STALE|OPEN)  |^flat_timing:" $(FLAT_DIR)/flat_timing.log
+
+# Four-state simulation
+# The stop from an unknown start, on its RTL and on both synthesized
+# netlists with the kit's cell models, and once more with an unknown forced
+# onto a control output, which must be caught.
+FOUR_STATE_DIR := $(CHECKS)/four_state
+FOUR_STATE_BENCH := scripts/four_state_sim.sv
+MACRO_MODELS := $(wildcard rtl/macros/*.v)
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v
+four_state = python3 scripts/four_state_sim.py --pending $(PENDING) \
+	--command "$(SIM_CMD) $(call sim_top,four_state_tb) $(call sim_seed,1) $(3)" --out $(FOUR_STATE_DIR)/$(1) --name $(1) $(2)
+
+.PHONY: check-four-state check-four-state-rtl check-four-state-netlist
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl: $(RTL_FILES) $(MACRO_MODELS) $(FOUR_STATE_BENCH)
+	@echo "four-state run of the RTL, logs in $(FOUR_STATE_DIR)/rtl"
+	@$(call four_state,rtl,--models '$(CELL_MODELS)' --files $(RTL_FILES) $(MACRO_MODELS) $(FOUR_STATE_BENCH) --probe)
+	@$(call four_state,rtl,--models '$(CELL_MODELS)' --files $(RTL_FILES) $(MACRO_MODELS) $(FOUR_STATE_BENCH))
+
+check-four-state-netlist: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/azov_rs/synth.v $(MACRO_MODELS) $(FOUR_STATE_BENCH)
+	@echo "four-state run of the synthesized netlists, logs in $(FOUR_STATE_DIR)/netlist"
+	@$(call four_state,netlist,--models '$(CELL_MODELS)' --netlists $(filter %/synth.v,$^) \
+		--files $(MACRO_MODELS) $(FOUR_STATE_BENCH),$(SIM_NETLIST_OPTIONS))
+
+# Scan shift simulation
+# Every chain of a level's layout netlist, the top's with the partition's
+# netlist in each copy, traced in the netlist and then shifted from an
+# unknown start. The probe cuts a partition chain in its middle.
+SCAN_DIR := $(CHECKS)/scan_shift
+SCAN_BENCH := scripts/scan_shift_sim.sv
+SCAN_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v $(MACRO_MODELS)
+setting = $(shell sed -n 's/^set $(2) //p' flow/settings/$(1).tcl)
+scan_bits = $(shell echo $$(( $(call setting,$(1),scan_first_bit) + $(call setting,$(1),scan_chains) )))
+scan_shift = python3 scripts/scan_shift_sim.py --pending $(PENDING) --level $(1) --out $(SCAN_DIR)/$(1) \
+	--max-length $(call setting,$(1),scan_max_length) --files $(SCAN_BENCH) $(SCAN_MODELS) \
+	--command "$(SIM_CMD) $(call sim_top,scan_shift_tb) $(SIM_NETLIST_OPTIONS) $(call sim_define,SCAN_TOP,$(1)) \
+	$(call sim_define,SCAN_BITS,$(call scan_bits,$(1))) $(2)" $(3)
+
+.PHONY: check-scan-shift check-scan-shift-rs_ring check-scan-shift-azov_rs
+check-scan-shift: check-scan-shift-rs_ring check-scan-shift-azov_rs
+
+check-scan-shift-rs_ring: $(call check_netlist,$(PARTITION)) $(SCAN_BENCH)
+	@echo "scan shift through the partition's chains, logs in $(SCAN_DIR)/$(PARTITION)"
+	@$(call scan_shift,$(PARTITION),,--netlists $< --break-chain 0)
+	@$(call scan_shift,$(PARTITION),,--netlists $<)
+
+check-scan-shift-azov_rs: $(call check_netlist,azov_rs) $(call check_netlist,$(PARTITION)) $(SCAN_BENCH)
+	@echo "scan shift through every chain of the stop, logs in $(SCAN_DIR)/azov_rs"
+	@$(call scan_shift,azov_rs,$(call sim_define,SCAN_TOP_CLOCKS,1),--netlists $(call check_netlist,azov_rs) \
+		$(call check_netlist,$(PARTITION)) --partition $(PARTITION) --copies $(PARTITION_COPIES) \
+		--partition-chains $(call setting,$(PARTITION),scan_chains))
+
+# Clock skew
+# Fabric clock arrivals of the last flat timing run, the plan's 100 ps across
+# the levels and 40 ps between partitions at every corner. The check runs a
+# second time with one partition's clock 100 ps late, and must fail there.
+SKEW_FABRIC_PS := 100
+SKEW_PARTITIONS_PS := 40
+clock_skew = python3 scripts/clock_skew.py $(FLAT_DIR)/arrivals_fab_clk.tsv --partitions $(PARTITION_COPIES) \
+	--corners $(CHECK_CORNERS) --fabric-limit $(SKEW_FABRIC_PS) --partition-limit $(SKEW_PARTITIONS_PS)
+
+.PHONY: check-clock-skew
+check-clock-skew:
+	@mkdir -p $(CHECKS)/clock_skew
+	@$(clock_skew) --pending /dev/null --shift '$(lastword $(PARTITION_COPIES))/*' 100 > $(CHECKS)/clock_skew/probe.log || true
+	@grep -q "^FAIL  partitions" $(CHECKS)/clock_skew/probe.log \
+		|| { echo "clock_skew: a late partition went unseen, see $(CHECKS)/clock_skew/probe.log"; exit 1; }
+	$(clock_skew) --pending $(PENDING)
+
+# SLVT share
+# Cells of the final layouts, the partition once for each copy, against the
+# leakage budget. The probe takes every third other cell as SLVT.
+SLVT_LIMIT_PCT := 28
+slvt_share = python3 scripts/slvt_share.py --partition-def $(call check_def,$(PARTITION)) --partition $(PARTITION) \
+	--top-def $(call check_def,azov_rs) --macros $(sort $(MACROS_rs_ring) $(MACROS_azov_rs)) --limit $(SLVT_LIMIT_PCT)
+
+.PHONY: check-slvt-share
+check-slvt-share: $(call check_def,$(PARTITION)) $(call check_def,azov_rs)
+	@mkdir -p $(CHECKS)/slvt_share
+	@$(slvt_share) --pending /dev/null --swap 3 > $(CHECKS)/slvt_share/probe.log || true
+	@grep -q "^FAIL  SLVT share" $(CHECKS)/slvt_share/probe.log \
+		|| { echo "slvt_share: an SLVT-heavy layout went unseen, see $(CHECKS)/slvt_share/probe.log"; exit 1; }
+	$(slvt_share) --pending $(PENDING)
+
+# Own checks together
+OWN_CHECKS := check-flat-timing check-clock-skew check-four-state check-scan-shift check-slvt-share
+
+.PHONY: checks
+checks: $(OWN_CHECKS)
+
+# Sign-off
+# Every level is built to GDS, the partition's views first, and then signed
+# off, the partition before the top, whose levels check reads the
+# partition's run. One whole sign-off runs on the machine at a time, under
+# the lock. The own checks follow, all of them even after a failure, and
+# the target fails if any step failed. A sign-off run that ends OPEN, or an
+# own check whose misses are all pending, counts as passed.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOCK ?= /var/cache/azov-build/signoff.lock
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
+	$(MAKE) gds-azov_rs
+	@mkdir -p $(CHECKS) $(dir $(SIGNOFF_LOCK))
+	@failed=""; \
+	for level in $(PARTITION) azov_rs; do \
+		echo "sign-off of $$level, log in $(CHECKS)/signoff_$$level.log"; \
+		status=0; \
+		flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
+			> $(CHECKS)/signoff_$$level.log 2>&1 || status=$$?; \
+		verdict=$$(tail -n 1 $(CHECKS)/signoff_$$level.log); \
+		echo "$$verdict"; \
+		case "$$status $$verdict" in \
+			"0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
+			*) failed="$$failed $$level";; \
+		esac; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "make signoff: FAIL:$$failed"; \
+		exit 1; \
+	fi; \
+	echo "make signoff: PASS, both levels and every own check"
