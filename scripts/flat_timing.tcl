@@ -46,23 +46,29 @@ foreach netlist $netlists {
 }
 
 # The top's parasitics of one corner, then each partition copy's under its
-# instance. Without folders the netlists are timed with no wires, which
-# serves only to try the script on placed netlists.
+# instance. A level without a folder is timed with no wires, which serves
+# only to try the script on placed netlists.
 proc read_parasitics {corner} {
   global top_spef_dir block_spef_dir blocks
-  if {$top_spef_dir eq "" && $block_spef_dir eq ""} {
-    return "none"
-  }
-  foreach dir [list $top_spef_dir $block_spef_dir] {
+  set read {}
+  foreach dir [list $top_spef_dir $block_spef_dir] paths [list {{}} $blocks] {
+    if {$dir eq ""} {
+      lappend read none
+      continue
+    }
     if {![file readable $dir/$corner.spef]} {
       error "flat_timing: no parasitics $dir/$corner.spef"
     }
+    foreach path $paths {
+      if {$path eq ""} {
+        read_spef -corner $corner $dir/$corner.spef
+      } else {
+        read_spef -corner $corner -path $path $dir/$corner.spef
+      }
+    }
+    lappend read extracted
   }
-  read_spef -corner $corner $top_spef_dir/$corner.spef
-  foreach block $blocks {
-    read_spef -corner $corner -path $block $block_spef_dir/$corner.spef
-  }
-  return "extracted"
+  return "top [lindex $read 0], partitions [lindex $read 1]"
 }
 
 # Worst endpoint and slack of a report in end format. A report with no path
@@ -96,7 +102,7 @@ set parasitics ""
 
 foreach mode $modes {
   # Linking afresh clears the constraints and parasitics of the last mode.
-  link_design $top
+  link_design -hier $top
   foreach corner $corners {
     set parasitics [read_parasitics $corner]
   }
