@@ -5,6 +5,9 @@ CHECKS := $(BUILD)/checks
 PARTITION := rs_ring
 PARTITION_COPIES := u_ring0 u_ring1 u_ring2 u_ring3
 CHECK_CORNERS := slow fast typical
+corner_tag_slow := SS
+corner_tag_fast := FF
+corner_tag_typical := TT
 PENDING := signoff/pending
 
 include tools/checks.mk
@@ -23,7 +26,7 @@ check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 check_def = $(BUILD)/signoff/$(1)/layout/final.def
 check_spef_dir = $(BUILD)/signoff/$(1)/parasitics
 endif
-check_spefs = $(if $(call check_spef_dir,$(1)),$(foreach corner,$(CHECK_CORNERS),$(call check_spef_dir,$(1))/$(corner).spef))
+check_spefs = $(if $(call check_spef_dir,$(1)),$(foreach corner,$(CHECK_CORNERS),$(call check_spef_dir,$(1))/$(corner_tag_$(corner)).spef))
 
 # Flat timing
 # Both levels' netlists linked under the top, every mode and corner, with a

@@ -46,24 +46,26 @@ foreach netlist $netlists {
 }
 
 # The top's parasitics of one corner, then each partition copy's under its
-# instance. A level without a folder is timed with no wires, which serves
-# only to try the script on placed netlists.
+# instance, from files named after the kit's corner (SS.spef). A level
+# without a folder is timed with no wires, which serves only to try the
+# script on placed netlists.
 proc read_parasitics {corner} {
-  global top_spef_dir block_spef_dir blocks
+  global top_spef_dir block_spef_dir blocks corner_tags
   set read {}
+  set file [dict get $corner_tags $corner].spef
   foreach dir [list $top_spef_dir $block_spef_dir] paths [list {{}} $blocks] {
     if {$dir eq ""} {
       lappend read none
       continue
     }
-    if {![file readable $dir/$corner.spef]} {
-      error "flat_timing: no parasitics $dir/$corner.spef"
+    if {![file readable $dir/$file]} {
+      error "flat_timing: no parasitics $dir/$file"
     }
     foreach path $paths {
       if {$path eq ""} {
-        read_spef -corner $corner $dir/$corner.spef
+        read_spef -corner $corner $dir/$file
       } else {
-        read_spef -corner $corner -path $path $dir/$corner.spef
+        read_spef -corner $corner -path $path $dir/$file
       }
     }
     lappend read extracted
