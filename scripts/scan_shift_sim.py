@@ -284,7 +284,7 @@ def main():
             problems.append(f"chain {bit} ends at {ending} after {len(flops)} flops")
         elif not flops:
             problems.append(f"chain {bit} holds no flop")
-        elif passed != wanted and (passed or wanted):
+        elif passed != wanted:
             problems.append(f"chain {bit} passes {passed}, not {wanted}")
         elif len(flops) > arguments.max_length:
             problems.append(f"chain {bit} holds {len(flops)} flops, more than {arguments.max_length}")
