@@ -4,35 +4,32 @@
 // does, and a due reservation overrides both. A candidate that does not eject
 // takes the eject port's one reservation if it is free, which holds a queue
 // entry until the slot comes back 2N cycles later.
-module rs_eject_select #(
-  parameter int DIR_COPIES = 1
-) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [1:0]            lane,
-  input  logic [7:0]            last_phase,
-  input  logic                  priority_west,
-  input  logic                  room,
-  input  logic                  held_room,
-  input  logic                  east_valid,
-  input  logic                  east_eject,
-  input  logic                  east_lc_req,
-  input  logic [1:0]            east_lc_target,
-  input  logic                  west_valid,
-  input  logic                  west_eject,
-  input  logic                  west_lc_req,
-  input  logic [1:0]            west_lc_target,
-  output logic                  east_ejects,
-  output logic                  west_ejects,
-  output logic                  east_offers,
-  output logic                  west_offers,
-  output logic                  claim_eject,
-  output logic                  claim_reserve,
-  output logic                  release_reserve,
-  output logic                  offer_valid,
-  output logic [DIR_COPIES-1:0] offer_west,
-  output logic [DIR_COPIES-1:0] offer_east,
-  output logic [1:0]            offer_target
+module rs_eject_select (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [1:0] lane,
+  input  logic [7:0] last_phase,
+  input  logic       priority_west,
+  input  logic       room,
+  input  logic       held_room,
+  input  logic       east_valid,
+  input  logic       east_eject,
+  input  logic       east_lc_req,
+  input  logic [1:0] east_lc_target,
+  input  logic       west_valid,
+  input  logic       west_eject,
+  input  logic       west_lc_req,
+  input  logic [1:0] west_lc_target,
+  output logic       east_ejects,
+  output logic       west_ejects,
+  output logic       east_offers,
+  output logic       west_offers,
+  output logic       claim_eject,
+  output logic       claim_reserve,
+  output logic       release_reserve,
+  output logic       offer_valid,
+  output logic       offer_west,
+  output logic [1:0] offer_target
 );
 
   logic       east_candidate;
@@ -47,6 +44,9 @@ module rs_eject_select #(
   logic       reserve_west;
   logic       reserve_due;
   logic [7:0] reserve_timer;
+  logic       offer_valid_inverted;
+  logic       offer_west_inverted;
+  logic [1:0] offer_target_inverted;
 
   assign east_candidate = east_valid && east_eject;
   assign west_candidate = west_valid && west_eject;
@@ -106,20 +106,23 @@ module rs_eject_select #(
   assign east_offers = east_wants && !(west_wants && priority_west);
   assign west_offers = west_wants && !(east_wants && !priority_west);
 
+  // The offer's side bits are stored inverted like the offer itself, so each
+  // flop's QN drives its pin directly.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_valid <= 1'b0;
+      offer_valid_inverted <= 1'b1;
     end else begin
-      offer_valid <= east_wants || west_wants;
+      offer_valid_inverted <= !(east_wants || west_wants);
     end
   end
 
-  // Both polarities of the direction are registered, so the offer mux takes
-  // each select straight from a flop output.
   always_ff @(posedge clk) begin
-    offer_west <= {DIR_COPIES{west_offers}};
-    offer_east <= {DIR_COPIES{!west_offers}};
-    offer_target <= west_offers ? west_lc_target : east_lc_target;
+    offer_west_inverted <= !west_offers;
+    offer_target_inverted <= ~(west_offers ? west_lc_target : east_lc_target);
   end
+
+  assign offer_valid = !offer_valid_inverted;
+  assign offer_west = !offer_west_inverted;
+  assign offer_target = ~offer_target_inverted;
 
 endmodule

@@ -69,13 +69,6 @@ module rs_ring (
   localparam int DATA_HEADER = 288;
   localparam int REQ_HEADER  = 64;
 
-  // The offer direction is registered in one copy per 8 offer bits, so the
-  // select reaches the offer pins within the launch budget without a buffer
-  // tree.
-  localparam int OFFER_GROUP     = 8;
-  localparam int DATA_DIR_COPIES = DATA_WIDTH / OFFER_GROUP;
-  localparam int REQ_DIR_COPIES  = REQ_WIDTH / OFFER_GROUP;
-
   logic       rst_n;
   logic [1:0] lane;
   logic [6:0] next_stop_east;
@@ -116,12 +109,11 @@ module rs_ring (
   logic                       data_release_reserve;
   logic                       data_room;
   logic                       data_held_room;
-  logic [DATA_DIR_COPIES-1:0] data_offer_west;
-  logic [DATA_DIR_COPIES-1:0] data_offer_east;
   logic [DATA_WIDTH-1:0]      data_east_slot;
   logic [DATA_WIDTH-1:0]      data_west_slot;
   logic [DATA_WIDTH-1:0]      data_east_offer;
   logic [DATA_WIDTH-1:0]      data_west_offer;
+  logic [DATA_WIDTH-1:0]      data_offer_inverted;
   logic                       data_east_valid;
   logic                       data_west_valid;
   logic                       data_east_slot_ejects;
@@ -134,9 +126,7 @@ module rs_ring (
   logic [3:0]                 data_single_error;
   logic [3:0]                 data_double_error;
 
-  rs_eject_select #(
-    .DIR_COPIES (DATA_DIR_COPIES)
-  ) u_data_select (
+  rs_eject_select u_data_select (
     .clk             (fab_clk),
     .rst_n           (rst_n),
     .lane            (lane),
@@ -160,8 +150,7 @@ module rs_ring (
     .claim_reserve   (data_claim_reserve),
     .release_reserve (data_release_reserve),
     .offer_valid     (lc_data_offer_valid),
-    .offer_west      (data_offer_west),
-    .offer_east      (data_offer_east),
+    .offer_west      (lc_data_offer_dir),
     .offer_target    (lc_data_offer_target)
   );
 
@@ -182,7 +171,7 @@ module rs_ring (
     .take_dir    (lc_data_take_dir),
     .take_flit   (lc_data_in),
     .slot        (data_east_slot),
-    .offer_flit  (data_east_offer),
+    .offer_next  (data_east_offer),
     .slot_valid  (data_east_valid),
     .slot_ejects (data_east_slot_ejects),
     .slot_free   (lc_data_free[0]),
@@ -206,19 +195,22 @@ module rs_ring (
     .take_dir    (lc_data_take_dir),
     .take_flit   (lc_data_in),
     .slot        (data_west_slot),
-    .offer_flit  (data_west_offer),
+    .offer_next  (data_west_offer),
     .slot_valid  (data_west_valid),
     .slot_ejects (data_west_slot_ejects),
     .slot_free   (lc_data_free[1]),
     .slot_out    (rw_out_data)
   );
 
-  // offer mux
-  assign lc_data_offer_dir = data_offer_west[0];
-
-  for (genvar group = 0; group < DATA_DIR_COPIES; group++) begin : g_data_offer
-    assign lc_data_offer[OFFER_GROUP*group +: OFFER_GROUP] = (data_west_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{data_offer_west[group]}}) | (data_east_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{data_offer_east[group]}});
+  // offer register
+  // The offer is chosen ahead of the edge, where the ring input budget has
+  // room, and stored inverted because the kit's flops only have a QN output.
+  // Each flop then drives its offer pin with no logic in between.
+  always_ff @(posedge fab_clk) begin
+    data_offer_inverted <= ~(data_west_offers ? data_west_offer : data_east_offer);
   end
+
+  assign lc_data_offer = ~data_offer_inverted;
 
   // eject register
   assign data_eject_load = data_east_slot_ejects || data_west_slot_ejects;
@@ -310,12 +302,11 @@ module rs_ring (
   logic                      req_release_reserve;
   logic                      req_room;
   logic                      req_held_room;
-  logic [REQ_DIR_COPIES-1:0] req_offer_west;
-  logic [REQ_DIR_COPIES-1:0] req_offer_east;
   logic [REQ_WIDTH-1:0]      req_east_slot;
   logic [REQ_WIDTH-1:0]      req_west_slot;
   logic [REQ_WIDTH-1:0]      req_east_offer;
   logic [REQ_WIDTH-1:0]      req_west_offer;
+  logic [REQ_WIDTH-1:0]      req_offer_inverted;
   logic                      req_east_valid;
   logic                      req_west_valid;
   logic                      req_east_slot_ejects;
@@ -323,9 +314,7 @@ module rs_ring (
   logic                      req_eject_valid;
   logic [REQ_WIDTH-1:0]      req_eject_flit;
 
-  rs_eject_select #(
-    .DIR_COPIES (REQ_DIR_COPIES)
-  ) u_req_select (
+  rs_eject_select u_req_select (
     .clk             (fab_clk),
     .rst_n           (rst_n),
     .lane            (lane),
@@ -349,8 +338,7 @@ module rs_ring (
     .claim_reserve   (req_claim_reserve),
     .release_reserve (req_release_reserve),
     .offer_valid     (lc_req_offer_valid),
-    .offer_west      (req_offer_west),
-    .offer_east      (req_offer_east),
+    .offer_west      (lc_req_offer_dir),
     .offer_target    (lc_req_offer_target)
   );
 
@@ -371,7 +359,7 @@ module rs_ring (
     .take_dir    (lc_req_take_dir),
     .take_flit   (lc_req_in),
     .slot        (req_east_slot),
-    .offer_flit  (req_east_offer),
+    .offer_next  (req_east_offer),
     .slot_valid  (req_east_valid),
     .slot_ejects (req_east_slot_ejects),
     .slot_free   (lc_req_free[0]),
@@ -395,19 +383,19 @@ module rs_ring (
     .take_dir    (lc_req_take_dir),
     .take_flit   (lc_req_in),
     .slot        (req_west_slot),
-    .offer_flit  (req_west_offer),
+    .offer_next  (req_west_offer),
     .slot_valid  (req_west_valid),
     .slot_ejects (req_west_slot_ejects),
     .slot_free   (lc_req_free[1]),
     .slot_out    (rw_out_req)
   );
 
-  // offer mux
-  assign lc_req_offer_dir = req_offer_west[0];
-
-  for (genvar group = 0; group < REQ_DIR_COPIES; group++) begin : g_req_offer
-    assign lc_req_offer[OFFER_GROUP*group +: OFFER_GROUP] = (req_west_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{req_offer_west[group]}}) | (req_east_offer[OFFER_GROUP*group +: OFFER_GROUP] & {OFFER_GROUP{req_offer_east[group]}});
+  // offer register
+  always_ff @(posedge fab_clk) begin
+    req_offer_inverted <= ~(req_west_offers ? req_west_offer : req_east_offer);
   end
+
+  assign lc_req_offer = ~req_offer_inverted;
 
   // eject register
   always_ff @(posedge fab_clk) begin

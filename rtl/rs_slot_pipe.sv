@@ -2,7 +2,9 @@
 // slot as it arrived, its decided bits and the header re-decoded for the next
 // stop, all set up ahead of the edge. The output register then loads the
 // passing flit, the flit taken from the crossbar or an empty slot through one
-// level of and-or, so a slot leaves two cycles after it arrived.
+// level of and-or, so a slot leaves two cycles after it arrived. The slot as
+// it would leave on its lane-change target is also worked out ahead of the
+// edge, for the partition's offer register.
 module rs_slot_pipe #(
   parameter int WIDTH      = 320,
   parameter int HEADER_LSB = 288,
@@ -20,7 +22,7 @@ module rs_slot_pipe #(
   input  logic             take_dir,
   input  logic [WIDTH-1:0] take_flit,
   output logic [WIDTH-1:0] slot,
-  output logic [WIDTH-1:0] offer_flit,
+  output logic [WIDTH-1:0] offer_next,
   output logic             slot_valid,
   output logic             slot_ejects,
   output logic             slot_free,
@@ -40,7 +42,6 @@ module rs_slot_pipe #(
   logic       slot_passes;
   logic       eject_next;
   logic       lc_req_next;
-  logic       offer_lc_req;
   logic       pass_select;
   logic       take_select;
   logic [WIDTH-1:0] pass_flit;
@@ -53,7 +54,16 @@ module rs_slot_pipe #(
     slot <= slot_in;
     eject_next <= next_match;
     lc_req_next <= !next_match && (slot_in[DEST_LANE +: 2] != lane);
-    offer_lc_req <= !next_match && (slot_in[DEST_LANE +: 2] != slot_in[LC_TARGET +: 2]);
+  end
+
+  // re-decoded for the target lane
+  always_comb begin
+    offer_next = slot_in;
+    offer_next[VALID] = 1'b1;
+    offer_next[EJECT] = next_match;
+    offer_next[LC_REQ] = !next_match && (slot_in[DEST_LANE +: 2] != slot_in[LC_TARGET +: 2]);
+    offer_next[LC_TARGET +: 2] = slot_in[DEST_LANE +: 2];
+    offer_next[DIR] = DIRECTION;
   end
 
   // decided bits
@@ -73,7 +83,7 @@ module rs_slot_pipe #(
     end
   end
 
-  // re-decoded flit as it leaves on this lane or on its target lane
+  // re-decoded flit as it leaves on this lane
   always_comb begin
     pass_flit = slot;
     pass_flit[VALID] = 1'b1;
@@ -81,8 +91,6 @@ module rs_slot_pipe #(
     pass_flit[LC_REQ] = lc_req_next;
     pass_flit[LC_TARGET +: 2] = slot[DEST_LANE +: 2];
     pass_flit[DIR] = DIRECTION;
-    offer_flit = pass_flit;
-    offer_flit[LC_REQ] = offer_lc_req;
   end
 
   // output mux and register
