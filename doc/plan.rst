@@ -142,13 +142,17 @@ specification, section Ejection.
 
 From the input register a passing flit goes through one level of and-or into
 the output register. A lane change takes the same two register stages by a
-longer way. It leaves the input register of one partition, crosses the top's
+longer way. It leaves an offer register of one partition, crosses the top's
 arbiter and crossbar, and lands in the output register of another partition
-in the same cycle. That path cannot
-take a pipeline stage, because all four lanes must stay slot-aligned. The
-partition therefore sends each offer already re-decoded as if it were on its
-target lane, and the arbiter reads only flops (the decided bits and
-``lc_target``), so the crossbar path carries no decode logic.
+in the same cycle. That path cannot take a pipeline stage, because all four
+lanes must stay slot-aligned. The offer register sits beside the input
+register and is loaded at the same edge with the offering direction's flit,
+already re-decoded as if it were on its target lane. It holds the flit
+inverted, because the scan flop has only an inverted output, so each flop
+drives its pin with no gate between. The arbiter reads only flops (the
+decided bits and ``lc_target``), and the crossbar path carries no decode
+logic. The offer register costs about 300 flops a partition and took the
+launch segment from 134 ps to 114 ps after placement (run ``place2``).
 
 The arbiter of a channel sees one offer per lane. An offer is granted when
 the target lane's slot in the offer's direction is free and the round robin
@@ -519,7 +523,7 @@ bits get an output delay of 863 ps, the lane-change flit in an input delay
 of 823 ps, and take, take direction and grant an input delay of 663 ps. The
 top keeps the skew, clock OCV, ECO reserve and margin. A flat timing run over
 both levels checks the whole path and the 40 ps between partitions. The
-launch segment needs LVT or faster flops on the offer path.
+launch segment needs the offer register close to its pins.
 
 Power
 -----
@@ -556,14 +560,14 @@ mixes clock domains, and every chain has its own ``scan_in`` and
 
    * - level
      - domain
-     - flops (first synthesis)
+     - flops
      - chains
      - flops per chain (first placement)
    * - ``rs_ring``
      - ``fab_clk``
-     - 3,193
+     - 3,491
      - 14
-     - 228 to 229
+     - 249 to 250
    * - ``azov_rs``
      - ``fab_clk``
      - about 1,970
@@ -581,12 +585,13 @@ mixes clock domains, and every chain has its own ``scan_in`` and
      - 40
 
 The partition holds more flops than the first estimate of 2,500, mainly the
-registered room and reservation state, the syndrome register beside the eject
-register and the queues' prefetch registers. Twelve chains would take at most
+offer register, the registered room and reservation state, the syndrome
+register beside the eject register and the queues' prefetch registers. Its
+14 chains are full to within 9 flops, so the partition takes no further flop
+without another chain. Twelve chains would take at most
 3,000, so the partition has 14 chains and the top 16 of its own, which make
-the 72 scan bits of the interface specification, section Scan. The figures in
-the last column come from run ``place1`` (runs, First placement of both
-levels).
+the 72 scan bits of the interface specification, section Scan. The
+partition's figures come from run ``place2`` and the top's from ``place1``.
 
 Functional ECO
 --------------
