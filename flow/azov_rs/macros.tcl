@@ -138,6 +138,16 @@ while {($macro_y + [dbu $pin_offset] - $pin_grid) % $pin_step != 0} {
 }
 set macro_y [micron $macro_y]
 
+# The register file pins are 24 nm wide on M4 at the very edge, 24 nm short
+# of the array's M4 supply rails. A via on an M5 track over a pin puts its M4
+# end against those rails, which the router cannot mend, so each file moves
+# by less than an M5 pitch to bring a track onto the outer edge of its pins.
+set pin_box [$geometry getBox]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_pitch [micron [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set m5_offset [micron [expr {[lindex [$m5_grid getGridX] 0]}]]
+set pin_edge [micron [$pin_box xMin]]
+
 set x0 [lindex $boxes 0 0]
 set x1 [lindex $boxes 0 2]
 set count [llength $macros]
@@ -151,6 +161,9 @@ foreach entry $macros {
   set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
   set west [expr {$x + $macro_width / 2.0 <= $middle}]
   set orientation [expr {$west ? $west_orientation : $east_orientation}]
+  set pin_x [expr {$orientation eq "MY" ? $macro_width - $pin_edge : $pin_edge}]
+  set shift [expr {$m5_offset + round(($x + $pin_x - $m5_offset) / $m5_pitch) * $m5_pitch - $x - $pin_x}]
+  set x [expr {round(($x + $shift) * 1000.0) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 
