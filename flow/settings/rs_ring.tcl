@@ -69,6 +69,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 # SLVT is the leakage budget's scarce flavour. Placement and the first setup
 # repair go without it, and only the paths still late after that may take it.
 set last_resort_cells {*_ASAP7_75t_SL}
+set slvt_share_limit 25.0
 
 # scan
 set scan_enable_port scan_en
@@ -82,3 +83,18 @@ set scan_cluster_min 50
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1*}
+
+# clock tree
+# Clock wires are estimated on M5, where the tree's trunks run, rather than
+# at the kit's average clock wire, which is two and a half times as resistive.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 64
+set clock_max_skew 15.0
+
+# repair after the tree
+# Hold inside the partition reads 4 to 6 ps worse in the top's flat timing.
+# Port paths are held to their budgets, which the top's own paths replace there.
+set repair_corners {slow fast}
+set hold_margin 6.0
+set port_hold_margin 0.0
