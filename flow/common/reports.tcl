@@ -76,3 +76,17 @@ proc clock_arrival_report {clock file} {
   }
   close $report
 }
+
+# The router's rule check over the whole design, written to file; returns the
+# number of violations it found
+proc routing_violations {file} {
+  drt::check_drc -output_file $file
+  set count 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      incr count [$category getMarkerCount]
+    }
+  }
+  puts "routing violations: $count, listed in $file"
+  return $count
+}

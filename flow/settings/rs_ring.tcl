@@ -98,3 +98,10 @@ set clock_max_skew 15.0
 set repair_corners {slow fast}
 set hold_margin 6.0
 set port_hold_margin 0.0
+set route_setup_margin 10.0
+set eco_setup_margin 5.0
+set eco_rounds 3
+
+# finish
+# Each flavour's rows take its own fillers.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,37 @@
+# Timing ECO on the routed database: repair on extracted wires, reroute of what it touched, rule check
+
+source flow/common/corners.tcl
+source flow/common/reports.tcl
+load_stage 9_route_detail 1 none
+set_layers
+set report_dir $build_dir/reports
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+read_sdc $::env(SDC_FILE)
+report_corner_slack
+
+# Each round sizes and buffers on extracted wires, routes the touched nets
+# again and extracts anew, and a round that loses is taken back. Register
+# paths are repaired with the hold margin first, then the port paths without.
+set_opt_config -keep_port_buffers 1 -close_reachable 1
+hold_ports_aside
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -rounds $eco_rounds \
+  -route_args [list -output_drc $report_dir/eco_drc.rpt]
+hold_ports_back
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $port_hold_margin -rounds $eco_rounds \
+  -route_args [list -output_drc $report_dir/eco_drc.rpt]
+
+routing_violations $report_dir/eco_drc.rpt
+check_wiring
+save_stage 10_route_eco
+
+extract_parasitics -for_timing
+read_sdc $::env(SDC_FILE)
+clock_arrival_report $clock_port $report_dir/eco_clock.rpt
+report_design_area
+report_vt_share
+report_corner_slack
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
