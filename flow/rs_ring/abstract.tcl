@@ -1,16 +1,60 @@
-# rs_ring views for the top: the abstract LEF and the timing view of one corner
+# rs_ring views for the top from the routed database: parasitics and timing view of one corner,
+# and with the slow one the abstract, the pin order and the netlist
 
-source flow/common/setup.tcl
-read_db $build_dir/placed.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-
+source flow/common/corners.tcl
+set corner $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
+read_db $build_dir/final.odb
+source $platform_dir/setRC.tcl
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics
+write_spef $view_dir/${level}_$corner.spef
+read_spef $view_dir/${level}_$corner.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 
+if {$corner eq "slow"} {
 # Every layer that the partition uses is closed over its whole area, so the
 # top routes across it on M7 alone.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+
+# Pin order: each pin's edge, layer and place along the edge, edge by edge
+# and west to east or south to north.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$box xMin] == [$die xMin]} {
+        lappend pins [list W $y [$bterm getName] [[$box getTechLayer] getName]]
+      } elseif {[$box xMax] == [$die xMax]} {
+        lappend pins [list E $y [$bterm getName] [[$box getTechLayer] getName]]
+      } elseif {[$box yMin] == [$die yMin]} {
+        lappend pins [list S $x [$bterm getName] [[$box getTechLayer] getName]]
+      } elseif {[$box yMax] == [$die yMax]} {
+        lappend pins [list N $x [$bterm getName] [[$box getTechLayer] getName]]
+      } else {
+        error "abstract: pin [$bterm getName] is not on the die's edge"
+      }
+    }
+  }
+}
+set order [open $view_dir/$level.pins w]
+puts $order "# edge position_um layer pin"
+foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
+  lassign $pin edge position name layer
+  puts $order [format "%s %.3f %s %s" $edge $position $layer $name]
+}
+close $order
+
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $view_dir/$level.v
 }
