@@ -1,5 +1,5 @@
 # azov_rs pins: ring ports in line with their partition's pins, the fill bus over the side
-# channels, the tile port under its bit columns, the register, strap and scan ports north
+# channels, the tile port and the south partitions' scan ports south, the register, strap and other scan ports north
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -168,14 +168,19 @@ foreach entry [lsort -real -index 0 $wanted] {
   incr index 2
 }
 
-# Each tile bit leaves the south edge under the partition pins of its bit, the
-# others in order beside the middle. Crowded pins slide east onto free tracks.
+# Each tile bit leaves the south edge under the partition pins of its bit, a
+# scan port under the partition pin it reaches, and the others in order
+# beside the middle. Crowded pins slide east onto free tracks.
 set wanted {}
 foreach name [dict get $groups south] {
   set target $middle
+  set iterm [partition_pin [$block findBTerm $name]]
   if {[regexp {^tile_(tx|rx)_([a-z]+)\[(\d+)\]$} $name -> way channel bit]} {
     set partner [expr {$way eq "tx" ? "ej_${channel}_head\[$bit\]" : "lc_${channel}_in\[$bit\]"}]
     set box [[[lindex $partitions end] findITerm $partner] getBBox]
+    set target [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+  } elseif {$iterm ne "NULL"} {
+    set box [$iterm getBBox]
     set target [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
   lappend wanted [list $target $name]
