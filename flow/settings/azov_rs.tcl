@@ -37,8 +37,10 @@ set edge_layers {M5 M7}
 set side_layers {M4 M6}
 set corner_keepout 1.5
 set clock_ports {fab_clk fill_clk reg_clk fab_rst_n fill_rst_n reg_rst_n}
-set north_ports {reg_* strap_* scan_*}
-set south_ports {tile_*}
+# The scan bits of the two south partitions (28 to 55) leave on the south
+# edge, which is 64 um from the pins of u_ring3 where the north edge is 293 um.
+set north_ports {reg_* strap_* scan_en scan_*[\[][0-9]] scan_*[\[]1[0-9]] scan_*[\[]2[0-7]] scan_*[\[]5[6-9]] scan_*[\[]6[0-9]] scan_*[\[]7[01]]}
+set south_ports {tile_* scan_*[\[]2[89]] scan_*[\[][34][0-9]] scan_*[\[]5[0-5]]}
 set fill_north_ports {fill_n_*}
 set fill_south_ports {fill_s_*}
 
@@ -95,5 +97,33 @@ set scan_max_length 250
 set scan_cluster_gap 20.0
 set scan_cluster_min 50
 set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1*}
+
+# clock tree
+# Clock wires are estimated on M5, which the tree mostly takes, in place of
+# the kit's figure that is about 2.7 times its resistance.
+set timing_corners {slow fast typical}
+set clock_wire_layer M5
+set sram_clock_pins {wclk rclk}
+set sram_clock_gate_cell ICGx5_ASAP7_75t_R
+set sram_gate_offset 1.5
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_buffer_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set partition_clock_driver BUFx16f_ASAP7_75t_L
+set partition_driver_offset 2.0
+set balance_cell BUFx4f_ASAP7_75t_L
+set balance_tolerance 10.0
+set max_balance_stages 48
+set fabric_window 100.0
+set partition_window 40.0
+set cts_setup_margin 10.0
+set hold_margin 5.0
+
+# routing
+set route_setup_margin 5.0
+set eco_hold_margin 0.0
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set gds_allow_empty {fakeregfile_.*}

@@ -1,0 +1,62 @@
+# azov_rs ECO on the routed design: repair against extracted wires, reroute what moved, route out the last violations
+
+source flow/azov_rs/corners.tcl
+load_stage 10_detail_route
+set_layers
+source flow/azov_rs/clock_balance.tcl
+set report_dir $build_dir/reports/eco
+file mkdir $report_dir
+set rules $platform_dir/rcx_patterns.rules
+
+# The kit has one set of extraction rules, so every corner reads the same SPEF.
+proc extract_wires {spef} {
+  global rules timing_corners
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_wires $build_dir/10_detail_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Only new and resized cells may move, so the routes of the rest stay.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+extract_wires $build_dir/11_eco.spef
+report_clock_balance $report_dir/balance.rpt
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+save_stage 11_eco
