@@ -187,7 +187,7 @@ foreach group $groups port $ports {
     $input connect $port_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$bit"]
-  set net [odb::dbNet_create $block "scan_in_buffer_$bit"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$bit"]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   $buffer setLocation [dbu [port_x "$scan_in_port\[$bit\]"]] [dbu [port_y "$scan_in_port\[$bit\]"]]
@@ -215,7 +215,7 @@ foreach group $groups port $ports {
       $output disconnect
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
-    set port_net [odb::dbNet_create $block "scan_out_buffer_$bit"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$bit"]
     [$buffer findITerm Y] connect $port_net
     $output connect $port_net
     $buffer setLocation [dbu [port_x "$scan_out_port\[$bit\]"]] [dbu [port_y "$scan_out_port\[$bit\]"]]
@@ -305,9 +305,8 @@ while {[llength $loads] > 1} {
     set column [lsort -real -index 1 [lrange $placed $start [expr {$start + $column_size - 1}]]]
     for {set first 0} {$first < [llength $column]} {incr first $scan_enable_fanout} {
       set members [lrange $column $first [expr {$first + $scan_enable_fanout - 1}]]
-      set name "scan_enable_tree_${depth}_$buffers"
-      set buffer [odb::dbInst_create $block $tree_master $name]
-      set branch [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $tree_master "scan_enable_tree_${depth}_$buffers"]
+      set branch [odb::dbNet_create $block "scan_enable_branch_${depth}_$buffers"]
       [$buffer findITerm Y] connect $branch
       set sum_x 0.0
       set sum_y 0.0
