@@ -10,6 +10,17 @@ global_connect
 check_placement -verbose
 report_design_area
 
+# Netlist readers refuse an instance that shares its name with a net.
+set block [ord::get_db_block]
+set nets {}
+foreach net [$block getNets] {
+  dict set nets [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] {expr {[dict exists $nets [$inst getName]] ? [$inst getName] : [continue]}}]
+if {[llength $clashes] > 0} {
+  error "finish: [llength $clashes] instances share their names with nets, [lindex $clashes 0] the first"
+}
+
 # A layout with routing violations or broken wires goes no further.
 set violations [routing_violations $report_dir/final_drc.rpt]
 set faults [check_wiring]
