@@ -125,5 +125,10 @@ set route_setup_margin 5.0
 set eco_hold_margin 0.0
 
 # finishing
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty {fakeregfile_.*}
+
+# supply bumps
+# A bump pad is about 16 um across, so each bump feeds its M9 strap at
+# points from 8 um below its centre to 8 um above.
+set bump_feed_steps {-8.0 -4.0 0.0 4.0 8.0}
