@@ -2,9 +2,9 @@ Own sign-off scripts
 --------------------
 
 The sign-off command judges each level on its own, so it never sees the
-stop as one design. Our own scripts cover what it leaves out: timing and
-clock skew across the levels, a four-state simulation, scan shift through
-every chain, and the SLVT share of the stop. ``make signoff`` builds both
+stop as one design. The scripts below cover what it leaves out, which is
+timing and clock skew across the levels, a four-state simulation, scan
+shift through every chain, and the SLVT share of the stop. ``make signoff`` builds both
 levels to GDS, signs off the partition and then the top, and runs all of
 these afterwards. It fails if a sign-off run or any script fails, and it
 runs every step even after a failure, so one run shows everything.
@@ -183,38 +183,120 @@ own limit.
 Last results
 ~~~~~~~~~~~~
 
-The sign-off runs of the routed levels have not been made yet, so the
-scripts have only run on the placed levels (``make checks
-CHECK_SOURCE=placed`` at commit 14263fa), which have neither clock trees
-nor parasitics.
+The last run was ``make checks`` at commit b174765, on the final netlists,
+DEFs and parasitics that sign-off wrote for both levels from the layouts
+committed by then. The partition's own sign-off run had ended FAIL, with
+-4.3 ps of setup slack. Every figure of the top rests on the register
+files' typical-only views, so the slacks are estimates.
+
+Flat timing passes in functional mode at every corner and fails setup in
+shift mode. These are its worst slacks in ps, where "between partitions"
+is the worst over the four copies as endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - slow
+     - fast
+     - typical
+   * - func
+     - setup
+     - 26.0
+     - 209.4
+     - 151.7
+   * - func
+     - hold
+     - 3.6
+     - 6.1
+     - 4.7
+   * - func
+     - setup between partitions
+     - 46.3
+     - 457.1
+     - 311.4
+   * - func
+     - hold between partitions
+     - 153.6
+     - 77.7
+     - 104.2
+   * - shift
+     - setup
+     - -1439.3
+     - -1272.0
+     - -1332.4
+   * - shift
+     - hold
+     - 3.6
+     - 6.1
+     - 4.7
+
+The worst lane change at the slow corner ends in ``u_ring0``
+(``u_req_east.slot_out[65]``) with 46.3 ps to spare. The shift-mode misses
+are paths of the top alone, and sign-off's run of the top reports the same
+ones. The path from ``u_data_merge.output_complement[33]`` to
+``scan_out[58]`` reads -1408.2 ps in both, which also shows that the flat
+run times the top as sign-off does. In shift mode the top's scan ports
+carry a 2 ns port delay against all three clocks, so a scan port path to or
+from a ``reg_clk`` register falls under the 1 ns bound that the shift SDC
+sets between ``fab_clk`` and ``reg_clk``:
+
+.. code-block:: text
+
+   Startpoint: scan_in[61] (input port clocked by fab_clk)
+   Endpoint: u_reg_port.reg_rdata[17]$_SDFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by reg_clk)
+   Path Group: path delay
+                 2000.0 2298.1 v input external delay
+                         978.7   data required time
+                        -1439.3   slack (VIOLATED)
+
+That is a fault of the constraints rather than of the layout, and flat
+timing fails with sign-off until it is mended. The probe was seen: the
+slowed ``u_ring0`` read -304.7 ps at the slow corner, against 46.3 ps.
+
+The clock skew check passes, and its probe was seen. Figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread
+     - slow
+     - fast
+     - typical
+     - limit
+   * - every ``fab_clk`` register of the stop (15,936)
+     - 34.8
+     - 32.0
+     - 30.1
+     - 100
+   * - registers of the four partitions (13,964)
+     - 17.6
+     - 19.1
+     - 18.4
+     - 40
+
+At the slow corner the partitions' registers have mean arrivals of 276.0,
+270.3, 272.3 and 278.0 ps (``u_ring0`` to ``u_ring3``), and the top's 1,972
+registers 273.4 ps.
+
+The other three checks pass, and each probe was seen.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result on the placed levels
-   * - flat timing
-     - fails, as it must without clock trees: the top's registers see the
-       clock through one unbuffered net, up to 26 ns late at the slow
-       corner. The probe was seen.
-   * - clock skew
-     - 0.0 ps between partitions and 4.3 ns over the stop at the slow
-       corner, for the same reason. The probe was seen.
+     - result
    * - four-state
-     - passes on the RTL and on both synthesized netlists: no unknown
-       control output in 510 cycles, with 1,184 data flits on the ring
-       outputs, 813 flits to the tile and 6 register acknowledges. The
-       probe was seen.
+     - no unknown control output in 510 cycles, on the RTL and on both
+       synthesized netlists, with 1,184 data flits on the ring outputs, 813
+       flits to the tile and 6 register acknowledges, and no empty ring slot
+       with unknown bits
    * - scan shift
-     - passes: the partition's 14 chains hold 249 or 250 flops each, and
-       the stop's 72 chains hold all 17,004 scan flops, 40 to 250 a chain.
-       The probe was seen.
+     - the partition's 14 chains hold 249 or 250 flops, and the stop's 72
+       chains hold all 17,004 scan flops, 40 to 250 a chain, every one
+       shifting intact after its traced length
    * - SLVT share
-     - passes: 8,628 of 109,074 cells of the stop (7.9%), 12.4% in the
-       partition and 1.0% in the top. The probe was seen.
-
-Two more runs tried parts of the scripts on the routed partition
-(``build/rs_ring/10_route_eco.odb``, with parasitics extracted from it)
-under the placed top. Its scan chains shift intact behind the clock tree
-and the hold buffers, and its registers land within 18.3 ps of each other
-at the slow corner.
+     - 15,176 of 125,571 cells of the stop (12.1%), 20.4% in the partition
+       and under 0.1% in the top
