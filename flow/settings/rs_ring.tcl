@@ -81,7 +81,7 @@ set scan_max_length 250
 set scan_cluster_gap 20.0
 set scan_cluster_min 50
 set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1*}
 
 # clock tree
