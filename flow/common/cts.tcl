@@ -7,6 +7,37 @@ set_layers
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# launch registers of the tightest outputs
+# The offer and free bits leave 110 ps from the clock, and their registers
+# also read ring inputs at both edges, so placement leaves them midway. They
+# move beside their port buffers, where the ring inputs' 357 ps pay for the wire.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach port [get_ports $pulled_outputs] {
+  set buffer NULL
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    error "cts: [get_full_name $port] has no port buffer"
+  }
+  lassign [$buffer getLocation] x y
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    $inst setLocation $x [expr {$y + $row_height}]
+    incr moved
+  }
+}
+puts "cts: $moved launch registers moved to their port buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # tree
 # The register files stay on their clock gates. The tree builder counts the
 # time behind a gate, so it starts the gates early and the files land with
@@ -44,7 +75,7 @@ report_corner_slack
 # repair
 # Repair goes on past the few ends it cannot close (the offer paths), which
 # would otherwise hold it to the worst end alone. Port buffers stay for the top.
-set_opt_config -keep_port_buffers 1 -close_reachable 1
+set_opt_config -keep_port_buffers 1 -close_reachable 1 -area_per_period $area_per_period
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 swap_late_paths $setup_margin placement

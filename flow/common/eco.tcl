@@ -14,7 +14,10 @@ report_corner_slack
 # Each round sizes and buffers on extracted wires, routes the touched nets
 # again and extracts anew, and a round that loses is taken back. Register
 # paths are repaired with the hold margin first, then the port paths without.
+# The few cells that an ECO changes may take SLVT, which repair would
+# otherwise take away from the late paths that already hold it.
 set_opt_config -keep_port_buffers 1 -close_reachable 1
+unset_dont_use $last_resort_cells
 hold_ports_aside
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -rounds $eco_rounds \
   -route_args [list -output_drc $report_dir/eco_drc.rpt]

@@ -90,12 +90,18 @@ set sync_first_stage_pattern {*stage1*}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 64
-set clock_max_skew 15.0
+set pulled_outputs {lc_*_offer* lc_*_free*}
+
+# Every port path pays the clock derates on the whole insertion delay. A
+# 15 ps skew limit bought its balance with 18 ps more insertion, which cost
+# the port paths more than the skew it saved.
+set clock_max_skew 30.0
 
 # repair after the tree
 # Hold inside the partition reads 4 to 6 ps worse in the top's flat timing.
 # Port paths are held to their budgets, which the top's own paths replace there.
 set repair_corners {slow fast}
+set area_per_period 20
 set hold_margin 6.0
 set port_hold_margin 0.0
 set route_setup_margin 10.0
