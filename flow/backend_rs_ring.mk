@@ -60,10 +60,11 @@ $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
 # A whole run takes most of the machine's memory, so runs wait on one lock.
 SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff-rs_ring
 signoff-rs_ring: $(RING)/final.def $(RING)/final.gds $(RING)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run signoff/rs_ring.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rs_ring
+	flock $(SIGNOFF_LOCK) signoff run signoff/rs_ring.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rs_ring
 
 .PHONY: cts-rs_ring global-route-rs_ring route-rs_ring finish-rs_ring gds-rs_ring views-rs_ring
 cts-rs_ring: $(RING)/7_cts.odb
@@ -72,3 +73,10 @@ route-rs_ring: $(RING)/10_route_eco.odb
 finish-rs_ring: $(RING)/11_finish.odb
 gds-rs_ring: $(RING)/final.gds
 views-rs_ring: $(foreach corner,$(CORNERS),$(VIEWS)/rs_ring_$(corner).lib) $(VIEWS)/rs_ring.lef
+
+# Picture of the finished partition, drawn as the placed ones are
+runs/rs_ring.png: $(RING)/final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(call layout_env,rs_ring) DEF_FILE=$< IMAGE_FILE=$(RING)/final_full.png IMAGE_WIDTH=$(PICTURE_DRAW_WIDTH) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit flow/common/picture.tcl > $(RING)/final_picture.log 2>&1
+	convert $(RING)/final_full.png -resize $(PICTURE_WIDTH)x -strip -colors 32 PNG8:$@
