@@ -19,6 +19,12 @@ sdc = ["constraints/rs_ring_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# the top's injection queues, which the bench that tests the partition where
+# it stands simulates around it
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
