@@ -41,15 +41,26 @@
       "rtl/rs_tile_credit.sv",
       "rtl/rs_tile_merge.sv",
       "model/rs_model_pkg.sv",
-      "model/rs_model_stop.sv",
       "tb/rs_tb_pkg.sv",
+      "tb/rs_fill_agent.sv",
+      "tb/rs_reg_agent.sv",
       "tb/azov_rs_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=lanes",
+      "+test=ecc",
+      "+test=full",
+      "+test=latency",
+      "+test=inject",
+      "+test=starve",
+      "+test=resets",
+      "+test=regport",
+      "+test=links"
     ],
     "instance": "dut.u_ring0"
   },
