@@ -1,3 +1,255 @@
+Azov-RS verification
+====================
+
+The stop is checked by one self-checking testbench, ``azov_rs_tb``
+(``tb/``), written from the interface specification and not from the RTL.
+It drives every port of ``dut``, an unmodified ``azov_rs``, and compares
+every output in every cycle with a cycle-level reference model
+(``model/rs_model_pkg.sv``) that runs beside it. The same bench is the
+sign-off bench: its twelve runs are the ``plusargs`` of ``design.json``, and
+the workload run gives the throughput figure, the activity for power and the
+port trace that later RTL must match.
+
+Testbench
+---------
+
+Each fabric cycle the bench samples all pins, hands them to the model and
+drives the next inputs. The model runs two cycles behind the pins, because
+a slot that enters in cycle t leaves in cycle t + 2. By then it has seen
+what the stop did with cycle t. A scoreboard keeps every flit that entered
+the stop (from a ring input or the tile) and removes it when it leaves on a
+ring output or the tile port. A flit that leaves twice, or that was never
+taken in, is an error, and so is one still in the stop after the run
+drains. Flits held when a fabric reset acts are lost by the specification,
+so the scoreboard drops them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/azov_rs_tb.sv``
+     - clocks, resets, ``dut``, traffic, the tile agent, assertions and the
+       twelve runs
+   * - ``tb/rs_tb_pkg.sv``
+     - random source, flit builder, scoreboard and trace digest
+   * - ``tb/rs_reg_agent.sv``
+     - register requester and handshake checker on ``reg_clk``
+   * - ``tb/rs_fill_agent.sv``
+     - fill-bus driver and checker on ``fill_clk``
+   * - ``model/rs_model_pkg.sv``
+     - reference model, SEC-DED coder and header re-decode
+   * - ``model/rs_model_stop.sv``
+     - the model as a behavioural stop with the ports of ``azov_rs``
+
+The fabric clock takes its period from ``+period_ns``. ``fill_clk`` runs
+0.5% slower and starts a quarter period late, so its edges drift across the
+fabric edges. ``reg_clk`` runs at ten fabric periods with a phase that
+depends on the run and seed. The bench draws from its own xorshift source
+seeded by ``+seed``, so a run repeats exactly in any simulator. It never
+looks inside ``dut``, writes no file and stops with a watchdog after
+40,000 fabric cycles. The last line is ``BENCH PASS`` or ``BENCH FAIL``
+followed by ``$error``.
+
+What the model checks
+---------------------
+
+The model follows the specification where it fixes a cycle: passing and
+lane changes in two cycles, the lap phase and reservations of every eject
+port, the lane-change round robin, the re-decode, SEC-DED correction, the
+merge round robin and the seven-cycle lone-flit latency. Every ring slot is
+compared bit for bit in every cycle, empty slots included, and so are both
+tile outputs, which must be all zero when their valid is low.
+
+Where the specification leaves a latency open, the model takes the design's
+choice from the pins and checks it against the rules instead. Each such
+choice is bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - open point
+     - how it is judged
+   * - end of the fabric reset, two to four cycles after the pin rises
+     - the first passing flit that comes out tells the cycle, and with it
+       the lap phase; the bench puts passing flits in all of those cycles
+   * - start of the fabric reset, up to four cycles after the pin falls
+     - outputs may be either normal or empty there, and must be empty after
+   * - ``tile_tx_ready`` after a reset
+     - low until the reset ends, high at the latest five cycles after the
+       pin rises
+   * - queue room near a full queue, which depends on when a pop counts
+     - pop lags of zero to four cycles are tried, and the slot on the ring
+       output decides when they disagree
+   * - when the injection head is ready, and the occupancy window
+     - an injected flit must be the head, six cycles after it arrived at the
+       earliest, in a free slot of its direction, and in the lane that the
+       lowest occupancy gives for one window lag kept for the whole run; a
+       head may not wait six cycles beside a free slot
+   * - credit latency to the tile
+     - the merge may wait only while it cannot be sure of a credit
+   * - credits back to the tile
+     - never more than the free injection entries, none while either
+       link-ready is low, and each freed entry paid within six cycles
+   * - register reads across the clock crossing
+     - each field must match the model at some cycle of the access, and
+       counts may lag by up to four cycles
+   * - ``reg_ack`` after either reset
+     - judged from four ``reg_clk`` cycles after the pin
+
+A register write takes effect in the model in the fabric cycle where the
+requester sees ``reg_ack``. A write acknowledged inside a fabric reset was
+performed before it and is undone by it.
+
+Three readings of the specification are built in. A due reservation ejects
+only if the queue has room for its held entry (Ejection). ``fill_s_data``
+equals ``fill_n_data`` two cycles earlier in every cycle, valid or not and
+in reset too (Fill bus). ``reg_rdata`` may change while ``reg_ack`` is low
+only to zero or to the value that the next acknowledge presents (Register
+port).
+
+Assertions
+----------
+
+Two concurrent assertions check that a lone flit on the ring pins in
+cycle t is on the tile pins in cycle t + 7 with its identity, one for each
+channel. Two more check the credit bounds every cycle: the tile's buffer
+never passes ``strap_tile_depth``, no flit reaches the tile without a
+credit, and the tile never holds more than 128 injection credits. The same
+bounds are also checked in plain code, so a simulator without concurrent
+assertions still fails on them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - run
+     - straps (stop, N, depth)
+     - what it checks
+     - review cases
+   * - ``+test=workload``
+     - 5, 16, 32
+     - every ring input slot holds a valid flit every cycle in both
+       channels, the tile sends and takes a flit a cycle each way, and the
+       fill bus is busy. Prints ``FIGURE payload_gbytes_per_s`` over 2,000
+       cycles after 400 cycles of warm-up, ``FIGURE cycles``, and with
+       ``+trace`` a digest of all outputs each cycle
+     -
+   * - ``+test=random +seed=1``
+     - 3, 7, 8
+     - random mixed traffic on a ring closed by the bench (outputs for this
+       stop come back after a lap), odd headers, invalid slots with stray
+       bits, SEC-DED errors, varying tile rates and register reads
+     -
+   * - ``+test=random +seed=2``
+     - 1, 2, 1
+     - the same on the shortest ring and a tile depth of one
+     -
+   * - ``+test=lanes``
+     - 9, 10, 16
+     - four lane changes in one channel in one cycle (two each way), every
+       path by source, target, direction and channel, round robin on one
+       target, both directions of lane 2 ejecting while another lane
+       targets it, ``eject`` and ``lc_req`` both set, two full lanes whose
+       flits prefer each other's lane
+     - DR1, DR4, R2-3
+   * - ``+test=ecc``
+     - 0, 127, 64
+     - a single error at each of the 72 positions of each word, double
+       errors in each word, a double beside a single, errors on passing
+       flits, and the ``SEC_COUNT`` and ``DED_COUNT`` registers read and
+       cleared
+     -
+   * - ``+test=full``
+     - 4, 9, 255
+     - all queues full with the tile's credits used up, lane 0's queue at
+       63 with one flit in flight while other flits and a lane change meet
+       it, and ``credit_error`` on each channel alone
+     - DR1, R2-2
+   * - ``+test=latency``
+     - 6, 12, 16
+     - the lone-flit latency of seven cycles on every lane, direction and
+       channel, four simultaneous arrivals in round-robin order, and one hot
+       and one light stream where the light flit waits at most three
+       cycles more
+     - DR3, DR5
+   * - ``+test=inject``
+     - 2, 6, 32
+     - injection beside a lane saturated with through traffic and three
+       half-loaded lanes, an injection and an opposite-direction lane change
+       aimed at one lane, and own-lane choice under mixed occupancy
+     - DR2, R2-4
+   * - ``+test=starve``
+     - 1, 4, 8
+     - both directions of lane 0 bring a flit for this stop every cycle on
+       a ring closed after 2N - 2 cycles, the tile drains one a cycle, and
+       every flit must eject within three laps
+     - R2-2
+   * - ``+test=resets``
+     - 37, 80, 16
+     - each reset alone in traffic with ring, tile, register and fill
+       accesses in the first cycles after it, each at its minimum length
+       alone, and all three together at their minimum lengths; flits driven
+       during the reset must never appear
+     - DR6, DR7, DR8
+   * - ``+test=regport``
+     - 100, 101, 200
+     - every address, ignored address bits, read-only and unused writes,
+       and a fabric reset of minimum length in each ``reg_clk`` cycle of a
+       write and of a read
+     - DR8
+   * - ``+test=links``
+     - 7, 8, 24
+     - the tile drops its ready with the injection queue at 100 of 128, a
+       fabric reset while the tile's receive buffer is full, and ready
+       drops in traffic
+     - DR7, R2-1
+
+Results
+-------
+
+All twelve runs pass on the RTL at ``aabdddb``, which is the RTL that the
+trace was recorded from, and on later RTL up to this document. In the
+simulator that sign-off uses they take about 22 s together on a loaded
+machine, against the 40 s budget. The workload figure is 266 GB/s against
+the goal of 256, and in the starvation run no flit needed a second lap.
+The runs also pass in the four-state simulator (see ``tools/``).
+
+Before the RTL existed the bench ran against ``model/rs_model_stop.sv``. A
+copy of the model with 30 deliberate faults showed the checks fail: 27
+faults were caught by at least one run. Two of the three that passed are
+allowed by the specification (a reset that ends two cycles after the pin,
+and ``tile_tx_ready`` one cycle later, still within five cycles). The third
+raises ``reg_ack`` inside the two or three ``reg_clk`` cycles that the
+fabric reset takes to reach the register domain, which no port can tell.
+
+Sign-off's mutant check caught 26 of 30 mutants and 18 of 20 in control
+logic. Of the survivors, one needed a stop number of 64 or more and one a
+credit overflow on the request channel alone, and both runs now have them.
+The others change only idle SRAM pins, counter saturation after 65,535
+errors or an internal select that the ports do not show.
+
+Not checked: ``scan_out`` and shift mode (``scan_out`` is tied low in the
+RTL but carries the chains in the netlist), counter saturation, and the
+exact cycle at which a register access is performed in the fabric domain.
+
+Port trace
+----------
+
+With ``+trace`` the workload run prints ``TRACE <cycle> <digest>`` for
+every fabric cycle from the end of the first reset. The digest is an FNV-1a
+hash of every output sampled at the fabric edge, the register and fill
+outputs included. ``tests/trace/workload_trace.sh`` builds the bench on the
+RTL that ``design.json`` lists, with the kit's clock-gate cell model, runs
+the workload and either records the trace into
+``tests/cases/workload.trace`` or compares a new one with it. The make
+targets in ``tests/trace/trace.mk`` are ``trace-record`` and
+``trace-check``. The recorded trace has 2,949 cycles. A copy of it with one
+line changed, and a missing file, both make ``trace-check`` fail.
+
 Own sign-off scripts
 --------------------
 
