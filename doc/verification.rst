@@ -215,7 +215,8 @@ All twelve runs pass on the RTL at ``aabdddb``, which is the RTL that the
 trace was recorded from, and on later RTL up to this document. In the
 simulator that sign-off uses they take about 22 s together on a loaded
 machine, against the 40 s budget. The workload figure is 266 GB/s against
-the goal of 256, and in the starvation run no flit needed a second lap.
+the goal of 256, and in the starvation run no flit went round more than once
+before it ejected.
 The runs also pass in the four-state simulator (see ``tools/``).
 
 Before the RTL existed the bench ran against ``model/rs_model_stop.sv``. A
@@ -226,8 +227,8 @@ and ``tile_tx_ready`` one cycle later, still within five cycles). The third
 raises ``reg_ack`` inside the two or three ``reg_clk`` cycles that the
 fabric reset takes to reach the register domain, which no port can tell.
 
-Sign-off's mutant check caught 26 of 30 mutants and 18 of 20 in control
-logic. Of the survivors, one needed a stop number of 64 or more and one a
+Sign-off's mutant check, run on the bench before its last change, caught
+26 of 30 mutants and 18 of 20 in control logic. Of the survivors, one needed a stop number of 64 or more and one a
 credit overflow on the request channel alone, and both runs now have them.
 The others change only idle SRAM pins, counter saturation after 65,535
 errors or an internal select that the ports do not show.
