@@ -32,9 +32,9 @@ signoff_step() {
   run_step "$name" bash -c 'out=$(signoff run "$@"); status=$?; printf "%s\n" "$out"; last=$(printf "%s\n" "$out" | tail -n 1); [ $status -eq 0 ] && case "$last" in "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) true ;; *) false ;; esac' signoff "$@"
 }
 
-# function: lock, design, bench and mutants at both levels
-signoff_step function_rs_ring signoff/rs_ring.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff_rs_ring_function
-signoff_step function_azov_rs signoff/azov_rs.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff_azov_rs_function
+# function: lock, design, bench, coverage and mutants at both levels
+signoff_step function_rs_ring signoff/rs_ring.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_rs_ring_function
+signoff_step function_azov_rs signoff/azov_rs.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_azov_rs_function
 
 # the partition through global placement, its floorplan targets and equivalence
 run_step synth make synth THREADS="$threads"
