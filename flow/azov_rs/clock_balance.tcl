@@ -145,7 +145,7 @@ proc add_delay_stages {insts prefix} {
     set net [$input getNet]
     set name ${prefix}_[incr ::delay_stage_count]
     set stage [odb::dbInst_create $block $master $name]
-    set stage_net [odb::dbNet_create $block $name]
+    set stage_net [odb::dbNet_create $block ${name}_out]
     $stage_net setSigType CLOCK
     $input disconnect
     [$stage findITerm A] connect $net

@@ -60,10 +60,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_pins] / 2}] register file clock pins set aside"
 
+# A new buffer's output net takes its name with _out, since the sign-off
+# netlist reader refuses an instance named like a net.
 proc add_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -138,6 +140,36 @@ proc register_tree_tops {} {
 }
 close_lead partitions_early [list lindex $branch_drivers] fab_clk_branch_delay
 close_lead partitions_late register_tree_tops fab_clk_tree_delay
+
+# Branch trim
+# A partition's own registers spread over about 30 ps, which leaves its
+# clock pin only a few ps against the others in the 40 ps window. The
+# branches differ by their wires, so each driver in turn takes the size
+# that brings the four pins closest together at the slow corner.
+proc pin_spread {} {
+  set arrivals [lmap driver $::branch_drivers {
+    rising_arrival fab_clk [get_pins [regsub {^fab_clk_} [$driver getName] {}]/fab_clk] slow
+  }]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+set spread [pin_spread]
+puts [format "clock balance: partition pins %.1f ps apart" $spread]
+foreach driver $branch_drivers {
+  set best [[$driver getMaster] getName]
+  foreach cell $partition_trim_cells {
+    $driver swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set trial [pin_spread]
+    if {$trial < $spread - 0.1} {
+      set spread $trial
+      set best $cell
+    }
+  }
+  $driver swapMaster [$db findMaster $best]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock balance: partition pins %.1f ps apart after the trim" [pin_spread]]
 
 # Fill and register clocks
 # Scan ports are timed against all three clocks, so the fill and register
