@@ -18,11 +18,47 @@ proc extract_wires {spef} {
   }
 }
 
+proc violation_count {file_name} {
+  set file [open $file_name]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Violations the detailed route left
+# Extraction refuses a layout with shorts, so any that are left are routed
+# out first, with time for the router to go on.
+detailed_route -check_only -output_drc $report_dir/drc_before.rpt
+set left [violation_count $report_dir/drc_before.rpt]
+puts "eco: $left router violations before the ECO"
+if {$left > 0} {
+  detailed_route -output_drc $report_dir/drc_cleanup.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_time_limit $eco_route_seconds -verbose 1
+}
+
 define_process_corner -ext_model_index 0 X
 extract_wires $build_dir/10_detail_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Buffers and nets of the scan enable tree, from its port down
+proc scan_enable_cone {} {
+  set cone {}
+  set pending [list [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend cone $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend cone $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $cone
+}
 
 # Repair
 # Only new and resized cells may move, so the routes of the rest stay.
@@ -32,6 +68,29 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# The scan enable tree is kept from repair, which would take it apart for a
+# constant, but on extracted wires its upper nets, which cross the die, are
+# over the slew limit. Those nets alone are opened to repair_design, with
+# every other net held, and the tree is closed again.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach object [scan_enable_cone] {
+  $object setDoNotTouch 0
+}
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach object [scan_enable_cone] {
+  $object setDoNotTouch 1
+}
+
 repair_timing -setup -setup_margin 0 -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 set held {}

@@ -6,6 +6,46 @@ set_layers
 source flow/azov_rs/clock_balance.tcl
 set report_dir $build_dir/reports
 
+# Port buffers
+# Placement repair takes the buffer off a port now and then, where logic
+# stands next to it. Each port that switches gets one back, and every port
+# buffer is kept from later repair, so each pin keeps seeing one known load.
+set block [ord::get_db_block]
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0
+      || [$bterm getName] eq $scan_enable_port} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^BUF} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_$name -net_name port_net_$name
+    incr restored
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+puts "repair: $restored port buffers put back"
+detailed_placement
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -112,6 +112,7 @@ set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_buffer_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set partition_clock_driver BUFx16f_ASAP7_75t_L
 set partition_driver_offset 2.0
+set partition_trim_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set balance_cell BUFx4f_ASAP7_75t_L
 set balance_tolerance 10.0
 set max_balance_stages 48
@@ -123,6 +124,7 @@ set hold_margin 5.0
 # routing
 set route_setup_margin 5.0
 set eco_hold_margin 0.0
+set eco_route_seconds 1200
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
