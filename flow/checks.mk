@@ -141,35 +141,37 @@ checks: $(OWN_CHECKS)
 # Every level is built to GDS, the partition's views first, and then signed
 # off, the partition before the top, whose levels check reads the
 # partition's run. One whole sign-off runs on the machine at a time, under
-# the lock. The own checks follow, all of them even after a failure, and
-# the target fails if any step failed. A sign-off run that ends OPEN, or an
-# own check whose misses are all pending, counts as passed.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_LOCK ?= /var/cache/azov-build/signoff.lock
+# the lock that the levels' own sign-off targets take. The own checks
+# follow, all of them even after a failure, and the target fails if any
+# step failed. A sign-off run that ends OPEN, or an own check whose misses
+# are all pending, counts as passed.
+# The sign-off runs stand in a line of their own without a sub-make, so
+# that make -n only prints them.
+LEVEL_SIGNOFF_JOBS ?= 8
+LEVEL_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
+SIGNOFF_FAILED := $(CHECKS)/signoff_failed.txt
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
 	$(MAKE) gds-azov_rs
-	@mkdir -p $(CHECKS) $(dir $(SIGNOFF_LOCK))
-	@failed=""; \
-	for level in $(PARTITION) azov_rs; do \
+	@mkdir -p $(CHECKS)
+	@rm -f $(SIGNOFF_FAILED)
+	@for level in $(PARTITION) azov_rs; do \
 		echo "sign-off of $$level, log in $(CHECKS)/signoff_$$level.log"; \
 		status=0; \
-		flock $(SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
+		flock $(LEVEL_SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(LEVEL_SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
 			> $(CHECKS)/signoff_$$level.log 2>&1 || status=$$?; \
 		verdict=$$(tail -n 1 $(CHECKS)/signoff_$$level.log); \
 		echo "$$verdict"; \
 		case "$$status $$verdict" in \
 			"0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
-			*) failed="$$failed $$level";; \
+			*) echo "sign-off of $$level" >> $(SIGNOFF_FAILED);; \
 		esac; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then \
-		echo "make signoff: FAIL:$$failed"; \
+	done
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then \
+		echo "make signoff: FAIL in $$(paste -s -d, $(SIGNOFF_FAILED))"; \
 		exit 1; \
-	fi; \
-	echo "make signoff: PASS, both levels and every own check"
+	fi
+	@echo "make signoff: PASS, both levels and every own check"
