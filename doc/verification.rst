@@ -305,12 +305,13 @@ good for trying a script before the layouts are routed. The results go to
 ``make checks`` runs the five targets alone, on whatever sign-off left
 last.
 
-Every target is first run on a bad input and must fail there, and only
-then on the real one. A script that cannot run (a missing file, a line it
-cannot read, a crash or a time-out) fails. A miss can be made open by a row
-in ``signoff/pending`` whose key has no colon, as for the floorplan check.
-The keys are listed below. A row under which nothing fails is stale, and
-then fails the script, so rows are removed once the miss is mended.
+Every target also runs its script once on a bad input, which must fail,
+and the target fails if the bad input goes unseen. A script that cannot run
+(a missing file, a line it cannot read, a crash or a time-out) fails. A
+miss can be made open by a row in ``signoff/pending`` whose key has no
+colon, as for the floorplan check. The keys are listed below. A row under
+which nothing fails is stale, and then fails the script, so rows are
+removed once the miss is mended.
 
 .. list-table::
    :header-rows: 1
