@@ -80,7 +80,7 @@ SCAN_BENCH := scripts/scan_shift_sim.sv
 SCAN_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v $(MACRO_MODELS)
 setting = $(shell sed -n 's/^set $(2) //p' flow/settings/$(1).tcl)
 scan_bits = $(shell echo $$(( $(call setting,$(1),scan_first_bit) + $(call setting,$(1),scan_chains) )))
-scan_shift = python3 scripts/scan_shift_sim.py --pending $(PENDING) --level $(1) --out $(SCAN_DIR)/$(1) \
+scan_shift = python3 -B scripts/scan_shift_sim.py --pending $(PENDING) --level $(1) --out $(SCAN_DIR)/$(1) \
 	--max-length $(call setting,$(1),scan_max_length) --files $(SCAN_BENCH) $(SCAN_MODELS) \
 	--command "$(SIM_CMD) $(call sim_top,scan_shift_tb) $(SIM_NETLIST_OPTIONS) $(call sim_define,SCAN_TOP,$(1)) \
 	$(call sim_define,SCAN_BITS,$(call scan_bits,$(1))) $(2)" $(3)
