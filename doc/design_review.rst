@@ -17,8 +17,9 @@ section Functional ECO.
 Severity is high where flits are lost, duplicated or stuck, or where a
 sign-off limit is missed, medium where a stated bound or budget does not
 hold, and low where logic is wasted. Tests are runs of the testbench
-(``+test=NAME``), and the other runs are make targets. Every test and run
-below is still planned.
+(``+test=NAME``), and the other runs are make targets or run records. All
+the bench runs named below pass on the RTL (the verification notes, section
+Results).
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +43,10 @@ below is still planned.
        stored as ``ejects``, ``free`` and ``offers``, so the arbiter reads
        only flops. The re-decode never sets ``lc_req`` together with
        ``eject``, and ``eject`` wins on receipt.
-     - ``+test=eject_lane_change_clash`` (planned): both directions eject
-       on a lane that another lane targets, queue at 63 with one flit in
-       flight, both header bits set, every flit leaves once
+     - ``+test=lanes`` (both directions eject on a lane that another lane
+       targets, both header bits set) and ``+test=full`` (queue at 63
+       with one flit in flight); the scoreboard checks that every flit
+       leaves once
    * - DR2
      - The injection head was bound to one lane. Lane 1 had the lowest
        eastbound occupancy, but every eastbound slot on it was a passing
@@ -53,16 +55,16 @@ below is still planned.
      - high
      - The head goes into any available slot of its direction, its own lane
        first, with the own lane taken from registered occupancy counts.
-     - ``+test=inject_busy_own_lane`` (planned): one lane saturated by
-       through traffic, the others half loaded, injection must go on
+     - ``+test=inject``: one lane saturated by through traffic, the others half
+       loaded, injection goes on
    * - DR3
      - The merge served the fullest queue first. Lane 0's queue sat at 40
        with one flit in and one out every cycle, and a single flit in lane
        2's queue waited without bound.
      - medium
      - Round robin over the non-empty queues.
-     - ``+test=merge_fairness`` (planned): one hot and one light ejection
-       stream, with a bound on the light flit's wait
+     - ``+test=latency``: one hot and one light ejection stream, the light flit
+       waits at most three cycles more
    * - DR4
      - Paths beyond two per direction could never be used. A lane whose
        slot carries its own offer cannot receive in that direction, so only
@@ -72,8 +74,8 @@ below is still planned.
      - One offer out and one lane change in per lane and channel, in either
        direction. ``LC_PATHS`` counts paths per channel, and all four can be
        used (two each way).
-     - ``+test=four_lane_changes`` (planned): four lane changes in one
-       channel in one cycle, and coverage of every path
+     - ``+test=lanes``: four lane changes in one channel in one cycle, and
+       every path by source, target, direction and channel
    * - DR5
      - The latency bound failed for flits that arrive together. Four lanes
        eject into empty queues in one cycle, the merge sends one a cycle,
@@ -81,8 +83,9 @@ below is still planned.
      - medium
      - The bound is stated for a lone flit (seven cycles against a limit of
        eight), and flits that meet at the merge leave in round-robin order.
-     - ``+test=eject_latency`` (planned): lone-flit latency and the order of
-       simultaneous arrivals
+     - ``+test=latency``: lone-flit latency of seven cycles on every lane,
+       direction and channel, and the order of four simultaneous
+       arrivals
    * - DR6
      - The header re-decode used configuration registers that the fabric
        reset clears. Stop 37 was reset alone, and for about 90 cycles,
@@ -90,8 +93,8 @@ below is still planned.
        as stop 0 and sent them astray.
      - high
      - Stop number and ring length come from static straps.
-     - ``+test=fab_reset_mid_traffic`` (planned): fabric reset alone in
-       traffic, the first flits after it re-decoded right
+     - ``+test=resets``: fabric reset alone in traffic, the first flits after
+       it re-decoded from the straps
    * - DR7
      - Tile credits could not be set up again after a fabric reset. The
        reset dropped 88 queued flits. Granting 128 credits afterwards
@@ -101,8 +104,8 @@ below is still planned.
      - A link-ready signal each way. A sender holds no credits while the
        other side is not ready and starts from zero when it becomes ready.
        How credits are then returned is R2-1.
-     - ``+test=fab_reset_link`` (planned): fabric reset in traffic in both
-       link directions, and ``+test=tile_ready_drop`` (planned)
+     - ``+test=resets`` and ``+test=links``: fabric reset in traffic in both
+       link directions, tile ready drops
    * - DR8
      - ``reg_ack`` could rise during a fabric reset, and ``reg_rdata`` could
        change while ``reg_ack`` was high. With the acknowledge 1 ns ahead of
@@ -113,9 +116,9 @@ below is still planned.
        low, read data is captured in a ``reg_clk`` register, the fabric
        reset has a minimum length, and a pending access runs once after the
        reset.
-     - ``+test=reg_fab_reset`` (planned): fabric reset of minimum length in
-       each cycle of a register transfer, and an access in the first cycle
-       after it
+     - ``+test=regport``: fabric reset of minimum length in each ``reg_clk``
+       cycle of a write and of a read; ``+test=resets``: an access in
+       the first cycles after each reset
    * - DR9
      - The lane-change budget had no clock skew and no clock-path OCV. With
        partitions allowed 100 ps apart, ``u_ring0`` launching 100 ps late
@@ -123,8 +126,10 @@ below is still planned.
      - high
      - Budget lines of 40 ps for skew between the partitions' registers and
        26 ps for clock-path OCV, with the 40 ps checked by flat timing.
-     - flat timing of both levels at the slow corner, ``make flat-timing``
-       (planned)
+     - ``make check-flat-timing`` and ``make check-clock-skew`` on the routed
+       levels: worst lane change +46.3 ps at the slow corner, partitions
+       17.6 to 19.1 ps apart (the verification notes, section Own sign-
+       off scripts)
    * - DR10
      - M7 over ``u_ring2`` was full. About 2,900 crossing signals and the
        supply needed 93% of its 3,343 tracks.
@@ -132,8 +137,7 @@ below is still planned.
      - One lane-change bus each way per partition brings the crossing to
        about 2,110 signals, 69% with the via stacks, and the supply drops
        through M7 in columns kept clear of the buses.
-     - global route of the top with M7 use over the inner partitions,
-       ``make route-azov_rs`` and its run record (planned)
+     - global route of the top: M7 over ``u_ring2`` 51.4% (run ``place1``)
    * - DR11
      - The top's cell count left out the port buffers. The 6,400 ring port
        buffers and a crossbar of 12,800 cells at four paths put the top
@@ -141,8 +145,8 @@ below is still planned.
      - medium
      - Port buffers are counted in the top, and the crossbar shrinks to
        about 3,200 cells with each path bound to its target lane.
-     - cell count by unit at first synthesis, ``make cells`` and its run
-       record (planned)
+     - cell count by unit at first synthesis (run ``synth1``): the top holds
+       19,247 cells with its port buffers, the crossbars 3,261
    * - DR12
      - The IR split gave the top too little. Kit power scaled to about
        2.1 W/mm2 gives 1.7% to 3.5% drop in the top's mesh against its
@@ -150,15 +154,16 @@ below is still planned.
      - medium
      - 2.5% for the top and 0.5% for a partition, each rail on its own
        50 um bump grid, and feed points the size of a bump pad.
-     - static IR drop at both levels in ``make signoff`` (planned)
+     - sign-off ``ir`` at both levels (the top has pad-sized feed points on its
+       bumps); the result stands in the README
    * - DR13
      - The take fan-out did not fit the 150 ps receive segment. The 320 mux
        selects across 214 um took 157 to 165 ps at the slow corner.
      - medium
      - Take and grant are budgeted apart from the flit, with 310 ps to
        receive.
-     - partition timing with the split budgets in ``make signoff``
-       (planned)
+     - the partition's sign-off timing with the split budgets (``make signoff-
+       rs_ring``)
    * - R2-1
      - Full credit depth granted at link-up overflows a receiver that still
        holds flits. The tile is reset alone while the injection queue holds
@@ -167,8 +172,8 @@ below is still planned.
      - high
      - A sender starts from zero credits at link-up, and a receiver returns
        one credit pulse for each free entry, then one for each entry freed.
-     - ``+test=tile_reset_link_up`` (planned): each side reset alone with
-       flits held on the other side
+     - ``+test=links``: tile ready drop with the injection queue at 100 of 128,
+       and a fabric reset while the tile's receive buffer is full
    * - R2-2
      - Round-robin ejection fails with an even lap. A round robin that
        alternates the directions every cycle is in the same state every 2N
@@ -180,8 +185,9 @@ below is still planned.
      - Lap-phase priority that flips every lap, and one reservation per
        eject port for a loser that found no room. Lane-change offers take
        turns by the same priority.
-     - ``+test=even_lap_eject`` (planned): both directions ejecting on one
-       lane every cycle, and a full queue, with a bound on each flit's wait
+     - ``+test=starve``: both directions of lane 0 bring a flit for this stop
+       every cycle on a closed ring, every flit ejects within three
+       laps; ``+test=full`` for the reservation with a full queue
    * - R2-3
      - Two full lanes whose flits prefer each other's lane never progress
        if ejection depends on the lane. No slot is ever free, so no lane
@@ -190,8 +196,8 @@ below is still planned.
      - high
      - ``eject`` is decoded from ``dest_stop`` alone on every lane, and
        ``dest_lane`` is only a preference.
-     - ``+test=crossed_lane_preference`` (planned): two full lanes whose
-       flits all prefer the other lane
+     - ``+test=lanes``: two full lanes whose flits prefer each other's lane
+       make progress
    * - R2-4
      - An injection and a lane change in the opposite direction need the
        same partition input bus. The head is injected eastbound into lane 2
@@ -200,8 +206,8 @@ below is still planned.
      - high
      - A lane that takes a lane change in either direction accepts no
        injection on that channel in that cycle.
-     - ``+test=inject_lane_change_bus`` (planned): injection and
-       opposite-direction lane changes aimed at one lane
+     - ``+test=inject``: an injection and an opposite-direction lane change
+       aimed at one lane in one cycle
    * - R2-5
      - The ECO's one-cycle refusal can miss every free slot. If the refusal
        falls at a fixed phase and the head's lane is free only at other
@@ -212,12 +218,42 @@ below is still planned.
        directions, in the first cycle in which that lane's slot in the head's
        direction is free.
        Not built yet, because the ECO comes after netlist freeze.
-     - ``+test=eco_starved_head`` (planned, ECO revision)
+     - not built yet: the ECO's bench run (the head waits at 16 while lane
+       changes take the only free slot at a fixed phase) is in the ECO's
+       test plan
+   * - I1
+     - The lane-change launch missed its 110 ps segment. After placement
+       every offer path took about 134 ps: the flop, an inverter after its
+       only output, the 2:1 offer mux and the port buffer.
+     - high
+     - An offer register beside the input register, loaded at the same edge
+       with the offering direction's re-decoded flit and held inverted, so
+       each flop drives its pin directly (the plan, section Pipeline).
+     - run ``place2``: worst offer path 113.6 ps placed; the partition's
+       sign-off timing
+   * - I2
+     - The partition held 3,086 flops in the first RTL and 3,491 with the
+       offer register, more than 12 scan chains of 250 can take.
+     - medium
+     - 14 chains per partition and 16 in the top, 72 scan bits (the
+       interface specification, section Scan).
+     - ``make check-floorplan`` and ``make check-scan-shift``: 14 chains of
+       249 to 250 flops, every chain shifts intact
+   * - I3
+     - The partition cannot reach 47% utilization. At 39 um tall the 800
+       ring wires past the 28 um register files did not route.
+     - medium
+     - None found: the partition stays 50.8 um tall at 37% and the miss is
+       listed as pending (run ``place1``).
+     - ``make check-floorplan`` (open)
+
 
 The reviewers also worked through these and found them sound: the 800 ring
 pins per partition edge, the lone-flit latency, the full-load throughput with
 pass priority, the slot alignment of the four lanes, the fill bus in the side
 channels, the ring, tile, fill and register port budgets, the scan domains and
 chain lengths, the size of the ECO and the count of 35 SRAMs. The RTL has
-since grown past the flop estimate, so the scan chain lengths are open again
-(the plan, section Scan).
+since grown past the flop estimate, which row I2 settles.
+
+Rows I1 to I3 were found by implementation runs, not by a review round, and
+the changes they made have had no review round of their own.
