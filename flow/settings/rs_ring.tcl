@@ -46,9 +46,12 @@ set hold_zone_density 50
 set min_row_width 14.0
 
 # power grid
+# M5 straps of one net stand 2.7 um apart. At 5.4 um a register file met one
+# strap of each net, and sign-off read a drop of 0.79% on VDD at the register
+# files and 0.99% on VSS in the row ends, against 0.5%.
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 
