@@ -154,3 +154,39 @@ proc repair_hold {} {
   hold_ports_back
   repair_timing -hold -hold_margin $port_hold_margin
 }
+
+# Hold ends that repair leaves just short, for want of a delay smaller than a
+# buffer, take a slower twin of one gate on their path (SLVT to LVT, LVT to
+# RVT). A swap stays only if every setup path through the gate keeps the
+# setup guard. Twins share their footprint, so on a routed design no wire moves.
+proc slow_hold_paths {margin guard} {
+  set db [ord::get_db]
+  for {set round 0} {$round < 3} {incr round} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+          continue
+        }
+        set pins [get_pins -of_objects [$pin instance]]
+        if {1 in [lmap other $pins {get_property $other is_clock}]} {
+          continue
+        }
+        set master [$inst getMaster]
+        $inst swapMaster [$db findMaster $stem[dict get {SL L L R} $flavor]]
+        if {[tcl::mathfunc::min {*}[lmap other $pins {get_property $other slack_max}]] < $guard} {
+          $inst swapMaster $master
+          continue
+        }
+        incr swapped
+        break
+      }
+    }
+    puts "slow_hold_paths: $swapped gates on short paths made slower"
+    if {$swapped == 0} {
+      break
+    }
+    extract_parasitics -for_timing
+  }
+}

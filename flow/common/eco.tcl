@@ -13,7 +13,8 @@ report_corner_slack
 
 # Each round sizes and buffers on extracted wires, routes the touched nets
 # again and extracts anew, and a round that loses is taken back. Register
-# paths are repaired with the hold margin first, then the port paths without.
+# paths are repaired with the hold margin first, then the port paths with one
+# of their own.
 # The few cells that an ECO changes may take SLVT, which repair would
 # otherwise take away from the late paths that already hold it.
 set_opt_config -keep_port_buffers 1 -close_reachable 1
@@ -22,8 +23,10 @@ hold_ports_aside
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -rounds $eco_rounds \
   -route_args [list -output_drc $report_dir/eco_drc.rpt]
 hold_ports_back
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $port_hold_margin -rounds $eco_rounds \
-  -route_args [list -output_drc $report_dir/eco_drc.rpt]
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_port_hold_margin -rounds $eco_rounds \
+  -hold_args [list -hold_beyond $eco_port_hold_margin] -route_args [list -output_drc $report_dir/eco_drc.rpt]
+extract_parasitics -for_timing
+slow_hold_paths $eco_port_hold_margin $eco_setup_guard
 
 routing_violations $report_dir/eco_drc.rpt
 check_wiring

@@ -111,6 +111,12 @@ set route_setup_margin 10.0
 set eco_setup_margin 5.0
 set eco_rounds 3
 
+# Sign-off's extraction read a port path's hold 0.8 ps worse than the
+# router's, so the routed ECO keeps a little on the port paths. A slower twin
+# that closes such a path must leave this much setup on every path through it.
+set eco_port_hold_margin 2.0
+set eco_setup_guard 2.0
+
 # finish
 # Each flavour's rows take its own fillers.
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
