@@ -39,4 +39,11 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
 
+# Detailed routing starts only from a global route that nearly meets timing;
+# the global router already stops on overflow.
+set worst [worst_slack -max]
+if {$worst < -$route_gate_slack} {
+  error [format "route_global: setup %.1f ps after repair, beyond the %.1f ps that detailed routing starts from" $worst $route_gate_slack]
+}
+
 save_stage 8_route_global

@@ -108,6 +108,7 @@ set area_per_period 20
 set hold_margin 6.0
 set port_hold_margin 0.0
 set route_setup_margin 10.0
+set route_gate_slack 50.0
 set eco_setup_margin 5.0
 set eco_rounds 3
 
