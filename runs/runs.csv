@@ -4,3 +4,8 @@ synth1,f1038e6,azov_rs,synthesis,5,,,,,3632.1,partitions timed by their budgets;
 place1,0a2af26,rs_ring,global route,-30,,,0,,11084,placed -24 ps at SS; 213.84 x 51.84 um; utilization 37.0%
 place1,810c77f,azov_rs,global route,-2,,,0,,84888,placed -10 ps at SS; 237.82 x 356.94 um; M7 over u_ring2 51.4%
 place2,aabdddb,rs_ring,placement,-3.6,-12,,,,11085,offer register held inverted; 3491 flops; SLVT 11.2%; trial global route -48 ps on rw_out_data
+route1,5fe4f85,rs_ring,sign-off timing,-17.9,-345,0.2,0,0,11085,flow before its commit; 80 flit inputs late behind three hold buffers each
+route2,a8fb264,rs_ring,sign-off,-4.3,-4,0.0,0,0,11085,port paths held to their budgets; netlist names and scan enable slew failed
+route3,54715a4,rs_ring,routed ECO,-31.6,-1987,0.0,0,0,11085,router's figures; offer launch registers away from their pins
+route4,21e3bce,rs_ring,sign-off timing,2.1,0,-0.3,0,0,11085,launch registers at their port buffers; skew limit 30 ps
+route5,6e0785f,rs_ring,sign-off,0.1,0,1.3,0,0,11085,SIGNOFF PASS; drop 0.35% VDD and 0.46% VSS; cells 2738 um2; SLVT 19.7%; 39.0 mW
