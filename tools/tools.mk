@@ -16,6 +16,10 @@ comma := ,
 # Layout scripts run as: $(PNR_CMD) SCRIPT
 PNR_CMD = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 
+# The router's own commands, as procs that the back-end stages call
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # Simulation: $(SIM_CMD) FILES --top TOP, exit 1 on $error or a failed assertion
 SIM_CMD = $(SIM_EXE) sim
 
