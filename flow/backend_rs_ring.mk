@@ -3,7 +3,7 @@
 RING := $(BUILD)/rs_ring
 
 # Stages after placement
-BACKEND_FLOW := flow/common/corners.tcl flow/common/reports.tcl
+BACKEND_FLOW := flow/common/corners.tcl flow/common/reports.tcl $(PNR_HOOKS)
 stage_scripts_7_cts = flow/common/cts.tcl $(BACKEND_FLOW)
 stage_scripts_8_route_global = flow/common/route_global.tcl $(BACKEND_FLOW)
 stage_scripts_9_route_detail = flow/common/route_detail.tcl $(BACKEND_FLOW)

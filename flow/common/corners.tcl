@@ -5,6 +5,8 @@ set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source flow/settings/$level.tcl
 set_thread_count $::env(THREADS)
+source $::env(PNR_HOOKS)
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -160,6 +162,7 @@ proc repair_hold {} {
 # RVT). A swap stays only if every setup path through the gate keeps the
 # setup guard. Twins share their footprint, so on a routed design no wire moves.
 proc slow_hold_paths {margin guard} {
+  global extraction_rules
   set db [ord::get_db]
   for {set round 0} {$round < 3} {incr round} {
     set swapped 0
@@ -187,6 +190,6 @@ proc slow_hold_paths {margin guard} {
     if {$swapped == 0} {
       break
     }
-    extract_parasitics -for_timing
+    extract_for_timing $extraction_rules
   }
 }

@@ -43,7 +43,7 @@ estimate_parasitics -placement
 # time behind a gate, so it starts the gates early and the files land with
 # the flops. Taking their pins off during the build, as for a separate macro
 # tree, left them 180 ps behind the flops.
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size {*}[clock_tree_limits $clock_max_skew]
 report_cts -out_file $report_dir/cts.rpt
 
 # The tree's buffers take their SLVT twins once it is built. Each port path
@@ -75,7 +75,7 @@ report_corner_slack
 # repair
 # Repair goes on past the few ends it cannot close (the offer paths), which
 # would otherwise hold it to the worst end alone. Port buffers stay for the top.
-set_opt_config -keep_port_buffers 1 -close_reachable 1 -area_per_period $area_per_period
+repair_settings $area_per_period
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 swap_late_paths $setup_margin placement

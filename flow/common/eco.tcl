@@ -6,8 +6,7 @@ load_stage 9_route_detail 1 none
 set_layers
 set report_dir $build_dir/reports
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $extraction_rules
 read_sdc $::env(SDC_FILE)
 report_corner_slack
 
@@ -17,22 +16,20 @@ report_corner_slack
 # of their own.
 # The few cells that an ECO changes may take SLVT, which repair would
 # otherwise take away from the late paths that already hold it.
-set_opt_config -keep_port_buffers 1 -close_reachable 1
+repair_settings $area_per_period
 unset_dont_use $last_resort_cells
 hold_ports_aside
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -rounds $eco_rounds \
-  -route_args [list -output_drc $report_dir/eco_drc.rpt]
+routed_repair $eco_setup_margin $hold_margin $eco_rounds $report_dir/eco_drc.rpt
 hold_ports_back
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_port_hold_margin -rounds $eco_rounds \
-  -hold_args [list -hold_beyond $eco_port_hold_margin] -route_args [list -output_drc $report_dir/eco_drc.rpt]
-extract_parasitics -for_timing
+routed_repair $eco_setup_margin $eco_port_hold_margin $eco_rounds $report_dir/eco_drc.rpt $eco_port_hold_margin
+extract_for_timing $extraction_rules
 slow_hold_paths $eco_port_hold_margin $eco_setup_guard
 
 routing_violations $report_dir/eco_drc.rpt
-check_wiring
+puts "eco: [wiring_faults] wiring faults"
 save_stage 10_route_eco
 
-extract_parasitics -for_timing
+extract_for_timing $extraction_rules
 read_sdc $::env(SDC_FILE)
 clock_arrival_report $clock_port $report_dir/eco_clock.rpt
 report_design_area

@@ -23,7 +23,7 @@ if {[llength $clashes] > 0} {
 
 # A layout with routing violations or broken wires goes no further.
 set violations [routing_violations $report_dir/final_drc.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$violations > 0 || $faults > 0} {
   error "finish: $violations routing violations and $faults wiring faults"
 }

@@ -5,8 +5,8 @@ proc report_corner_slack {} {
   foreach scene [sta::scenes] {
     set corner [$scene name]
     puts [format "slack %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
   }
 }
 

@@ -7,13 +7,12 @@ set_layers
 set report_dir $build_dir/reports
 
 detailed_route -output_drc $report_dir/droute_drc.rpt -verbose 1
-check_wiring
+puts "route_detail: [wiring_faults] wiring faults"
 
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage 9_route_detail
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $extraction_rules
 read_sdc $::env(SDC_FILE)
 report_wire_length -detailed_route -summary
 clock_arrival_report $clock_port $report_dir/droute_clock.rpt

@@ -12,7 +12,7 @@ read_sdc $::env(SDC_FILE)
 report_corner_slack
 
 # repair
-set_opt_config -keep_port_buffers 1 -close_reachable 1
+repair_settings $area_per_period
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

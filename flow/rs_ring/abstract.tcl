@@ -7,8 +7,7 @@ set view_dir $::env(VIEW_DIR)
 read_db $build_dir/final.odb
 source $platform_dir/setRC.tcl
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $view_dir/${level}_$corner.spef
 read_spef $view_dir/${level}_$corner.spef
 set ::clock_tree_built 1
