@@ -227,12 +227,12 @@ and ``tile_tx_ready`` one cycle later, still within five cycles). The third
 raises ``reg_ack`` inside the two or three ``reg_clk`` cycles that the
 fabric reset takes to reach the register domain, which no port can tell.
 
-Sign-off's mutant check, run on the bench before its last change, caught
-26 of 30 mutants and 18 of 20 in control logic. Of the survivors, one
-needed a stop number of 64 or more and one a credit overflow on the request
-channel alone, and both runs now have them. The others change only idle
-SRAM pins, counter saturation after 65,535 errors or an internal select
-that the ports do not show.
+Sign-off's mutant check catches 26 of 30 mutants and 18 of 20 in control
+logic (limits 85% and 70%). A stop number of 64 or more, which the first
+version of the runs lacked, now kills one more. The survivors change only
+idle SRAM pins, counter saturation after 65,535 errors, an internal select
+of the request offer, and a credit-full term that no credit overflow at a
+depth of 24 or 255, on either channel alone, brings out at the ports.
 
 Not checked: ``scan_out`` and shift mode (``scan_out`` is tied low in the
 RTL but carries the chains in the netlist), counter saturation, and the
