@@ -227,7 +227,7 @@ and ``tile_tx_ready`` one cycle later, still within five cycles). The third
 raises ``reg_ack`` inside the two or three ``reg_clk`` cycles that the
 fabric reset takes to reach the register domain, which no port can tell.
 
-Sign-off's mutant check catches 26 of 30 mutants and 18 of 20 in control
+Sign-off's mutant check catches 27 of 30 mutants and 18 of 20 in control
 logic (limits 85% and 70%). A stop number of 64 or more, which the first
 version of the runs lacked, now kills one more. The survivors change only
 idle SRAM pins, counter saturation after 65,535 errors, an internal select
