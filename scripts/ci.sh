@@ -36,11 +36,14 @@ signoff_step() {
 signoff_step function_rs_ring signoff/rs_ring.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_rs_ring_function
 signoff_step function_azov_rs signoff/azov_rs.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_azov_rs_function
 
+# port trace of the sustained workload against the recorded one
+run_step trace make trace-check
+
 # the partition through global placement, its floorplan targets and equivalence
 run_step synth make synth THREADS="$threads"
 run_step place_rs_ring make place-rs_ring THREADS="$threads"
 run_step check_floorplan make check-floorplan
-run_step equiv_rs_ring make equiv-rs_ring-placed
+run_step equiv_rs_ring make equiv-placed-rs_ring THREADS="$threads"
 
 # early constraint checks on every level
 signoff_step early_rs_ring signoff/rs_ring.toml --early build/rs_ring/placed.def -j "$threads" --out build/ci/signoff_rs_ring_early
