@@ -593,6 +593,22 @@ without another chain. Twelve chains would take at most
 the 72 scan bits of the interface specification, section Scan. The
 partition's figures come from run ``place2`` and the top's from ``place1``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit aabdddb. Its bench runs all pass, coverage and
+mutants meet their bars, and the sustained workload's port trace was recorded
+from it. From here an RTL change needs a reason from a report, a review or a
+failing test, and the functional ECO below is applied as a patch to a copy.
+
+The freeze also fixes the outline. The partition stays 213.84 x 51.84 um, the
+height that its ring pins and the ring wires past the register files need,
+and the top 237.82 x 356.94 um, the partition's width plus two side channels
+and 1.5 times as tall, which is 84,887 um2. That is set by the tile pitch and the
+partition height rather than by the 47% utilization, which the partition
+misses at 37% (section Floorplan). The top's sign-off configuration holds the
+die area to it as a goal.
+
 Functional ECO
 --------------
 
