@@ -129,6 +129,28 @@ modes = ["func"]
 reason = "outside reset pins, each through a two-flop synchronizer in its own domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.ack"]
+reason = "register port handshake: the request into fab_clk and the acknowledge back into reg_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+to = ["u_reg_file.word", "u_reg_file.held_write", "u_reg_file.held_data"]
+reason = "the requester holds address, write and data steady while reg_req is high; the fabric captures them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held while the fabric acknowledge is high and captured in reg_clk when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignored (the interface specification, section Register port)"
+
+[[crossing]]
 scheme = "static"
 from = ["strap_stop_id", "strap_ring_stops", "strap_tile_depth"]
 reason = "straps are tied at the chip level and never change while the stop runs"
