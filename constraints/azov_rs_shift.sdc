@@ -41,17 +41,18 @@ set scan_delay 2000
 source [file join [file dirname [info script]] azov_rs_scan.sdc]
 
 # Register port crossing
-# Functional paths between reg_clk and fab_clk registers still exist while
-# shifting, and keep the functional bounds. They are named by their registers
-# and not by clock, because the top's own scan ports carry a 2000 delay on
-# every clock and would otherwise fall under the 1000 bound (flat timing read
-# -1408 ps there). Every clock runs at 10000 in this mode, so those port
-# paths are timed as ordinary paths between clocks of one period.
+# Functional paths between reg_clk and fab_clk still exist while shifting,
+# and keep the functional bounds. The inputs at 2000 plus a fabric cycle fit
+# well inside 5000.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks fab_clk]
+# Acknowledge and read data back to reg_clk, as in functional mode. This
+# bound names its registers and not its clocks, because the top's own scan
+# ports carry a 2000 delay on every clock and would otherwise fall under it
+# (flat timing read -1408 ps there). Those port paths are then timed as
+# ordinary paths between clocks of one 10000 period.
 set reg_registers [all_registers -clock reg_clk]
 set fab_registers [all_registers -clock fab_clk]
-set_max_delay 5000 -ignore_clock_latency -from $reg_registers -to $fab_registers
-set_false_path -hold -from $reg_registers -to $fab_registers
-# Acknowledge and read data back to reg_clk, as in functional mode
 set_max_delay 1000 -ignore_clock_latency -from $fab_registers -to $reg_registers
 set_false_path -hold -from $fab_registers -to $reg_registers
 
