@@ -9,3 +9,4 @@ route2,a8fb264,rs_ring,sign-off,-4.3,-4,0.0,0,0,11085,port paths held to their b
 route3,54715a4,rs_ring,routed ECO,-31.6,-1987,0.0,0,0,11085,router's figures; offer launch registers away from their pins
 route4,21e3bce,rs_ring,sign-off timing,2.1,0,-0.3,0,0,11085,launch registers at their port buffers; skew limit 30 ps
 route5,6e0785f,rs_ring,sign-off,0.1,0,1.3,0,0,11085,SIGNOFF PASS; drop 0.35% VDD and 0.46% VSS; cells 2738 um2; SLVT 19.7%; 39.0 mW
+top1,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: ir 25.8% at u_ring3; structure and crossings mended in the configuration; 54130 placed cells
