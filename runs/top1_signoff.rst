@@ -4,9 +4,8 @@ Top-level sign-off
 Run ``top1``: the whole sign-off of ``azov_rs`` on the routed top of commit
 b45194b, with the partition views of run ``route5``, on eight jobs. The
 verdict was ``SIGNOFF FAIL``: 27 checks passed, four failed, and the record
-was not written. ``runs/excerpts/azov_rs_signoff.txt`` keeps the check lines
-(written from the run's report by hand-run Python, not by a committed
-generator).
+was not written. ``runs/excerpts/azov_rs_signoff.txt`` keeps the check lines, written from
+the run's report by ``scripts/report_excerpt.py``.
 
 .. list-table::
    :header-rows: 1
