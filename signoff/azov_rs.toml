@@ -15,73 +15,78 @@ sdc = ["constraints/azov_rs_func.sdc"]
 name = "shift"
 sdc = ["constraints/azov_rs_shift.sdc"]
 
-# Supply bumps. Each rail has its own bumps 50 um apart, where an M9 strap of
-# the rail crosses an M8 strap of it, and a bump pad covers 16 um of its M9
-# strap, so each bump is fed at five points along that strap. The points
-# are printed by flow/azov_rs/bumps.tcl from the final layout.
+# Supply bumps. Each rail has its own bumps 50 um apart both ways, where an
+# M9 strap of the rail crosses an M8 strap of it. A bump pad is 16 um across
+# and covers the rail's M9 straps within 8 um of its centre, so each of those
+# is fed at five points along the pad. The points are printed by
+# flow/azov_rs/bumps.tcl from the final layout.
 [power]
 sources.VDD = [
-    ["M9", 18.908, 32.970], ["M9", 18.908, 36.970], ["M9", 18.908, 40.970], ["M9", 18.908, 44.970], ["M9", 18.908, 48.970],
-    ["M9", 18.908, 82.970], ["M9", 18.908, 86.970], ["M9", 18.908, 90.970], ["M9", 18.908, 94.970], ["M9", 18.908, 98.970],
-    ["M9", 18.908, 132.970], ["M9", 18.908, 136.970], ["M9", 18.908, 140.970], ["M9", 18.908, 144.970], ["M9", 18.908, 148.970],
-    ["M9", 18.908, 182.970], ["M9", 18.908, 186.970], ["M9", 18.908, 190.970], ["M9", 18.908, 194.970], ["M9", 18.908, 198.970],
-    ["M9", 18.908, 232.970], ["M9", 18.908, 236.970], ["M9", 18.908, 240.970], ["M9", 18.908, 244.970], ["M9", 18.908, 248.970],
-    ["M9", 18.908, 282.970], ["M9", 18.908, 286.970], ["M9", 18.908, 290.970], ["M9", 18.908, 294.970], ["M9", 18.908, 298.970],
-    ["M9", 18.908, 332.970], ["M9", 18.908, 336.970], ["M9", 18.908, 340.970], ["M9", 18.908, 344.970], ["M9", 18.908, 348.970],
-    ["M9", 68.908, 32.970], ["M9", 68.908, 36.970], ["M9", 68.908, 40.970], ["M9", 68.908, 44.970], ["M9", 68.908, 48.970],
-    ["M9", 68.908, 82.970], ["M9", 68.908, 86.970], ["M9", 68.908, 90.970], ["M9", 68.908, 94.970], ["M9", 68.908, 98.970],
-    ["M9", 68.908, 132.970], ["M9", 68.908, 136.970], ["M9", 68.908, 140.970], ["M9", 68.908, 144.970], ["M9", 68.908, 148.970],
-    ["M9", 68.908, 182.970], ["M9", 68.908, 186.970], ["M9", 68.908, 190.970], ["M9", 68.908, 194.970], ["M9", 68.908, 198.970],
-    ["M9", 68.908, 232.970], ["M9", 68.908, 236.970], ["M9", 68.908, 240.970], ["M9", 68.908, 244.970], ["M9", 68.908, 248.970],
-    ["M9", 68.908, 282.970], ["M9", 68.908, 286.970], ["M9", 68.908, 290.970], ["M9", 68.908, 294.970], ["M9", 68.908, 298.970],
-    ["M9", 68.908, 332.970], ["M9", 68.908, 336.970], ["M9", 68.908, 340.970], ["M9", 68.908, 344.970], ["M9", 68.908, 348.970],
-    ["M9", 118.908, 32.970], ["M9", 118.908, 36.970], ["M9", 118.908, 40.970], ["M9", 118.908, 44.970], ["M9", 118.908, 48.970],
-    ["M9", 118.908, 82.970], ["M9", 118.908, 86.970], ["M9", 118.908, 90.970], ["M9", 118.908, 94.970], ["M9", 118.908, 98.970],
-    ["M9", 118.908, 132.970], ["M9", 118.908, 136.970], ["M9", 118.908, 140.970], ["M9", 118.908, 144.970], ["M9", 118.908, 148.970],
-    ["M9", 118.908, 182.970], ["M9", 118.908, 186.970], ["M9", 118.908, 190.970], ["M9", 118.908, 194.970], ["M9", 118.908, 198.970],
-    ["M9", 118.908, 232.970], ["M9", 118.908, 236.970], ["M9", 118.908, 240.970], ["M9", 118.908, 244.970], ["M9", 118.908, 248.970],
-    ["M9", 118.908, 282.970], ["M9", 118.908, 286.970], ["M9", 118.908, 290.970], ["M9", 118.908, 294.970], ["M9", 118.908, 298.970],
-    ["M9", 118.908, 332.970], ["M9", 118.908, 336.970], ["M9", 118.908, 340.970], ["M9", 118.908, 344.970], ["M9", 118.908, 348.970],
-    ["M9", 168.908, 32.970], ["M9", 168.908, 36.970], ["M9", 168.908, 40.970], ["M9", 168.908, 44.970], ["M9", 168.908, 48.970],
-    ["M9", 168.908, 82.970], ["M9", 168.908, 86.970], ["M9", 168.908, 90.970], ["M9", 168.908, 94.970], ["M9", 168.908, 98.970],
-    ["M9", 168.908, 132.970], ["M9", 168.908, 136.970], ["M9", 168.908, 140.970], ["M9", 168.908, 144.970], ["M9", 168.908, 148.970],
-    ["M9", 168.908, 182.970], ["M9", 168.908, 186.970], ["M9", 168.908, 190.970], ["M9", 168.908, 194.970], ["M9", 168.908, 198.970],
-    ["M9", 168.908, 232.970], ["M9", 168.908, 236.970], ["M9", 168.908, 240.970], ["M9", 168.908, 244.970], ["M9", 168.908, 248.970],
-    ["M9", 168.908, 282.970], ["M9", 168.908, 286.970], ["M9", 168.908, 290.970], ["M9", 168.908, 294.970], ["M9", 168.908, 298.970],
-    ["M9", 168.908, 332.970], ["M9", 168.908, 336.970], ["M9", 168.908, 340.970], ["M9", 168.908, 344.970], ["M9", 168.908, 348.970],
-    ["M9", 218.908, 32.970], ["M9", 218.908, 36.970], ["M9", 218.908, 40.970], ["M9", 218.908, 44.970], ["M9", 218.908, 48.970],
-    ["M9", 218.908, 82.970], ["M9", 218.908, 86.970], ["M9", 218.908, 90.970], ["M9", 218.908, 94.970], ["M9", 218.908, 98.970],
-    ["M9", 218.908, 132.970], ["M9", 218.908, 136.970], ["M9", 218.908, 140.970], ["M9", 218.908, 144.970], ["M9", 218.908, 148.970],
-    ["M9", 218.908, 182.970], ["M9", 218.908, 186.970], ["M9", 218.908, 190.970], ["M9", 218.908, 194.970], ["M9", 218.908, 198.970],
-    ["M9", 218.908, 232.970], ["M9", 218.908, 236.970], ["M9", 218.908, 240.970], ["M9", 218.908, 244.970], ["M9", 218.908, 248.970],
-    ["M9", 218.908, 282.970], ["M9", 218.908, 286.970], ["M9", 218.908, 290.970], ["M9", 218.908, 294.970], ["M9", 218.908, 298.970],
-    ["M9", 218.908, 332.970], ["M9", 218.908, 336.970], ["M9", 218.908, 340.970], ["M9", 218.908, 344.970], ["M9", 218.908, 348.970],
+    ["M9", 31.408, 26.720], ["M9", 31.408, 30.720], ["M9", 31.408, 34.720], ["M9", 31.408, 38.720], ["M9", 31.408, 42.720],
+    ["M9", 31.408, 76.720], ["M9", 31.408, 80.720], ["M9", 31.408, 84.720], ["M9", 31.408, 88.720], ["M9", 31.408, 92.720],
+    ["M9", 31.408, 126.720], ["M9", 31.408, 130.720], ["M9", 31.408, 134.720], ["M9", 31.408, 138.720], ["M9", 31.408, 142.720],
+    ["M9", 31.408, 176.720], ["M9", 31.408, 180.720], ["M9", 31.408, 184.720], ["M9", 31.408, 188.720], ["M9", 31.408, 192.720],
+    ["M9", 31.408, 226.720], ["M9", 31.408, 230.720], ["M9", 31.408, 234.720], ["M9", 31.408, 238.720], ["M9", 31.408, 242.720],
+    ["M9", 31.408, 276.720], ["M9", 31.408, 280.720], ["M9", 31.408, 284.720], ["M9", 31.408, 288.720], ["M9", 31.408, 292.720],
+    ["M9", 31.408, 326.720], ["M9", 31.408, 330.720], ["M9", 31.408, 334.720], ["M9", 31.408, 338.720], ["M9", 31.408, 342.720],
+    ["M9", 81.408, 26.720], ["M9", 81.408, 30.720], ["M9", 81.408, 34.720], ["M9", 81.408, 38.720], ["M9", 81.408, 42.720],
+    ["M9", 81.408, 76.720], ["M9", 81.408, 80.720], ["M9", 81.408, 84.720], ["M9", 81.408, 88.720], ["M9", 81.408, 92.720],
+    ["M9", 81.408, 126.720], ["M9", 81.408, 130.720], ["M9", 81.408, 134.720], ["M9", 81.408, 138.720], ["M9", 81.408, 142.720],
+    ["M9", 81.408, 176.720], ["M9", 81.408, 180.720], ["M9", 81.408, 184.720], ["M9", 81.408, 188.720], ["M9", 81.408, 192.720],
+    ["M9", 81.408, 226.720], ["M9", 81.408, 230.720], ["M9", 81.408, 234.720], ["M9", 81.408, 238.720], ["M9", 81.408, 242.720],
+    ["M9", 81.408, 276.720], ["M9", 81.408, 280.720], ["M9", 81.408, 284.720], ["M9", 81.408, 288.720], ["M9", 81.408, 292.720],
+    ["M9", 81.408, 326.720], ["M9", 81.408, 330.720], ["M9", 81.408, 334.720], ["M9", 81.408, 338.720], ["M9", 81.408, 342.720],
+    ["M9", 131.408, 26.720], ["M9", 131.408, 30.720], ["M9", 131.408, 34.720], ["M9", 131.408, 38.720], ["M9", 131.408, 42.720],
+    ["M9", 131.408, 76.720], ["M9", 131.408, 80.720], ["M9", 131.408, 84.720], ["M9", 131.408, 88.720], ["M9", 131.408, 92.720],
+    ["M9", 131.408, 126.720], ["M9", 131.408, 130.720], ["M9", 131.408, 134.720], ["M9", 131.408, 138.720], ["M9", 131.408, 142.720],
+    ["M9", 131.408, 176.720], ["M9", 131.408, 180.720], ["M9", 131.408, 184.720], ["M9", 131.408, 188.720], ["M9", 131.408, 192.720],
+    ["M9", 131.408, 226.720], ["M9", 131.408, 230.720], ["M9", 131.408, 234.720], ["M9", 131.408, 238.720], ["M9", 131.408, 242.720],
+    ["M9", 131.408, 276.720], ["M9", 131.408, 280.720], ["M9", 131.408, 284.720], ["M9", 131.408, 288.720], ["M9", 131.408, 292.720],
+    ["M9", 131.408, 326.720], ["M9", 131.408, 330.720], ["M9", 131.408, 334.720], ["M9", 131.408, 338.720], ["M9", 131.408, 342.720],
+    ["M9", 181.408, 26.720], ["M9", 181.408, 30.720], ["M9", 181.408, 34.720], ["M9", 181.408, 38.720], ["M9", 181.408, 42.720],
+    ["M9", 181.408, 76.720], ["M9", 181.408, 80.720], ["M9", 181.408, 84.720], ["M9", 181.408, 88.720], ["M9", 181.408, 92.720],
+    ["M9", 181.408, 126.720], ["M9", 181.408, 130.720], ["M9", 181.408, 134.720], ["M9", 181.408, 138.720], ["M9", 181.408, 142.720],
+    ["M9", 181.408, 176.720], ["M9", 181.408, 180.720], ["M9", 181.408, 184.720], ["M9", 181.408, 188.720], ["M9", 181.408, 192.720],
+    ["M9", 181.408, 226.720], ["M9", 181.408, 230.720], ["M9", 181.408, 234.720], ["M9", 181.408, 238.720], ["M9", 181.408, 242.720],
+    ["M9", 181.408, 276.720], ["M9", 181.408, 280.720], ["M9", 181.408, 284.720], ["M9", 181.408, 288.720], ["M9", 181.408, 292.720],
+    ["M9", 181.408, 326.720], ["M9", 181.408, 330.720], ["M9", 181.408, 334.720], ["M9", 181.408, 338.720], ["M9", 181.408, 342.720],
+    ["M9", 231.408, 26.720], ["M9", 231.408, 30.720], ["M9", 231.408, 34.720], ["M9", 231.408, 38.720], ["M9", 231.408, 42.720],
+    ["M9", 231.408, 76.720], ["M9", 231.408, 80.720], ["M9", 231.408, 84.720], ["M9", 231.408, 88.720], ["M9", 231.408, 92.720],
+    ["M9", 231.408, 126.720], ["M9", 231.408, 130.720], ["M9", 231.408, 134.720], ["M9", 231.408, 138.720], ["M9", 231.408, 142.720],
+    ["M9", 231.408, 176.720], ["M9", 231.408, 180.720], ["M9", 231.408, 184.720], ["M9", 231.408, 188.720], ["M9", 231.408, 192.720],
+    ["M9", 231.408, 226.720], ["M9", 231.408, 230.720], ["M9", 231.408, 234.720], ["M9", 231.408, 238.720], ["M9", 231.408, 242.720],
+    ["M9", 231.408, 276.720], ["M9", 231.408, 280.720], ["M9", 231.408, 284.720], ["M9", 231.408, 288.720], ["M9", 231.408, 292.720],
+    ["M9", 231.408, 326.720], ["M9", 231.408, 330.720], ["M9", 231.408, 334.720], ["M9", 231.408, 338.720], ["M9", 231.408, 342.720],
 ]
 sources.VSS = [
-    ["M9", 31.408, 45.470], ["M9", 31.408, 49.470], ["M9", 31.408, 53.470], ["M9", 31.408, 57.470], ["M9", 31.408, 61.470],
-    ["M9", 31.408, 95.470], ["M9", 31.408, 99.470], ["M9", 31.408, 103.470], ["M9", 31.408, 107.470], ["M9", 31.408, 111.470],
-    ["M9", 31.408, 145.470], ["M9", 31.408, 149.470], ["M9", 31.408, 153.470], ["M9", 31.408, 157.470], ["M9", 31.408, 161.470],
-    ["M9", 31.408, 195.470], ["M9", 31.408, 199.470], ["M9", 31.408, 203.470], ["M9", 31.408, 207.470], ["M9", 31.408, 211.470],
-    ["M9", 31.408, 245.470], ["M9", 31.408, 249.470], ["M9", 31.408, 253.470], ["M9", 31.408, 257.470], ["M9", 31.408, 261.470],
-    ["M9", 31.408, 295.470], ["M9", 31.408, 299.470], ["M9", 31.408, 303.470], ["M9", 31.408, 307.470], ["M9", 31.408, 311.470],
-    ["M9", 81.408, 45.470], ["M9", 81.408, 49.470], ["M9", 81.408, 53.470], ["M9", 81.408, 57.470], ["M9", 81.408, 61.470],
-    ["M9", 81.408, 95.470], ["M9", 81.408, 99.470], ["M9", 81.408, 103.470], ["M9", 81.408, 107.470], ["M9", 81.408, 111.470],
-    ["M9", 81.408, 145.470], ["M9", 81.408, 149.470], ["M9", 81.408, 153.470], ["M9", 81.408, 157.470], ["M9", 81.408, 161.470],
-    ["M9", 81.408, 195.470], ["M9", 81.408, 199.470], ["M9", 81.408, 203.470], ["M9", 81.408, 207.470], ["M9", 81.408, 211.470],
-    ["M9", 81.408, 245.470], ["M9", 81.408, 249.470], ["M9", 81.408, 253.470], ["M9", 81.408, 257.470], ["M9", 81.408, 261.470],
-    ["M9", 81.408, 295.470], ["M9", 81.408, 299.470], ["M9", 81.408, 303.470], ["M9", 81.408, 307.470], ["M9", 81.408, 311.470],
-    ["M9", 131.408, 45.470], ["M9", 131.408, 49.470], ["M9", 131.408, 53.470], ["M9", 131.408, 57.470], ["M9", 131.408, 61.470],
-    ["M9", 131.408, 95.470], ["M9", 131.408, 99.470], ["M9", 131.408, 103.470], ["M9", 131.408, 107.470], ["M9", 131.408, 111.470],
-    ["M9", 131.408, 145.470], ["M9", 131.408, 149.470], ["M9", 131.408, 153.470], ["M9", 131.408, 157.470], ["M9", 131.408, 161.470],
-    ["M9", 131.408, 195.470], ["M9", 131.408, 199.470], ["M9", 131.408, 203.470], ["M9", 131.408, 207.470], ["M9", 131.408, 211.470],
-    ["M9", 131.408, 245.470], ["M9", 131.408, 249.470], ["M9", 131.408, 253.470], ["M9", 131.408, 257.470], ["M9", 131.408, 261.470],
-    ["M9", 131.408, 295.470], ["M9", 131.408, 299.470], ["M9", 131.408, 303.470], ["M9", 131.408, 307.470], ["M9", 131.408, 311.470],
-    ["M9", 181.408, 45.470], ["M9", 181.408, 49.470], ["M9", 181.408, 53.470], ["M9", 181.408, 57.470], ["M9", 181.408, 61.470],
-    ["M9", 181.408, 95.470], ["M9", 181.408, 99.470], ["M9", 181.408, 103.470], ["M9", 181.408, 107.470], ["M9", 181.408, 111.470],
-    ["M9", 181.408, 145.470], ["M9", 181.408, 149.470], ["M9", 181.408, 153.470], ["M9", 181.408, 157.470], ["M9", 181.408, 161.470],
-    ["M9", 181.408, 195.470], ["M9", 181.408, 199.470], ["M9", 181.408, 203.470], ["M9", 181.408, 207.470], ["M9", 181.408, 211.470],
-    ["M9", 181.408, 245.470], ["M9", 181.408, 249.470], ["M9", 181.408, 253.470], ["M9", 181.408, 257.470], ["M9", 181.408, 261.470],
-    ["M9", 181.408, 295.470], ["M9", 181.408, 299.470], ["M9", 181.408, 303.470], ["M9", 181.408, 307.470], ["M9", 181.408, 311.470],
+    ["M9", 37.658, 32.970], ["M9", 37.658, 36.970], ["M9", 37.658, 40.970], ["M9", 37.658, 44.970], ["M9", 37.658, 48.970],
+    ["M9", 37.658, 82.970], ["M9", 37.658, 86.970], ["M9", 37.658, 90.970], ["M9", 37.658, 94.970], ["M9", 37.658, 98.970],
+    ["M9", 37.658, 132.970], ["M9", 37.658, 136.970], ["M9", 37.658, 140.970], ["M9", 37.658, 144.970], ["M9", 37.658, 148.970],
+    ["M9", 37.658, 182.970], ["M9", 37.658, 186.970], ["M9", 37.658, 190.970], ["M9", 37.658, 194.970], ["M9", 37.658, 198.970],
+    ["M9", 37.658, 232.970], ["M9", 37.658, 236.970], ["M9", 37.658, 240.970], ["M9", 37.658, 244.970], ["M9", 37.658, 248.970],
+    ["M9", 37.658, 282.970], ["M9", 37.658, 286.970], ["M9", 37.658, 290.970], ["M9", 37.658, 294.970], ["M9", 37.658, 298.970],
+    ["M9", 37.658, 332.970], ["M9", 37.658, 336.970], ["M9", 37.658, 340.970], ["M9", 37.658, 344.970], ["M9", 37.658, 348.970],
+    ["M9", 87.658, 32.970], ["M9", 87.658, 36.970], ["M9", 87.658, 40.970], ["M9", 87.658, 44.970], ["M9", 87.658, 48.970],
+    ["M9", 87.658, 82.970], ["M9", 87.658, 86.970], ["M9", 87.658, 90.970], ["M9", 87.658, 94.970], ["M9", 87.658, 98.970],
+    ["M9", 87.658, 132.970], ["M9", 87.658, 136.970], ["M9", 87.658, 140.970], ["M9", 87.658, 144.970], ["M9", 87.658, 148.970],
+    ["M9", 87.658, 182.970], ["M9", 87.658, 186.970], ["M9", 87.658, 190.970], ["M9", 87.658, 194.970], ["M9", 87.658, 198.970],
+    ["M9", 87.658, 232.970], ["M9", 87.658, 236.970], ["M9", 87.658, 240.970], ["M9", 87.658, 244.970], ["M9", 87.658, 248.970],
+    ["M9", 87.658, 282.970], ["M9", 87.658, 286.970], ["M9", 87.658, 290.970], ["M9", 87.658, 294.970], ["M9", 87.658, 298.970],
+    ["M9", 87.658, 332.970], ["M9", 87.658, 336.970], ["M9", 87.658, 340.970], ["M9", 87.658, 344.970], ["M9", 87.658, 348.970],
+    ["M9", 137.658, 32.970], ["M9", 137.658, 36.970], ["M9", 137.658, 40.970], ["M9", 137.658, 44.970], ["M9", 137.658, 48.970],
+    ["M9", 137.658, 82.970], ["M9", 137.658, 86.970], ["M9", 137.658, 90.970], ["M9", 137.658, 94.970], ["M9", 137.658, 98.970],
+    ["M9", 137.658, 132.970], ["M9", 137.658, 136.970], ["M9", 137.658, 140.970], ["M9", 137.658, 144.970], ["M9", 137.658, 148.970],
+    ["M9", 137.658, 182.970], ["M9", 137.658, 186.970], ["M9", 137.658, 190.970], ["M9", 137.658, 194.970], ["M9", 137.658, 198.970],
+    ["M9", 137.658, 232.970], ["M9", 137.658, 236.970], ["M9", 137.658, 240.970], ["M9", 137.658, 244.970], ["M9", 137.658, 248.970],
+    ["M9", 137.658, 282.970], ["M9", 137.658, 286.970], ["M9", 137.658, 290.970], ["M9", 137.658, 294.970], ["M9", 137.658, 298.970],
+    ["M9", 137.658, 332.970], ["M9", 137.658, 336.970], ["M9", 137.658, 340.970], ["M9", 137.658, 344.970], ["M9", 137.658, 348.970],
+    ["M9", 187.658, 32.970], ["M9", 187.658, 36.970], ["M9", 187.658, 40.970], ["M9", 187.658, 44.970], ["M9", 187.658, 48.970],
+    ["M9", 187.658, 82.970], ["M9", 187.658, 86.970], ["M9", 187.658, 90.970], ["M9", 187.658, 94.970], ["M9", 187.658, 98.970],
+    ["M9", 187.658, 132.970], ["M9", 187.658, 136.970], ["M9", 187.658, 140.970], ["M9", 187.658, 144.970], ["M9", 187.658, 148.970],
+    ["M9", 187.658, 182.970], ["M9", 187.658, 186.970], ["M9", 187.658, 190.970], ["M9", 187.658, 194.970], ["M9", 187.658, 198.970],
+    ["M9", 187.658, 232.970], ["M9", 187.658, 236.970], ["M9", 187.658, 240.970], ["M9", 187.658, 244.970], ["M9", 187.658, 248.970],
+    ["M9", 187.658, 282.970], ["M9", 187.658, 286.970], ["M9", 187.658, 290.970], ["M9", 187.658, 294.970], ["M9", 187.658, 298.970],
+    ["M9", 187.658, 332.970], ["M9", 187.658, 336.970], ["M9", 187.658, 340.970], ["M9", 187.658, 344.970], ["M9", 187.658, 348.970],
 ]
 
 [[macro]]

@@ -1,5 +1,5 @@
-# Feed points for the static drop check: each rail's bumps 50 um apart on
-# the M9 mesh, printed as the power.sources entry of the sign-off configuration
+# Feed points for the static drop check: each rail's bumps on the M9 mesh,
+# printed as the power.sources entry of the sign-off configuration
 
 source flow/azov_rs/corners.tcl
 read_db $build_dir/final.odb
@@ -21,9 +21,9 @@ proc strap_centres {net_name layer_name} {
   return [lmap centre [lsort -integer [dict keys $centres]] {micron $centre}]
 }
 
-# Every second strap of a rail is 50 um from the next. A bump stands where an
-# M9 strap of its rail crosses an M8 strap of it, and it is fed at points
-# along the M9 strap that its pad covers, because M9 is thin.
+# A bump stands where an M9 strap of its rail crosses an M8 strap of it, on
+# straps a bump pitch apart, and feeds every M9 strap of its rail that its
+# pad covers, at points along it, because M9 is thin.
 set die [[ord::get_db_block] getDieArea]
 set die_y0 [micron [$die yMin]]
 set die_y1 [micron [$die yMax]]
@@ -32,14 +32,21 @@ foreach net {VDD VSS} {
   set points {}
   set columns [strap_centres $net M9]
   set rows [strap_centres $net M8]
-  for {set i 0} {$i < [llength $columns]} {incr i 2} {
-    for {set j 1} {$j < [llength $rows]} {incr j 2} {
-      set x [lindex $columns $i]
-      set y [lindex $rows $j]
-      foreach step $bump_feed_steps {
-        set point_y [expr {$y + $step}]
-        if {$point_y > $die_y0 && $point_y < $die_y1} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+  set column_step [expr {max(1, int(round($bump_pitch / ([lindex $columns 1] - [lindex $columns 0]))))}]
+  set row_step [expr {max(1, int(round($bump_pitch / ([lindex $rows 1] - [lindex $rows 0]))))}]
+  for {set i [expr {$column_step / 2}]} {$i < [llength $columns]} {incr i $column_step} {
+    for {set j [expr {$row_step / 2}]} {$j < [llength $rows]} {incr j $row_step} {
+      set bump_x [lindex $columns $i]
+      set bump_y [lindex $rows $j]
+      foreach x $columns {
+        if {abs($x - $bump_x) > $bump_pad / 2.0} {
+          continue
+        }
+        foreach step $bump_feed_steps {
+          set y [expr {$bump_y + $step}]
+          if {$y > $die_y0 && $y < $die_y1} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          }
         }
       }
     }

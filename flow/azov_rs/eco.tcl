@@ -92,6 +92,29 @@ foreach object [scan_enable_cone] {
 }
 
 repair_timing -setup -setup_margin 0 -skip_cell_moves
+
+# Paths still late, or within the margin, take the SLVT twins of their
+# cells, which share the footprint, so no cell moves and no wire changes.
+set db [ord::get_db]
+for {set round 0} {$round < 3} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+        $inst swapMaster [$db findMaster ${stem}SL]
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped cells on late paths made SLVT"
+  if {$swapped == 0} {
+    break
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 set held {}
 foreach inst [$block getInsts] {

@@ -46,7 +46,10 @@ set fill_south_ports {fill_s_*}
 
 # The supply drops through M7 at these offsets from the centre line, over
 # the partitions and the band alike, so no M7 signal pin may sit in them.
-set supply_columns {-75.0 -25.0 25.0 75.0}
+# Sign-off feeds a partition's current in at the middle of its nearest M6
+# strap, so one column stands on the centre line, and the columns are 25 um
+# apart so that no M6 strap carries its current further than 12.5 um.
+set supply_columns {-75.0 -50.0 -25.0 0.0 25.0 50.0 75.0}
 set supply_column_width 3.0
 
 # macros
@@ -64,10 +67,13 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
-set m8_strap_width 1.6
-set m8_strap_pitch 25.0
-set m9_strap_width 1.6
-set m9_strap_pitch 25.0
+# M8 and M9 are thin, 0.4 ohm a square, and carry the whole stop's current
+# from the bumps, so their straps are as wide as a strap can be without two
+# cuts at every via (1.805 um) and twice as dense as the bumps need.
+set m8_strap_width 1.8
+set m8_strap_pitch 12.5
+set m9_strap_width 1.8
+set m9_strap_pitch 12.5
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
@@ -123,6 +129,7 @@ set hold_margin 5.0
 
 # routing
 set route_setup_margin 5.0
+set eco_setup_margin 10.0
 set eco_hold_margin 0.0
 set eco_route_seconds 1200
 
@@ -131,6 +138,9 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set gds_allow_empty {fakeregfile_.*}
 
 # supply bumps
-# A bump pad is about 16 um across, so each bump feeds its M9 strap at
+# Each rail has a bump every 50 um both ways. A bump pad is about 16 um
+# across, so each bump feeds the M9 straps of its rail under the pad at
 # points from 8 um below its centre to 8 um above.
+set bump_pitch 50.0
+set bump_pad 16.0
 set bump_feed_steps {-8.0 -4.0 0.0 4.0 8.0}
