@@ -58,11 +58,13 @@ gds-azov_rs: $(TOP_DIR)/final.gds
 
 # Sign-off
 # Whole and heavy runs take the machine's sign-off lock, one at a time.
+# TOP_SIGNOFF_ARGS passes more, such as --record.
 TOP_SIGNOFF_JOBS := 8
+TOP_SIGNOFF_ARGS ?=
 TOP_SIGNOFF_LOCK := $(BUILD)/signoff.lock
 .PHONY: signoff-azov_rs signoff-timing-azov_rs
 signoff-azov_rs: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/azov_rs.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/azov_rs
+	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/azov_rs.toml -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS) --out $(BUILD)/signoff/azov_rs
 
 signoff-timing-azov_rs: $(TOP_DIR)/final.def
 	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/azov_rs.toml --only slack,electrical,clocks -j $(TOP_SIGNOFF_JOBS) \

@@ -15,78 +15,111 @@ sdc = ["constraints/azov_rs_func.sdc"]
 name = "shift"
 sdc = ["constraints/azov_rs_shift.sdc"]
 
-# Supply bumps. Each rail has its own bumps 50 um apart both ways, where an
-# M9 strap of the rail crosses an M8 strap of it. A bump pad is 16 um across
-# and covers the rail's M9 straps within 8 um of its centre, so each of those
-# is fed at five points along the pad. The points are printed by
-# flow/azov_rs/bumps.tcl from the final layout.
+# Supply bumps. Each rail has its own bumps 50 um apart both ways, in
+# columns on the die's centre line and every 50 um from it, the two rails
+# 25 um apart along a column. A bump pad is 16 um across and covers the
+# rail's M9 straps within 8 um of its centre, so each of those is fed at
+# five points along the pad. The points are printed by flow/azov_rs/bumps.tcl
+# from the final layout.
 [power]
 sources.VDD = [
-    ["M9", 31.408, 26.720], ["M9", 31.408, 30.720], ["M9", 31.408, 34.720], ["M9", 31.408, 38.720], ["M9", 31.408, 42.720],
-    ["M9", 31.408, 76.720], ["M9", 31.408, 80.720], ["M9", 31.408, 84.720], ["M9", 31.408, 88.720], ["M9", 31.408, 92.720],
-    ["M9", 31.408, 126.720], ["M9", 31.408, 130.720], ["M9", 31.408, 134.720], ["M9", 31.408, 138.720], ["M9", 31.408, 142.720],
-    ["M9", 31.408, 176.720], ["M9", 31.408, 180.720], ["M9", 31.408, 184.720], ["M9", 31.408, 188.720], ["M9", 31.408, 192.720],
-    ["M9", 31.408, 226.720], ["M9", 31.408, 230.720], ["M9", 31.408, 234.720], ["M9", 31.408, 238.720], ["M9", 31.408, 242.720],
-    ["M9", 31.408, 276.720], ["M9", 31.408, 280.720], ["M9", 31.408, 284.720], ["M9", 31.408, 288.720], ["M9", 31.408, 292.720],
-    ["M9", 31.408, 326.720], ["M9", 31.408, 330.720], ["M9", 31.408, 334.720], ["M9", 31.408, 338.720], ["M9", 31.408, 342.720],
-    ["M9", 81.408, 26.720], ["M9", 81.408, 30.720], ["M9", 81.408, 34.720], ["M9", 81.408, 38.720], ["M9", 81.408, 42.720],
-    ["M9", 81.408, 76.720], ["M9", 81.408, 80.720], ["M9", 81.408, 84.720], ["M9", 81.408, 88.720], ["M9", 81.408, 92.720],
-    ["M9", 81.408, 126.720], ["M9", 81.408, 130.720], ["M9", 81.408, 134.720], ["M9", 81.408, 138.720], ["M9", 81.408, 142.720],
-    ["M9", 81.408, 176.720], ["M9", 81.408, 180.720], ["M9", 81.408, 184.720], ["M9", 81.408, 188.720], ["M9", 81.408, 192.720],
-    ["M9", 81.408, 226.720], ["M9", 81.408, 230.720], ["M9", 81.408, 234.720], ["M9", 81.408, 238.720], ["M9", 81.408, 242.720],
-    ["M9", 81.408, 276.720], ["M9", 81.408, 280.720], ["M9", 81.408, 284.720], ["M9", 81.408, 288.720], ["M9", 81.408, 292.720],
-    ["M9", 81.408, 326.720], ["M9", 81.408, 330.720], ["M9", 81.408, 334.720], ["M9", 81.408, 338.720], ["M9", 81.408, 342.720],
-    ["M9", 131.408, 26.720], ["M9", 131.408, 30.720], ["M9", 131.408, 34.720], ["M9", 131.408, 38.720], ["M9", 131.408, 42.720],
-    ["M9", 131.408, 76.720], ["M9", 131.408, 80.720], ["M9", 131.408, 84.720], ["M9", 131.408, 88.720], ["M9", 131.408, 92.720],
-    ["M9", 131.408, 126.720], ["M9", 131.408, 130.720], ["M9", 131.408, 134.720], ["M9", 131.408, 138.720], ["M9", 131.408, 142.720],
-    ["M9", 131.408, 176.720], ["M9", 131.408, 180.720], ["M9", 131.408, 184.720], ["M9", 131.408, 188.720], ["M9", 131.408, 192.720],
-    ["M9", 131.408, 226.720], ["M9", 131.408, 230.720], ["M9", 131.408, 234.720], ["M9", 131.408, 238.720], ["M9", 131.408, 242.720],
-    ["M9", 131.408, 276.720], ["M9", 131.408, 280.720], ["M9", 131.408, 284.720], ["M9", 131.408, 288.720], ["M9", 131.408, 292.720],
-    ["M9", 131.408, 326.720], ["M9", 131.408, 330.720], ["M9", 131.408, 334.720], ["M9", 131.408, 338.720], ["M9", 131.408, 342.720],
-    ["M9", 181.408, 26.720], ["M9", 181.408, 30.720], ["M9", 181.408, 34.720], ["M9", 181.408, 38.720], ["M9", 181.408, 42.720],
-    ["M9", 181.408, 76.720], ["M9", 181.408, 80.720], ["M9", 181.408, 84.720], ["M9", 181.408, 88.720], ["M9", 181.408, 92.720],
-    ["M9", 181.408, 126.720], ["M9", 181.408, 130.720], ["M9", 181.408, 134.720], ["M9", 181.408, 138.720], ["M9", 181.408, 142.720],
-    ["M9", 181.408, 176.720], ["M9", 181.408, 180.720], ["M9", 181.408, 184.720], ["M9", 181.408, 188.720], ["M9", 181.408, 192.720],
-    ["M9", 181.408, 226.720], ["M9", 181.408, 230.720], ["M9", 181.408, 234.720], ["M9", 181.408, 238.720], ["M9", 181.408, 242.720],
-    ["M9", 181.408, 276.720], ["M9", 181.408, 280.720], ["M9", 181.408, 284.720], ["M9", 181.408, 288.720], ["M9", 181.408, 292.720],
-    ["M9", 181.408, 326.720], ["M9", 181.408, 330.720], ["M9", 181.408, 334.720], ["M9", 181.408, 338.720], ["M9", 181.408, 342.720],
-    ["M9", 231.408, 26.720], ["M9", 231.408, 30.720], ["M9", 231.408, 34.720], ["M9", 231.408, 38.720], ["M9", 231.408, 42.720],
-    ["M9", 231.408, 76.720], ["M9", 231.408, 80.720], ["M9", 231.408, 84.720], ["M9", 231.408, 88.720], ["M9", 231.408, 92.720],
-    ["M9", 231.408, 126.720], ["M9", 231.408, 130.720], ["M9", 231.408, 134.720], ["M9", 231.408, 138.720], ["M9", 231.408, 142.720],
-    ["M9", 231.408, 176.720], ["M9", 231.408, 180.720], ["M9", 231.408, 184.720], ["M9", 231.408, 188.720], ["M9", 231.408, 192.720],
-    ["M9", 231.408, 226.720], ["M9", 231.408, 230.720], ["M9", 231.408, 234.720], ["M9", 231.408, 238.720], ["M9", 231.408, 242.720],
-    ["M9", 231.408, 276.720], ["M9", 231.408, 280.720], ["M9", 231.408, 284.720], ["M9", 231.408, 288.720], ["M9", 231.408, 292.720],
-    ["M9", 231.408, 326.720], ["M9", 231.408, 330.720], ["M9", 231.408, 334.720], ["M9", 231.408, 338.720], ["M9", 231.408, 342.720],
+    ["M9", 18.908, 20.470], ["M9", 18.908, 24.470], ["M9", 18.908, 28.470], ["M9", 18.908, 32.470], ["M9", 18.908, 36.470],
+    ["M9", 18.908, 70.470], ["M9", 18.908, 74.470], ["M9", 18.908, 78.470], ["M9", 18.908, 82.470], ["M9", 18.908, 86.470],
+    ["M9", 18.908, 120.470], ["M9", 18.908, 124.470], ["M9", 18.908, 128.470], ["M9", 18.908, 132.470], ["M9", 18.908, 136.470],
+    ["M9", 18.908, 170.470], ["M9", 18.908, 174.470], ["M9", 18.908, 178.470], ["M9", 18.908, 182.470], ["M9", 18.908, 186.470],
+    ["M9", 18.908, 220.470], ["M9", 18.908, 224.470], ["M9", 18.908, 228.470], ["M9", 18.908, 232.470], ["M9", 18.908, 236.470],
+    ["M9", 18.908, 270.470], ["M9", 18.908, 274.470], ["M9", 18.908, 278.470], ["M9", 18.908, 282.470], ["M9", 18.908, 286.470],
+    ["M9", 18.908, 320.470], ["M9", 18.908, 324.470], ["M9", 18.908, 328.470], ["M9", 18.908, 332.470], ["M9", 18.908, 336.470],
+    ["M9", 68.908, 20.470], ["M9", 68.908, 24.470], ["M9", 68.908, 28.470], ["M9", 68.908, 32.470], ["M9", 68.908, 36.470],
+    ["M9", 68.908, 70.470], ["M9", 68.908, 74.470], ["M9", 68.908, 78.470], ["M9", 68.908, 82.470], ["M9", 68.908, 86.470],
+    ["M9", 68.908, 120.470], ["M9", 68.908, 124.470], ["M9", 68.908, 128.470], ["M9", 68.908, 132.470], ["M9", 68.908, 136.470],
+    ["M9", 68.908, 170.470], ["M9", 68.908, 174.470], ["M9", 68.908, 178.470], ["M9", 68.908, 182.470], ["M9", 68.908, 186.470],
+    ["M9", 68.908, 220.470], ["M9", 68.908, 224.470], ["M9", 68.908, 228.470], ["M9", 68.908, 232.470], ["M9", 68.908, 236.470],
+    ["M9", 68.908, 270.470], ["M9", 68.908, 274.470], ["M9", 68.908, 278.470], ["M9", 68.908, 282.470], ["M9", 68.908, 286.470],
+    ["M9", 68.908, 320.470], ["M9", 68.908, 324.470], ["M9", 68.908, 328.470], ["M9", 68.908, 332.470], ["M9", 68.908, 336.470],
+    ["M9", 118.908, 20.470], ["M9", 118.908, 24.470], ["M9", 118.908, 28.470], ["M9", 118.908, 32.470], ["M9", 118.908, 36.470],
+    ["M9", 118.908, 70.470], ["M9", 118.908, 74.470], ["M9", 118.908, 78.470], ["M9", 118.908, 82.470], ["M9", 118.908, 86.470],
+    ["M9", 118.908, 120.470], ["M9", 118.908, 124.470], ["M9", 118.908, 128.470], ["M9", 118.908, 132.470], ["M9", 118.908, 136.470],
+    ["M9", 118.908, 170.470], ["M9", 118.908, 174.470], ["M9", 118.908, 178.470], ["M9", 118.908, 182.470], ["M9", 118.908, 186.470],
+    ["M9", 118.908, 220.470], ["M9", 118.908, 224.470], ["M9", 118.908, 228.470], ["M9", 118.908, 232.470], ["M9", 118.908, 236.470],
+    ["M9", 118.908, 270.470], ["M9", 118.908, 274.470], ["M9", 118.908, 278.470], ["M9", 118.908, 282.470], ["M9", 118.908, 286.470],
+    ["M9", 118.908, 320.470], ["M9", 118.908, 324.470], ["M9", 118.908, 328.470], ["M9", 118.908, 332.470], ["M9", 118.908, 336.470],
+    ["M9", 168.908, 20.470], ["M9", 168.908, 24.470], ["M9", 168.908, 28.470], ["M9", 168.908, 32.470], ["M9", 168.908, 36.470],
+    ["M9", 168.908, 70.470], ["M9", 168.908, 74.470], ["M9", 168.908, 78.470], ["M9", 168.908, 82.470], ["M9", 168.908, 86.470],
+    ["M9", 168.908, 120.470], ["M9", 168.908, 124.470], ["M9", 168.908, 128.470], ["M9", 168.908, 132.470], ["M9", 168.908, 136.470],
+    ["M9", 168.908, 170.470], ["M9", 168.908, 174.470], ["M9", 168.908, 178.470], ["M9", 168.908, 182.470], ["M9", 168.908, 186.470],
+    ["M9", 168.908, 220.470], ["M9", 168.908, 224.470], ["M9", 168.908, 228.470], ["M9", 168.908, 232.470], ["M9", 168.908, 236.470],
+    ["M9", 168.908, 270.470], ["M9", 168.908, 274.470], ["M9", 168.908, 278.470], ["M9", 168.908, 282.470], ["M9", 168.908, 286.470],
+    ["M9", 168.908, 320.470], ["M9", 168.908, 324.470], ["M9", 168.908, 328.470], ["M9", 168.908, 332.470], ["M9", 168.908, 336.470],
+    ["M9", 218.908, 20.470], ["M9", 218.908, 24.470], ["M9", 218.908, 28.470], ["M9", 218.908, 32.470], ["M9", 218.908, 36.470],
+    ["M9", 218.908, 70.470], ["M9", 218.908, 74.470], ["M9", 218.908, 78.470], ["M9", 218.908, 82.470], ["M9", 218.908, 86.470],
+    ["M9", 218.908, 120.470], ["M9", 218.908, 124.470], ["M9", 218.908, 128.470], ["M9", 218.908, 132.470], ["M9", 218.908, 136.470],
+    ["M9", 218.908, 170.470], ["M9", 218.908, 174.470], ["M9", 218.908, 178.470], ["M9", 218.908, 182.470], ["M9", 218.908, 186.470],
+    ["M9", 218.908, 220.470], ["M9", 218.908, 224.470], ["M9", 218.908, 228.470], ["M9", 218.908, 232.470], ["M9", 218.908, 236.470],
+    ["M9", 218.908, 270.470], ["M9", 218.908, 274.470], ["M9", 218.908, 278.470], ["M9", 218.908, 282.470], ["M9", 218.908, 286.470],
+    ["M9", 218.908, 320.470], ["M9", 218.908, 324.470], ["M9", 218.908, 328.470], ["M9", 218.908, 332.470], ["M9", 218.908, 336.470],
 ]
 sources.VSS = [
-    ["M9", 37.658, 32.970], ["M9", 37.658, 36.970], ["M9", 37.658, 40.970], ["M9", 37.658, 44.970], ["M9", 37.658, 48.970],
-    ["M9", 37.658, 82.970], ["M9", 37.658, 86.970], ["M9", 37.658, 90.970], ["M9", 37.658, 94.970], ["M9", 37.658, 98.970],
-    ["M9", 37.658, 132.970], ["M9", 37.658, 136.970], ["M9", 37.658, 140.970], ["M9", 37.658, 144.970], ["M9", 37.658, 148.970],
-    ["M9", 37.658, 182.970], ["M9", 37.658, 186.970], ["M9", 37.658, 190.970], ["M9", 37.658, 194.970], ["M9", 37.658, 198.970],
-    ["M9", 37.658, 232.970], ["M9", 37.658, 236.970], ["M9", 37.658, 240.970], ["M9", 37.658, 244.970], ["M9", 37.658, 248.970],
-    ["M9", 37.658, 282.970], ["M9", 37.658, 286.970], ["M9", 37.658, 290.970], ["M9", 37.658, 294.970], ["M9", 37.658, 298.970],
-    ["M9", 37.658, 332.970], ["M9", 37.658, 336.970], ["M9", 37.658, 340.970], ["M9", 37.658, 344.970], ["M9", 37.658, 348.970],
-    ["M9", 87.658, 32.970], ["M9", 87.658, 36.970], ["M9", 87.658, 40.970], ["M9", 87.658, 44.970], ["M9", 87.658, 48.970],
-    ["M9", 87.658, 82.970], ["M9", 87.658, 86.970], ["M9", 87.658, 90.970], ["M9", 87.658, 94.970], ["M9", 87.658, 98.970],
-    ["M9", 87.658, 132.970], ["M9", 87.658, 136.970], ["M9", 87.658, 140.970], ["M9", 87.658, 144.970], ["M9", 87.658, 148.970],
-    ["M9", 87.658, 182.970], ["M9", 87.658, 186.970], ["M9", 87.658, 190.970], ["M9", 87.658, 194.970], ["M9", 87.658, 198.970],
-    ["M9", 87.658, 232.970], ["M9", 87.658, 236.970], ["M9", 87.658, 240.970], ["M9", 87.658, 244.970], ["M9", 87.658, 248.970],
-    ["M9", 87.658, 282.970], ["M9", 87.658, 286.970], ["M9", 87.658, 290.970], ["M9", 87.658, 294.970], ["M9", 87.658, 298.970],
-    ["M9", 87.658, 332.970], ["M9", 87.658, 336.970], ["M9", 87.658, 340.970], ["M9", 87.658, 344.970], ["M9", 87.658, 348.970],
-    ["M9", 137.658, 32.970], ["M9", 137.658, 36.970], ["M9", 137.658, 40.970], ["M9", 137.658, 44.970], ["M9", 137.658, 48.970],
-    ["M9", 137.658, 82.970], ["M9", 137.658, 86.970], ["M9", 137.658, 90.970], ["M9", 137.658, 94.970], ["M9", 137.658, 98.970],
-    ["M9", 137.658, 132.970], ["M9", 137.658, 136.970], ["M9", 137.658, 140.970], ["M9", 137.658, 144.970], ["M9", 137.658, 148.970],
-    ["M9", 137.658, 182.970], ["M9", 137.658, 186.970], ["M9", 137.658, 190.970], ["M9", 137.658, 194.970], ["M9", 137.658, 198.970],
-    ["M9", 137.658, 232.970], ["M9", 137.658, 236.970], ["M9", 137.658, 240.970], ["M9", 137.658, 244.970], ["M9", 137.658, 248.970],
-    ["M9", 137.658, 282.970], ["M9", 137.658, 286.970], ["M9", 137.658, 290.970], ["M9", 137.658, 294.970], ["M9", 137.658, 298.970],
-    ["M9", 137.658, 332.970], ["M9", 137.658, 336.970], ["M9", 137.658, 340.970], ["M9", 137.658, 344.970], ["M9", 137.658, 348.970],
-    ["M9", 187.658, 32.970], ["M9", 187.658, 36.970], ["M9", 187.658, 40.970], ["M9", 187.658, 44.970], ["M9", 187.658, 48.970],
-    ["M9", 187.658, 82.970], ["M9", 187.658, 86.970], ["M9", 187.658, 90.970], ["M9", 187.658, 94.970], ["M9", 187.658, 98.970],
-    ["M9", 187.658, 132.970], ["M9", 187.658, 136.970], ["M9", 187.658, 140.970], ["M9", 187.658, 144.970], ["M9", 187.658, 148.970],
-    ["M9", 187.658, 182.970], ["M9", 187.658, 186.970], ["M9", 187.658, 190.970], ["M9", 187.658, 194.970], ["M9", 187.658, 198.970],
-    ["M9", 187.658, 232.970], ["M9", 187.658, 236.970], ["M9", 187.658, 240.970], ["M9", 187.658, 244.970], ["M9", 187.658, 248.970],
-    ["M9", 187.658, 282.970], ["M9", 187.658, 286.970], ["M9", 187.658, 290.970], ["M9", 187.658, 294.970], ["M9", 187.658, 298.970],
-    ["M9", 187.658, 332.970], ["M9", 187.658, 336.970], ["M9", 187.658, 340.970], ["M9", 187.658, 344.970], ["M9", 187.658, 348.970],
+    ["M9", 12.658, 45.470], ["M9", 12.658, 49.470], ["M9", 12.658, 53.470], ["M9", 12.658, 57.470], ["M9", 12.658, 61.470],
+    ["M9", 25.158, 45.470], ["M9", 25.158, 49.470], ["M9", 25.158, 53.470], ["M9", 25.158, 57.470], ["M9", 25.158, 61.470],
+    ["M9", 12.658, 95.470], ["M9", 12.658, 99.470], ["M9", 12.658, 103.470], ["M9", 12.658, 107.470], ["M9", 12.658, 111.470],
+    ["M9", 25.158, 95.470], ["M9", 25.158, 99.470], ["M9", 25.158, 103.470], ["M9", 25.158, 107.470], ["M9", 25.158, 111.470],
+    ["M9", 12.658, 145.470], ["M9", 12.658, 149.470], ["M9", 12.658, 153.470], ["M9", 12.658, 157.470], ["M9", 12.658, 161.470],
+    ["M9", 25.158, 145.470], ["M9", 25.158, 149.470], ["M9", 25.158, 153.470], ["M9", 25.158, 157.470], ["M9", 25.158, 161.470],
+    ["M9", 12.658, 195.470], ["M9", 12.658, 199.470], ["M9", 12.658, 203.470], ["M9", 12.658, 207.470], ["M9", 12.658, 211.470],
+    ["M9", 25.158, 195.470], ["M9", 25.158, 199.470], ["M9", 25.158, 203.470], ["M9", 25.158, 207.470], ["M9", 25.158, 211.470],
+    ["M9", 12.658, 245.470], ["M9", 12.658, 249.470], ["M9", 12.658, 253.470], ["M9", 12.658, 257.470], ["M9", 12.658, 261.470],
+    ["M9", 25.158, 245.470], ["M9", 25.158, 249.470], ["M9", 25.158, 253.470], ["M9", 25.158, 257.470], ["M9", 25.158, 261.470],
+    ["M9", 12.658, 295.470], ["M9", 12.658, 299.470], ["M9", 12.658, 303.470], ["M9", 12.658, 307.470], ["M9", 12.658, 311.470],
+    ["M9", 25.158, 295.470], ["M9", 25.158, 299.470], ["M9", 25.158, 303.470], ["M9", 25.158, 307.470], ["M9", 25.158, 311.470],
+    ["M9", 62.658, 45.470], ["M9", 62.658, 49.470], ["M9", 62.658, 53.470], ["M9", 62.658, 57.470], ["M9", 62.658, 61.470],
+    ["M9", 75.158, 45.470], ["M9", 75.158, 49.470], ["M9", 75.158, 53.470], ["M9", 75.158, 57.470], ["M9", 75.158, 61.470],
+    ["M9", 62.658, 95.470], ["M9", 62.658, 99.470], ["M9", 62.658, 103.470], ["M9", 62.658, 107.470], ["M9", 62.658, 111.470],
+    ["M9", 75.158, 95.470], ["M9", 75.158, 99.470], ["M9", 75.158, 103.470], ["M9", 75.158, 107.470], ["M9", 75.158, 111.470],
+    ["M9", 62.658, 145.470], ["M9", 62.658, 149.470], ["M9", 62.658, 153.470], ["M9", 62.658, 157.470], ["M9", 62.658, 161.470],
+    ["M9", 75.158, 145.470], ["M9", 75.158, 149.470], ["M9", 75.158, 153.470], ["M9", 75.158, 157.470], ["M9", 75.158, 161.470],
+    ["M9", 62.658, 195.470], ["M9", 62.658, 199.470], ["M9", 62.658, 203.470], ["M9", 62.658, 207.470], ["M9", 62.658, 211.470],
+    ["M9", 75.158, 195.470], ["M9", 75.158, 199.470], ["M9", 75.158, 203.470], ["M9", 75.158, 207.470], ["M9", 75.158, 211.470],
+    ["M9", 62.658, 245.470], ["M9", 62.658, 249.470], ["M9", 62.658, 253.470], ["M9", 62.658, 257.470], ["M9", 62.658, 261.470],
+    ["M9", 75.158, 245.470], ["M9", 75.158, 249.470], ["M9", 75.158, 253.470], ["M9", 75.158, 257.470], ["M9", 75.158, 261.470],
+    ["M9", 62.658, 295.470], ["M9", 62.658, 299.470], ["M9", 62.658, 303.470], ["M9", 62.658, 307.470], ["M9", 62.658, 311.470],
+    ["M9", 75.158, 295.470], ["M9", 75.158, 299.470], ["M9", 75.158, 303.470], ["M9", 75.158, 307.470], ["M9", 75.158, 311.470],
+    ["M9", 112.658, 45.470], ["M9", 112.658, 49.470], ["M9", 112.658, 53.470], ["M9", 112.658, 57.470], ["M9", 112.658, 61.470],
+    ["M9", 125.158, 45.470], ["M9", 125.158, 49.470], ["M9", 125.158, 53.470], ["M9", 125.158, 57.470], ["M9", 125.158, 61.470],
+    ["M9", 112.658, 95.470], ["M9", 112.658, 99.470], ["M9", 112.658, 103.470], ["M9", 112.658, 107.470], ["M9", 112.658, 111.470],
+    ["M9", 125.158, 95.470], ["M9", 125.158, 99.470], ["M9", 125.158, 103.470], ["M9", 125.158, 107.470], ["M9", 125.158, 111.470],
+    ["M9", 112.658, 145.470], ["M9", 112.658, 149.470], ["M9", 112.658, 153.470], ["M9", 112.658, 157.470], ["M9", 112.658, 161.470],
+    ["M9", 125.158, 145.470], ["M9", 125.158, 149.470], ["M9", 125.158, 153.470], ["M9", 125.158, 157.470], ["M9", 125.158, 161.470],
+    ["M9", 112.658, 195.470], ["M9", 112.658, 199.470], ["M9", 112.658, 203.470], ["M9", 112.658, 207.470], ["M9", 112.658, 211.470],
+    ["M9", 125.158, 195.470], ["M9", 125.158, 199.470], ["M9", 125.158, 203.470], ["M9", 125.158, 207.470], ["M9", 125.158, 211.470],
+    ["M9", 112.658, 245.470], ["M9", 112.658, 249.470], ["M9", 112.658, 253.470], ["M9", 112.658, 257.470], ["M9", 112.658, 261.470],
+    ["M9", 125.158, 245.470], ["M9", 125.158, 249.470], ["M9", 125.158, 253.470], ["M9", 125.158, 257.470], ["M9", 125.158, 261.470],
+    ["M9", 112.658, 295.470], ["M9", 112.658, 299.470], ["M9", 112.658, 303.470], ["M9", 112.658, 307.470], ["M9", 112.658, 311.470],
+    ["M9", 125.158, 295.470], ["M9", 125.158, 299.470], ["M9", 125.158, 303.470], ["M9", 125.158, 307.470], ["M9", 125.158, 311.470],
+    ["M9", 162.658, 45.470], ["M9", 162.658, 49.470], ["M9", 162.658, 53.470], ["M9", 162.658, 57.470], ["M9", 162.658, 61.470],
+    ["M9", 175.158, 45.470], ["M9", 175.158, 49.470], ["M9", 175.158, 53.470], ["M9", 175.158, 57.470], ["M9", 175.158, 61.470],
+    ["M9", 162.658, 95.470], ["M9", 162.658, 99.470], ["M9", 162.658, 103.470], ["M9", 162.658, 107.470], ["M9", 162.658, 111.470],
+    ["M9", 175.158, 95.470], ["M9", 175.158, 99.470], ["M9", 175.158, 103.470], ["M9", 175.158, 107.470], ["M9", 175.158, 111.470],
+    ["M9", 162.658, 145.470], ["M9", 162.658, 149.470], ["M9", 162.658, 153.470], ["M9", 162.658, 157.470], ["M9", 162.658, 161.470],
+    ["M9", 175.158, 145.470], ["M9", 175.158, 149.470], ["M9", 175.158, 153.470], ["M9", 175.158, 157.470], ["M9", 175.158, 161.470],
+    ["M9", 162.658, 195.470], ["M9", 162.658, 199.470], ["M9", 162.658, 203.470], ["M9", 162.658, 207.470], ["M9", 162.658, 211.470],
+    ["M9", 175.158, 195.470], ["M9", 175.158, 199.470], ["M9", 175.158, 203.470], ["M9", 175.158, 207.470], ["M9", 175.158, 211.470],
+    ["M9", 162.658, 245.470], ["M9", 162.658, 249.470], ["M9", 162.658, 253.470], ["M9", 162.658, 257.470], ["M9", 162.658, 261.470],
+    ["M9", 175.158, 245.470], ["M9", 175.158, 249.470], ["M9", 175.158, 253.470], ["M9", 175.158, 257.470], ["M9", 175.158, 261.470],
+    ["M9", 162.658, 295.470], ["M9", 162.658, 299.470], ["M9", 162.658, 303.470], ["M9", 162.658, 307.470], ["M9", 162.658, 311.470],
+    ["M9", 175.158, 295.470], ["M9", 175.158, 299.470], ["M9", 175.158, 303.470], ["M9", 175.158, 307.470], ["M9", 175.158, 311.470],
+    ["M9", 212.658, 45.470], ["M9", 212.658, 49.470], ["M9", 212.658, 53.470], ["M9", 212.658, 57.470], ["M9", 212.658, 61.470],
+    ["M9", 225.158, 45.470], ["M9", 225.158, 49.470], ["M9", 225.158, 53.470], ["M9", 225.158, 57.470], ["M9", 225.158, 61.470],
+    ["M9", 212.658, 95.470], ["M9", 212.658, 99.470], ["M9", 212.658, 103.470], ["M9", 212.658, 107.470], ["M9", 212.658, 111.470],
+    ["M9", 225.158, 95.470], ["M9", 225.158, 99.470], ["M9", 225.158, 103.470], ["M9", 225.158, 107.470], ["M9", 225.158, 111.470],
+    ["M9", 212.658, 145.470], ["M9", 212.658, 149.470], ["M9", 212.658, 153.470], ["M9", 212.658, 157.470], ["M9", 212.658, 161.470],
+    ["M9", 225.158, 145.470], ["M9", 225.158, 149.470], ["M9", 225.158, 153.470], ["M9", 225.158, 157.470], ["M9", 225.158, 161.470],
+    ["M9", 212.658, 195.470], ["M9", 212.658, 199.470], ["M9", 212.658, 203.470], ["M9", 212.658, 207.470], ["M9", 212.658, 211.470],
+    ["M9", 225.158, 195.470], ["M9", 225.158, 199.470], ["M9", 225.158, 203.470], ["M9", 225.158, 207.470], ["M9", 225.158, 211.470],
+    ["M9", 212.658, 245.470], ["M9", 212.658, 249.470], ["M9", 212.658, 253.470], ["M9", 212.658, 257.470], ["M9", 212.658, 261.470],
+    ["M9", 225.158, 245.470], ["M9", 225.158, 249.470], ["M9", 225.158, 253.470], ["M9", 225.158, 257.470], ["M9", 225.158, 261.470],
+    ["M9", 212.658, 295.470], ["M9", 212.658, 299.470], ["M9", 212.658, 303.470], ["M9", 212.658, 307.470], ["M9", 212.658, 311.470],
+    ["M9", 225.158, 295.470], ["M9", 225.158, 299.470], ["M9", 225.158, 303.470], ["M9", 225.158, 307.470], ["M9", 225.158, 311.470],
 ]
 
 [[macro]]

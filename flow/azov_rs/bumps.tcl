@@ -21,32 +21,33 @@ proc strap_centres {net_name layer_name} {
   return [lmap centre [lsort -integer [dict keys $centres]] {micron $centre}]
 }
 
-# A bump stands where an M9 strap of its rail crosses an M8 strap of it, on
-# straps a bump pitch apart, and feeds every M9 strap of its rail that its
-# pad covers, at points along it, because M9 is thin.
+# Each rail's bumps stand on a grid of the bump pitch, with columns on the
+# die's centre line and the two rails half a pitch apart along the columns.
+# Sign-off feeds each partition's current in on that centre line, so both
+# rails have bumps near it. A bump feeds every
+# M9 strap of its rail that its pad covers, at points along it, because M9
+# is thin.
 set die [[ord::get_db_block] getDieArea]
+set die_x0 [micron [$die xMin]]
+set die_x1 [micron [$die xMax]]
 set die_y0 [micron [$die yMin]]
 set die_y1 [micron [$die yMax]]
+set centre_x [expr {($die_x0 + $die_x1) / 2.0}]
+set centre_y [expr {($die_y0 + $die_y1) / 2.0}]
 set lines {}
-foreach net {VDD VSS} {
+foreach net {VDD VSS} shift {0.0 0.5} {
   set points {}
   set columns [strap_centres $net M9]
-  set rows [strap_centres $net M8]
-  set column_step [expr {max(1, int(round($bump_pitch / ([lindex $columns 1] - [lindex $columns 0]))))}]
-  set row_step [expr {max(1, int(round($bump_pitch / ([lindex $rows 1] - [lindex $rows 0]))))}]
-  for {set i [expr {$column_step / 2}]} {$i < [llength $columns]} {incr i $column_step} {
-    for {set j [expr {$row_step / 2}]} {$j < [llength $rows]} {incr j $row_step} {
-      set bump_x [lindex $columns $i]
-      set bump_y [lindex $rows $j]
+  set first_x [expr {$centre_x - floor(($centre_x - $die_x0 - $bump_pad / 2.0) / $bump_pitch) * $bump_pitch}]
+  set first_y [expr {$centre_y + $shift * $bump_pitch - floor(($centre_y + $shift * $bump_pitch - $die_y0 - $bump_pad / 2.0) / $bump_pitch) * $bump_pitch}]
+  for {set bump_x $first_x} {$bump_x <= $die_x1 - $bump_pad / 2.0} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y $first_y} {$bump_y <= $die_y1 - $bump_pad / 2.0} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       foreach x $columns {
         if {abs($x - $bump_x) > $bump_pad / 2.0} {
           continue
         }
         foreach step $bump_feed_steps {
-          set y [expr {$bump_y + $step}]
-          if {$y > $die_y0 && $y < $die_y1} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
-          }
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $step}]]
         }
       }
     }

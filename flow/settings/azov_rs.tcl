@@ -49,6 +49,8 @@ set fill_south_ports {fill_s_*}
 # Sign-off feeds a partition's current in at the middle of its nearest M6
 # strap, so one column stands on the centre line, and the columns are 25 um
 # apart so that no M6 strap carries its current further than 12.5 um.
+# Columns at 100 um as well left the trial route of the placement congested
+# at the west end of u_ring2.
 set supply_columns {-75.0 -50.0 -25.0 0.0 25.0 50.0 75.0}
 set supply_column_width 3.0
 
@@ -69,7 +71,8 @@ set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 # M8 and M9 are thin, 0.4 ohm a square, and carry the whole stop's current
 # from the bumps, so their straps are as wide as a strap can be without two
-# cuts at every via (1.805 um) and twice as dense as the bumps need.
+# cuts at every via (1.805 um), and each rail has one every 12.5 um. At
+# 6.25 um the power grid builder left out the ground straps.
 set m8_strap_width 1.8
 set m8_strap_pitch 12.5
 set m9_strap_width 1.8
