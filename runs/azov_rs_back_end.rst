@@ -61,8 +61,8 @@ GDS that was rebuilt a few minutes later, so drc and lvs found ``rs_ring``
 drawn unlike its library. The shift-mode misses of this run came from the
 constraints and were mended there.
 
-Supply mesh (``be6``, ``be7``)
-------------------------------
+Supply mesh (``be6`` to ``be8``)
+--------------------------------
 
 The second sign-off passed timing, electrical, drc and lvs, and failed the
 static drop at 22.7% on VDD and 25.8% on VSS against 2.5%::
@@ -105,7 +105,41 @@ The denser columns took pin slots and M7 tracks, and the routed top missed
 by 21 ps on two func-mode scan paths (``scan_in[58]`` into the band and
 ``scan_out[40]``). The ECO now gives the cells of every path within 10 ps
 their SLVT twins, which share the footprint, so nothing moves or reroutes.
-It swapped 69 cells and the top ended at +11 ps.
+It swapped 24 cells and the top ended at +11 ps.
+
+The whole run of that layout (``be7``) passed 28 checks and read 6.1% on VDD
+and 7.1% on VSS, still at the partitions' centres (42 and 50 mV). The top's
+own cells dropped 8 mV at the median and 23 mV at worst, at the west edge of
+the band by the clock port and at the register files. Trials on its drop
+script showed what was left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the ``be7`` layout
+     - worst drop VDD (mV)
+     - worst drop VSS (mV)
+   * - as signed off
+     - 42.5
+     - 50.0
+   * - M6 and M7 at a quarter of their resistance
+     - 25.3
+     -
+   * - M8, M9 and their vias at a quarter
+     - 25.7
+     -
+   * - bumps of both rails in columns on the centre line
+     - 26.3
+     - 42.0
+   * - the same, M7 to M9 and their vias at half
+     - 23.3
+     - 33.1
+
+The bumps now stand in columns on the centre line and every 50 um from it,
+the two rails 25 um apart along a column (``be8``). Two further meshes failed
+before sign-off: M8 and M9 at 6.25 um per rail lost their ground straps in
+the power grid builder, and columns at 100 um as well left the placement's
+trial route congested at the west end of ``u_ring2``.
 
 .. list-table::
    :header-rows: 1
@@ -142,17 +176,36 @@ It swapped 69 cells and the top ended at +11 ps.
      - 22.7% VDD, 25.8% VSS
    * - ``be7``
      - mesh, SLVT on the last paths
-     - +11
-     - +9
+     - +14 (sign-off)
+     - +7 (sign-off)
      - 0
-     - see ``be8``
+     - 6.1% VDD, 7.1% VSS
+   * - ``be8``
+     - bumps on the centre line
+     - +14 (sign-off)
+     - +7 (sign-off)
+     - 0
+     - 3.8% VDD, 6.0% VSS
+
+The ``be8`` sign-off ends OPEN with 28 checks passed and the drop open::
+
+    fail drop/VDD: 3.7544 % (at most 2.5), 26.3 mV at u_ring2 (118.92, 96.216)
+    fail drop/VSS: 6.0031 % (at most 2.5), 42 mV at u_ring3 (118.92, 37.848)
+
+The four partition centres are still the worst points (25 to 26 mV on VDD,
+31 to 42 mV on VSS). The top's own cells read 4 to 6 mV at the median and
+23 mV at worst (3.3%, a register file on VDD and the band's west edge on
+VSS). Both trials above point the same way: the drop left sits in M7 to M9
+and in the single point at which the partitions' current enters, so the next
+mesh would double the M7 straps of each column and find out why the builder
+drops the ground straps at 6.25 um. The miss stays on the pending list.
 
 Clock tree
 ----------
 
 The ``fab_clk`` root stands at the band centre, just east of the middle
 register file, and each partition branch ends 2 um from its clock pin. The
-partitions' registers are placed at their pin arrival plus the insertion
+partitions' registers are counted at their pin arrival plus the insertion
 delay of the partition's Liberty view, at the pin's slew. In ``be7`` the
 partitions needed no balance stage, and the branch drivers were sized to
 bring the four pins within 2.8 ps of each other (from 8.0 ps). The fill and
@@ -179,8 +232,9 @@ From ``reports/final/balance.rpt``:
 The partition window includes each partition's own 25 to 30 ps of spread.
 The register file clock pins come off the tree while it is built and hang
 on their clock gates afterwards, with each gate moved beside its pin and
-sized to ICGx5. They land 60 to 70 ps after the top's registers, which is
-where most of the 3,771 hold buffers go (the write inputs of the files).
+sized to ICGx5. They land 60 to 70 ps after the top's registers. The layout
+holds 3,771 hold buffers, and how many of them serve the files' inputs was
+not counted.
 
 Not checked here: flat timing across both levels and the 40 ps between the
 partitions' registers in it, which the project's own flat-timing check

@@ -10,3 +10,11 @@ route3,54715a4,rs_ring,routed ECO,-31.6,-1987,0.0,0,0,11085,router's figures; of
 route4,21e3bce,rs_ring,sign-off timing,2.1,0,-0.3,0,0,11085,launch registers at their port buffers; skew limit 30 ps
 route5,6e0785f,rs_ring,sign-off,0.1,0,1.3,0,0,11085,SIGNOFF PASS; drop 0.35% VDD and 0.46% VSS; cells 2738 um2; SLVT 19.7%; 39.0 mW
 top1,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: ir 25.8% at u_ring3; structure and crossings mended in the configuration; 54130 placed cells
+be1,c45c354,azov_rs,global route,-666,-211831,-39,8574,,84886,views of the placed partition: 1.5 pF clock pin; hold repair stopped at its buffer limit
+be2,c45c354,azov_rs,detailed route,,,,0,1095,84886,violations at the pins of three register files; none once a track meets their outer edge
+be3,c45c354,azov_rs,routed ECO,-143,-1261,7.8,0,0,84886,routed partition views; south partitions' scan ports 293 um from the north strip
+be4,5eda3a9,azov_rs,routed ECO,14.1,0,9.3,0,0,84886,scan bits 28 to 55 on the south edge; M7 over u_ring2 51.1%
+be5,41ca2d7,azov_rs,sign-off,-1408,,4.0,0,0,84886,SIGNOFF FAIL: netlist reader refused trunk names; scan enable slew; shift-mode port bounds
+be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: static drop 22.7% VDD and 25.8% VSS at the partitions' centres
+be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
+be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
