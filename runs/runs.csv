@@ -18,3 +18,4 @@ be5,41ca2d7,azov_rs,sign-off,-1408,,4.0,0,0,84886,SIGNOFF FAIL: netlist reader r
 be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: static drop 22.7% VDD and 25.8% VSS at the partitions' centres
 be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
 be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
+be9,60c8d46,azov_rs,sign-off,14.1,0,7.1,0,0,84886,recorded in runs/signoff.csv; the record check passes and only the drop stays open
