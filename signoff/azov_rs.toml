@@ -192,8 +192,3 @@ reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignor
 scheme = "static"
 from = ["strap_stop_id", "strap_ring_stops", "strap_tile_depth"]
 reason = "straps are tied at the chip level and never change while the stop runs"
-
-# The outline fixed at RTL freeze (the plan, section RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 84888
