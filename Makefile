@@ -174,3 +174,7 @@ cells: $(foreach level,$(LEVELS),cells-$(level))
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 -include flow/checks.mk
+
+# Hand-off views, the functional ECO and the placed-cell counts, each in its
+# own include
+include $(wildcard flow/views.mk eco/eco.mk flow/counts.mk)
