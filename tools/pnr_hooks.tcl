@@ -29,3 +29,18 @@ proc routed_repair {setup_margin hold_margin rounds drc_report {hold_beyond 0}} 
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $rounds \
     -hold_args [list -hold_beyond $hold_beyond] -route_args [list -output_drc $drc_report]
 }
+
+# The routed design's violations, written to a report without routing.
+proc routing_check {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# Detailed routing that stops after the given number of seconds.
+proc route_in_time {seconds args} {
+  detailed_route {*}$args -droute_time_limit $seconds
+}
+
+# Timing repair by resizing and buffering alone, with placed cells kept where they are.
+proc repair_timing_in_place {args} {
+  repair_timing {*}$args -skip_cell_moves
+}
