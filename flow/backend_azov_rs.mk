@@ -1,7 +1,7 @@
 # Back end of the top: clock trees, routing, ECO, finishing, GDS and sign-off
 
 TOP_DIR := $(BUILD)/azov_rs
-TOP_BACKEND := flow/azov_rs/corners.tcl flow/azov_rs/clock_balance.tcl flow/settings/azov_rs.tcl
+TOP_BACKEND := flow/azov_rs/corners.tcl flow/azov_rs/clock_balance.tcl flow/settings/azov_rs.tcl $(PNR_HOOKS)
 
 top_scripts_7_cts := flow/azov_rs/cts.tcl
 top_scripts_8_repair := flow/azov_rs/repair.tcl

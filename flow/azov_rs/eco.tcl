@@ -1,6 +1,7 @@
 # azov_rs ECO on the routed design: repair against extracted wires, reroute what moved, route out the last violations
 
 source flow/azov_rs/corners.tcl
+source $::env(PNR_HOOKS)
 load_stage 10_detail_route
 set_layers
 source flow/azov_rs/clock_balance.tcl
@@ -28,12 +29,12 @@ proc violation_count {file_name} {
 # Violations the detailed route left
 # Extraction refuses a layout with shorts, so any that are left are routed
 # out first, with time for the router to go on.
-detailed_route -check_only -output_drc $report_dir/drc_before.rpt
+routing_check $report_dir/drc_before.rpt
 set left [violation_count $report_dir/drc_before.rpt]
 puts "eco: $left router violations before the ECO"
 if {$left > 0} {
-  detailed_route -output_drc $report_dir/drc_cleanup.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_time_limit $eco_route_seconds -verbose 1
+  route_in_time $eco_route_seconds -output_drc $report_dir/drc_cleanup.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
 }
 
 define_process_corner -ext_model_index 0 X
@@ -91,7 +92,7 @@ foreach object [scan_enable_cone] {
   $object setDoNotTouch 1
 }
 
-repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing_in_place -setup -setup_margin 0
 
 # Paths still late, or within the margin, take the SLVT twins of their
 # cells, which share the footprint, so no cell moves and no wire changes.
@@ -115,7 +116,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+repair_timing_in_place -hold -hold_margin $eco_hold_margin
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
