@@ -356,8 +356,14 @@ Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
      - 22
      - none, static inputs
    * - north
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 125
+     - ``scan_en``, and ``scan_in`` and ``scan_out`` bits 0 to 27 and 56
+       to 71 (``u_ring0``, ``u_ring1`` and the top's own chains)
+     - 89
+     - shift mode only (2 ns at the shift period)
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 28 to 55 (``u_ring2`` and
+       ``u_ring3``)
+     - 56
      - shift mode only (2 ns at the shift period)
 
 The top has 8,464 pins. The clocks and resets enter on the west edge at the
@@ -368,9 +374,12 @@ Floorplan
 ---------
 
 The outline is about 2:3, wide to tall, to match the tile pitch. From north
-to south it stacks a 12 um strip for the register, strap and scan ports,
-``u_ring0``, a channel, ``u_ring1``, the top's band, ``u_ring2``, a channel,
-``u_ring3``, and a 12 um strip for the tile port. Side channels of 12 um on
+to south it stacks a 12 um strip for the register and strap ports and the
+north half's scan ports, ``u_ring0``, a channel, ``u_ring1``, the top's band,
+``u_ring2``, a channel, ``u_ring3``, and a 12 um strip for the tile port and
+the scan ports of ``u_ring2`` and ``u_ring3``. Each scan port stands next to
+the partition pin it reaches, because the south partitions' chains would
+otherwise cross the whole die (run ``be3``). Side channels of 12 um on
 the west and east hold the ring port buffers and carry the fill bus. No
 channel is wider than 12 um.
 
