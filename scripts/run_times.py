@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Wall time of each step of a time-stamped make log, and its check lines."""
+import re
+import sys
+
+STEP = re.compile(r"^(\d\d):(\d\d):(\d\d) (synthesis of \S+|layout of \S+ \S+|GDS of \S+|partition view, \S+ corner|"
+                  r"sign-off of \S+|[a-z ]+ of \S+, log in|check: \S+|make signoff: .*)")
+VERDICT = re.compile(r"^\d\d:\d\d:\d\d (SIGNOFF \w+ .*|make signoff: .*|exit \d+ .*)")
+END = re.compile(r"^exit (\d+) after (\d+) s")
+
+
+def seconds(h, m, s):
+    return int(h) * 3600 + int(m) * 60 + int(s)
+
+
+def main(path):
+    steps = []
+    verdicts = []
+    end = None
+    with open(path) as log:
+        for line in log:
+            line = line.rstrip("\n")
+            match = STEP.match(line)
+            if match:
+                name = re.sub(r",( log in)?$", "", match.group(4))
+                steps.append((seconds(*match.group(1, 2, 3)), name))
+            if VERDICT.match(line):
+                verdicts.append(line[9:])
+            match = END.match(line)
+            if match:
+                end = int(match.group(2))
+    if not steps:
+        sys.exit(f"run_times: no step found in {path}")
+    first = steps[0][0]
+    last_time = first + end if end is not None else None
+    print("step,start_s,wall_s")
+    for index, (time, name) in enumerate(steps):
+        following = steps[index + 1][0] if index + 1 < len(steps) else last_time
+        if following is not None and following < time:
+            following += 86400
+        wall = "" if following is None else str(following - time)
+        print(f"{name},{time - first if time >= first else time + 86400 - first},{wall}")
+    for verdict in verdicts:
+        print(f"# {verdict}")
+    if end is None:
+        print("# the run had not ended when this was written")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1])
