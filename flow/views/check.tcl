@@ -69,8 +69,8 @@ set groups(azov_rs) {
   register reg_wdata*
   register reg_ack
   register reg_rdata*
-  ring rw*
-  ring re*
+  ring {rw[0-3]_*}
+  ring {re[0-3]_*}
   tile tile_*
   fill fill_n_*
   fill fill_s_*
@@ -359,10 +359,20 @@ foreach mode $modes {
 # Port groups
 # Inputs show their worst setup and hold, outputs their latest and earliest
 # clock-to-output, in ps at each corner.
+# Each pin counts in the first group that matches it.
+set group_of [dict create]
+dict for {pin direction} $lef_pins {
+  foreach {group pattern} $groups($level) {
+    if {[string match $pattern $pin]} {
+      dict set group_of $pin $pattern
+      break
+    }
+  }
+}
 puts ""
 puts [format "%-12s %-14s %6s  %-8s %8s %8s %8s %8s" group ports count corner setup hold late early]
 foreach {group pattern} $groups($level) {
-  set members [lmap pin [dict keys $lef_pins] {expr {[string match $pattern $pin] ? $pin : [continue]}}]
+  set count [llength [lsearch -all -exact [dict values $group_of] $pattern]]
   foreach corner $corners {
     set setup {}
     set hold {}
@@ -370,7 +380,7 @@ foreach {group pattern} $groups($level) {
     set early {}
     dict for {key figure} $liberty($corner) {
       lassign $key pin type related side
-      if {$pin ni $members} {
+      if {![dict exists $group_of $pin] || [dict get $group_of $pin] ne $pattern} {
         continue
       }
       switch -glob -- $type {
@@ -388,7 +398,7 @@ foreach {group pattern} $groups($level) {
     set shown [lmap values [list $setup $hold $late $early] worst {max max max min} {
       expr {[llength $values] ? [format %.1f [tcl::mathfunc::$worst {*}$values]] : "-"}
     }]
-    puts [format "%-12s %-14s %6d  %-8s %8s %8s %8s %8s" $group $pattern [llength $members] $corner {*}$shown]
+    puts [format "%-12s %-14s %6d  %-8s %8s %8s %8s %8s" $group $pattern $count $corner {*}$shown]
   }
 }
 foreach clock $clocks($level) {
