@@ -13,56 +13,252 @@ Deliverables
 ------------
 
 Two revisions are delivered, the base and the one with the functional ECO.
-The ECO changes no port, so both have the same pins. Each revision comes as
-the set of views below, built by make from a clean checkout of
-the repository. None of the layout views has been built yet.
+The ECO changes no port, so both have the same pins. ``make views`` writes
+each revision's views from the routed databases into
+``build/views/<revision>/<level>/``, one folder for the stop (``azov_rs``)
+and one for the partition (``rs_ring``), and checks them. The base revision
+is built from the routed top of run ``be9`` and the partition of run
+``route5``. The ECO revision is built the same way once its routed top
+exists, with ``make views REVISION=eco TOP_DB=<its routed database>``. It
+takes the same partition, since the ECO leaves the partitions untouched.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
-     - state
    * - GDS
-     - the stop with the partitions merged in
-     - planned
+     - ``<level>.gds``
+     - the layout with the kit's cells merged in, and for the stop the
+       partition's GDS too
    * - LEF
-     - abstract of the top with its outline, pins on their edges and layers,
-       and obstructions
-     - planned
+     - ``<level>.lef``
+     - abstract with the outline, the signal pins on their edges and layers,
+       the supply pins on the top metal, and every routing layer closed over
+       the whole die
    * - Liberty
-     - timing model of the top, one file per corner (slow and fast)
-     - planned
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the functional mode, one file per corner
    * - netlist
-     - Verilog of the routed top and partition
-     - planned
+     - ``<level>.v``
+     - Verilog of the routed level without fill and tap cells, the stop with
+       its four ``rs_ring`` instances
    * - SPEF
-     - parasitics of the routed top and partition, one file per corner
-     - planned
+     - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed level's own nets, one file per corner
    * - SDC
-     - constraints of the top, one file per mode (``func``, ``shift``)
-     - written for the RTL, the final copy is planned
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode as read on the routed level
    * - pin order
-     - every top pin with its edge, layer and position
-     - planned
-   * - RTL
-     - SystemVerilog of the stop, for chip-level simulation
-     - in progress
+     - ``<level>.pins``
+     - every signal pin with its edge, position and layer
 
-The Liberty views are written without a driving cell on the clock port, so
-no driver delay is folded into their arcs. The chip times the stop with its
-own drivers. The register files inside the stop have a typical timing view
-only, so every corner of the stop's Liberty carries their typical timing, and
-figures that rest on it are estimates.
+The RTL for chip-level simulation is ``rtl/``, frozen at commit aabdddb, and
+the ECO revision applies the patch in ``eco/`` to a copy of it.
 
-Clocks and resets
------------------
+Each corner's Liberty and SPEF are written in a router session that has only
+that corner loaded. With several corners loaded, the fast view takes the
+slow clock-to-output and hides hold misses at the chip. The Liberty views are
+also written without a driving cell on the inputs, so that no driver delay is
+folded into their arcs. The SDC views keep the ``BUFx2_ASAP7_75t_R`` driver
+and the 4 fF load that the budgets assume. The stop has two modes, so there
+is no scan SDC of its own, and the scan ports' constraints are part of both
+files. Each SDC stands alone: the port delays name the register clock pin
+nearest the mean clock arrival at all three corners, and nothing is sourced.
+
+The check (``flow/views/check.tcl``) requires every view to be present, the
+LEF, pin order, netlist and all three Liberty files to hold the same 8,484
+signal pins of the stop (2,905 of the partition) with the same directions,
+every pin to stand on its edge, the SPEF and SDC to belong to the level, and
+the mean clock-to-output to rise from fast to typical to slow. Before each run
+it is given a copy with the slow Liberty in place of the fast one and one pin
+moved to the opposite edge, and it must fail on both. The base revision's GDS
+match the routed levels' own GDS record for record apart from time stamps, and
+the partition's views match the ones that the top was built with byte for
+byte.
+
+Outline and pins
+----------------
+
+The stop is 237.816 x 356.94 um and the partition 213.84 x 51.84 um. The stop
+routes signals up to M7 and carries its supply mesh on M8 and M9, so its LEF
+closes every layer over the whole die and no chip signal can cross it. Every
+signal pin is on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - place along the edge
+   * - west
+     - ``rw<lane>_in_*``, ``rw<lane>_out_*``
+     - 3,200
+     - M4, M6
+     - beside each lane's partition, y = 294.7 to 343.4 um for lane 0,
+       236.3 to 285.1 for lane 1, 71.9 to 120.6 for lane 2 and 13.5 to
+       62.3 for lane 3
+   * - west
+     - ``fab_clk``, ``fill_clk``, ``reg_clk`` and the three resets
+     - 6
+     - M4, M6
+     - y = 176.8 to 180.1 um, at the band
+   * - east
+     - ``re<lane>_in_*``, ``re<lane>_out_*``
+     - 3,200
+     - M4, M6
+     - at the same heights as the west edge's ring pins
+   * - north
+     - ``fill_n_data``, ``fill_n_valid``
+     - 513
+     - M5, M7
+     - over the side channels, x = 1.5 to 11.0 um and 226.9 to 236.3 um
+   * - north
+     - ``reg_*``, ``strap_*``, ``scan_en``, ``scan_in`` and ``scan_out``
+       bits 0 to 27 and 56 to 71
+     - 186
+     - M5
+     - x = 13.5 to 213.0 um
+   * - south
+     - ``tile_tx_*``, ``tile_rx_*``
+     - 810
+     - M5
+     - x = 13.5 to 218.9 um
+   * - south
+     - ``fill_s_data``, ``fill_s_valid``
+     - 513
+     - M5, M7
+     - at the same places as the north edge's fill pins
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 28 to 55
+     - 56
+     - M5
+     - each under the pin of ``u_ring2`` or ``u_ring3`` that it reaches
+
+Every ring output faces its partner input on the opposite edge at the same
+height and on the same layer (``re0_out_data[0]`` on the east edge and
+``rw0_in_data[0]`` on the west edge are both at y = 294.684 um on M4), so the
+ring ports of two stops placed side by side meet without routing. Likewise
+each ``fill_s`` pin stands under its ``fill_n`` pin, so stops stacked north to
+south pass the fill bus straight through.
+
+The pin order file lists one pin a line, edge by edge and then west to east
+or south to north. The position is the pin's centre along its edge in um from
+the die's south-west corner::
+
+    # edge position_um layer pin
+    E 294.684 M4 re0_out_data[0]
+    E 294.732 M6 re0_in_data[0]
+
+Port budgets
+------------
+
+The stop is built to the budgets below. An input budget is the latest arrival
+after the clock edge that the stop accepts, and an output budget is the time
+that the logic outside needs before the next edge. Both count from the mean
+clock arrival at the stop's own registers, which is the edge at the clock pin
+plus the insertion delay given under Clocks. Hold is met with no delay outside
+the stop, on the same reference. Every port is assumed to be driven by a
+``BUFx2_ASAP7_75t_R`` and to drive a load of 4 fF, and every port has a
+buffer of its own inside the stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in and out
+     - assumes
+   * - ``rw<lane>_*``, ``re<lane>_*``
+     - ``fab_clk``
+     - 500 ps
+     - the neighbouring stop a tile away
+   * - ``tile_*``
+     - ``fab_clk``
+     - 350 ps
+     - the tile's logic beside the south edge
+   * - ``fill_*``
+     - ``fill_clk``
+     - 450 ps
+     - the next fill-bus stage outside the stop, north and south
+   * - ``reg_*``
+     - ``reg_clk``
+     - 4 ns
+     - a requester on ``reg_clk``
+   * - ``scan_*`` in functional mode
+     - ``fab_clk``, and for bits 56 to 71 also ``fill_clk`` and ``reg_clk``
+     - 500 ps
+     - the tester's pins held steady
+   * - ``strap_*``
+     - none
+     - static
+     - see Straps
+   * - every port in shift mode
+     - the shift clock
+     - 2 ns
+     - scan test only
+
+The resets and straps are bounded inside the stop to 1 ns from their pins to
+their first registers, but the chip owes them no timing beyond what Resets
+and Straps say.
+
+Clocks
+------
 
 The chip provides three clocks, ``fab_clk``, ``fill_clk`` and ``reg_clk``, at
 the periods given in the interface specification, section Clocks and resets.
 They need no phase relation to each other, because every crossing inside the
 stop is synchronized. In shift mode (``scan_en`` high) every clock runs at
-the shift period, and the ring, tile and register ports carry no traffic.
+the shift period of 10 ns, and the ring, tile and register ports carry no
+traffic.
+
+Each clock has its own tree inside the stop, and ``fab_clk`` also reaches the
+four partitions. The chip sees a pin of about 2.3 to 3.0 fF and a fixed
+insertion delay to the registers. The mean insertion delay is what the port
+budgets count from, and the chip should balance its own clock to the flops
+around the stop against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin (fF, slow)
+     - mean insertion, fast / typical / slow (ps)
+     - shortest to longest tree path, slow (ps)
+     - least period in the model, slow (ps)
+   * - ``fab_clk``
+     - 2.32
+     - 168 / 203 / 266
+     - 229 to 336
+     - 989
+   * - ``fill_clk``
+     - 2.39
+     - 165 / 199 / 259
+     - 232 to 250
+     - 727
+   * - ``reg_clk``
+     - 2.96
+     - 163 / 204 / 274
+     - 244 to 259
+     - 786
+
+The mean insertion is sign-off's mean clock arrival at the top's own
+registers. The tree paths are the model's shortest and longest clock paths
+from the pin. The least period is the model's too, and it includes the 27 ps
+setup uncertainty of the stop's constraints.
+
+As an example, take a ring input at the slow corner. Its budget lets it
+arrive 500 ps after the registers' mean edge, which is 266 + 500 = 766 ps
+after the edge at the ``fab_clk`` pin. The model's worst setup on the ring
+inputs is 128 ps before the next edge at the pin (see Timing model), so the
+stop's own margin on that port is 1000 - 128 - 766 = 106 ps before the chip's
+uncertainty and the driver's delay.
+
+Resets
+------
 
 The three resets are active low and may be asserted and released
 asynchronously, alone or together, at any time. Each must be held low for at
@@ -120,65 +316,218 @@ The tile must never return more credits than ``strap_tile_depth``, since the
 stop drops the excess and flags it in ``LINK_STATUS``. A flit that the tile
 sends while ``tile_rx_ready`` is low is ignored.
 
-Port budgets
+Scan
+----
+
+The stop has 72 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
+shifted with ``scan_en`` high and every clock at 10 ns. The table gives the
+base revision. The ECO's new flops join existing chains of the top, which
+makes those a few flops longer. ``scan_en`` must be
+low in functional mode. Each chain stays in one clock domain, so a chain is
+shifted by its own clock. The chains were traced and shifted end to end on
+the placed netlists (``make check-scan-shift``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains of
+     - clock
+     - flops a chain
+     - pins
+   * - 14l to 14l + 13
+     - ``u_ring<l>``, 14 a partition
+     - ``fab_clk``
+     - 249 or 250
+     - north for lanes 0 and 1, south for lanes 2 and 3
+   * - 56, 57, 59, 69, 70, 71
+     - the top's fill-bus stages
+     - ``fill_clk``
+     - 171 or 172
+     - north
+   * - 58, 60, 62 to 68
+     - the top
+     - ``fab_clk``
+     - 219 or 220
+     - north
+   * - 61
+     - the register port
+     - ``reg_clk``
+     - 40
+     - north
+
+The ASAP7 scan flop has only an inverted output, so every flop inverts the
+chain's data once. A chain with an odd number of inversions, the inverters on
+its wires included, returns its data inverted, and the pattern generator must
+take the chain's polarity from the netlist. Clock gates take ``scan_en`` on
+their test pin, so the register files' clocks run while shifting.
+
+Supply
+------
+
+Each rail (``VDD`` and ``VSS``) has its own bumps on a 50 um pitch, in
+columns on the stop's centre line and every 50 um from it, with the two rails
+25 um apart along a column. A bump pad is about 16 um across and lands on the
+stop's M9 straps, which are 1.8 um wide and repeat every 12.5 um for each
+rail. In the stop's coordinates the bump centres are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+     - bumps
+   * - ``VDD``
+     - 18.908 + 50 i, i = 0 to 4
+     - 28.470 + 50 j, j = 0 to 6
+     - 35
+   * - ``VSS``
+     - 18.908 + 50 i, i = 0 to 4
+     - 53.470 + 50 j, j = 0 to 5
+     - 30
+
+The static drop limit of 3% per rail is counted from those bumps, so any drop
+ahead of them belongs to the chip. It is shared between the levels, and the
+two shares add, because a partition's straps hang off the top's mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - static drop, VDD
+     - static drop, VSS
+     - run
+   * - partition
+     - 0.5%
+     - 0.35%
+     - 0.46%
+     - ``route5``
+   * - top, partitions fed at their centres
+     - 2.5%
+     - 3.8%
+     - 6.0% (42 mV)
+     - ``be8``, ``be9``
+
+The top's drop is over its share and open. The worst points are the
+partitions' centres, where sign-off feeds each partition's current at one
+point, and the top's own cells drop at most 3.3%. The stop draws 225 mW in
+the sustained workload at the typical corner, of which each partition draws
+39 mW.
+
+Timing model
 ------------
 
-The stop is built to the budgets below. An input budget is the latest arrival
-after the clock edge that the stop accepts, and an output budget is the time
-that the logic outside needs before the next edge. Hold is met with no delay
-outside the stop. Every port is assumed to be driven by a
-``BUFx2_ASAP7_75t_R`` and to drive a load of 4 fF, and every port has a
-buffer of its own inside the stop.
+The stop's Liberty model is one cell, ``azov_rs``, with the partitions timed
+by their own models inside it. It covers:
+
+* setup and hold of every input against its clock pin
+* the clock-to-output of every output, late and early (the early arc is the
+  one with an ``sdf_cond``)
+* the shortest and longest tree path of each clock, its minimum period and
+  its pulse widths
+* pin capacitances and the slew and load limits of the ports
+
+It leaves out the following, which sign-off covers on the routed stop:
+
+* paths between registers inside the stop, the partitions' included
+* the crossings between ``reg_clk`` and ``fab_clk``
+* shift mode, for which the shift SDC, the netlist and the SPEF are delivered
+* exceptions with ``-to`` or ``-through``, which the model cannot express, so
+  it may be a little tighter than the stop's own timing
+
+Nor does it model crosstalk or power.
+
+The setup and hold figures include the stop's 5% derates on cells and nets
+(10% on the register files), but the clock-to-output arcs carry no derate,
+and no figure includes clock uncertainty. We found this by writing the slow
+model again without the derates. The setup and hold tables of a tile input
+moved by 18 ps, and the clock-to-output tables did not move at all. The chip should therefore
+derate the model's clock-to-output arcs by 5% itself (about 30 ps on the ring
+outputs at the slow corner), and add its own uncertainty. The partition's
+model behaves the same way.
+
+The setup arcs of the resets and straps stand for their 1 ns bounds inside
+the stop. The chip can treat the resets as asynchronous and the straps as
+static, as the sections above say.
+
+The figures below are read from the model's tables at an ideal clock edge and
+input slew and, for outputs, at the 4 fF load. Times are in ps from the edge
+at the clock pin, the worst of each group.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - clock
-     - budget in and out
-     - assumes
-   * - ``rw<lane>_*``, ``re<lane>_*``
-     - ``fab_clk``
-     - 500 ps
-     - the neighbouring stop a tile away
+     - setup, slow / fast
+     - hold, slow / fast
+     - latest output, slow
+     - earliest output, fast
+   * - ``rw<lane>_*``
+     - 121 / 57
+     - 192 / 138
+     - 604
+     - 245
+   * - ``re<lane>_*``
+     - 128 / 59
+     - 183 / 130
+     - 634
+     - 247
    * - ``tile_*``
-     - ``fab_clk``
-     - 350 ps
-     - the tile's logic beside the south edge
-   * - ``fill_*``
-     - ``fill_clk``
-     - 450 ps
-     - the next fill-bus stage outside the stop, north and south
+     - 296 / 139
+     - 198 / 137
+     - 781
+     - 209
+   * - ``fill_n_*``, ``fill_s_*``
+     - -37 / -53
+     - 183 / 131
+     - 709
+     - 291
    * - ``reg_*``
-     - ``reg_clk``
-     - 4 ns
-     - a requester on ``reg_clk``
-   * - ``strap_*``
-     - none
-     - static
-     - see Straps
-   * - every port in shift mode
-     - the shift clock
-     - 2 ns
-     - scan test only
+     - -85 / -75
+     - 237 / 160
+     - 501
+     - 219
+   * - ``scan_*``
+     - 167 / 85
+     - 181 / 119
+     - 677
+     - 253
 
-Supply
-------
+The hold figures look large because they count from the edge at the pin, which
+reaches the registers 160 to 270 ps later. Against the registers' mean edge,
+as the budgets count, hold is met with no delay outside the stop.
 
-Each rail (``VDD`` and ``VSS``) has its own bumps on a 50 um pitch, which
-reach the stop's mesh on M9. The stop's static drop limit of 3% per rail is
-counted from those bumps, so any drop ahead of them belongs to the chip. The
-stop uses every layer up to M9 (signals up to M7, the supply mesh on M8 and
-M9), so no chip signals are routed over it.
+Partition views
+---------------
 
-Not built yet
--------------
+The partition's views are the ones the stop was built and signed off with,
+for a chip flow that times or checks the stop flat. ``u_ring0`` and
+``u_ring1`` are placed as drawn (R0) and ``u_ring2`` and ``u_ring3`` mirrored
+about the x axis (MX), so that every band side faces the band. The partition
+has its ring pins on the west and east edges (500 on M4 and 300 on M6 each)
+and the other 1,305 on the band side, which is its south edge as drawn, on
+M5. Its model covers the functional mode, with the same scope as the stop's.
+Its ``fab_clk`` tree takes 113 to 140 ps at the slow corner.
 
-At present the repository holds the RTL, the constraints of both levels and
-the first layout scripts of the partition. These items are planned:
+Estimates
+---------
 
-* every layout view in the deliverables table, for both revisions
-* the functional ECO, which follows netlist freeze
-* the scan chains, until which ``scan_out`` is tied low
-* power and static IR figures, which will rest on estimated register-file
-  power and are marked as estimates
+The register files are the kit's placeholders, with a typical timing view
+only and no layout. So these figures are estimates:
+
+* every corner's Liberty of both levels where a path passes a register
+  file, which is timed with its typical view and a 10% derate each way (no
+  port arc does, but the least period and the internal paths behind it can)
+* the power and the static drop, which take 2 mW for each 64x64 and 3 mW
+  for each 128x64 register file
+* the GDS, in which the register files are empty cells that the chip's own
+  merge must fill
+
+Open items
+----------
+
+* The ECO revision's views, which follow its routed top.
+* The top's static drop (3.8% on VDD and 6.0% on VSS against its 2.5%), which
+  takes the stop over its 3% per rail.
