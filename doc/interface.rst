@@ -14,6 +14,16 @@ on the east edge (``re<lane>_out_*``). Westbound (W) traffic enters on the
 east edge (``re<lane>_in_*``) and leaves on the west edge
 (``rw<lane>_out_*``).
 
+Revisions
+---------
+
+The stop is delivered in two revisions, the base and the ECO revision, with
+the same ports and registers. The ECO revision adds one rule for an
+injection head that has waited 16 cycles (`Starved injection head`_). Every
+other rule in this document holds for both revisions. The two revisions
+therefore show the same ports in every cycle until some head has waited 16
+cycles, and a run in which no head waits that long is the same on both.
+
 Clocks and resets
 -----------------
 
@@ -318,6 +328,9 @@ granted offer leaves its own lane's outgoing slot empty in that cycle (the
 freed slot is not offered again), and an offer that is not granted passes on
 its own lane.
 
+In the ECO revision a lane may also refuse its lane changes for one cycle,
+and then grants none (`Starved injection head`_).
+
 Each channel has one injection queue. Its head flit carries ``dir`` from the
 tile. Its own lane is the lane with the lowest occupancy in direction
 ``dir`` for that channel (the lowest lane number on a tie), where the
@@ -326,7 +339,40 @@ cycles. The head is injected into the first available lane in the order: own
 lane, then the others in increasing lane number. A lane is available when its
 slot in direction ``dir`` is free and it takes no lane change in either
 direction in that channel in that cycle. The injected flit is re-decoded for
-the lane it enters. With no available lane the head waits.
+the lane it enters. With no available lane the head waits. In the ECO
+revision a head that has waited 16 cycles keeps the own lane that it had
+then (`Starved injection head`_).
+
+Starved injection head
+~~~~~~~~~~~~~~~~~~~~~~
+
+This rule belongs to the ECO revision only. It stops lane changes from
+taking every free slot of a head's own lane for ever.
+
+Each channel counts the cycles in which its head waits, that is, in which it
+could be injected and is not. A head can be injected from cycle a + 4, where
+a is the cycle in which its flit was on the tile pins, and not before the
+cycle after the one in which the head ahead of it was injected. The count
+holds at 16 and returns to 0 in the cycle in which the head is injected,
+into any lane, and at a fabric reset.
+
+In the cycle in which the head waits for the 16th time, its own lane is
+latched, and it stays the head's own lane until the head is injected. While
+the count is 16, the first cycle in which the latched lane's slot in the
+head's direction is free is a refusal cycle. In that cycle the latched lane
+takes no lane change in that channel in either direction, the offers aimed
+at it pass on their own lanes, and the head is injected into it. The lane's
+round-robin pointer does not move. Lane changes into other lanes, and into
+the latched lane in all other cycles, are granted as in the base revision.
+
+For example, an eastbound data flit is on the tile pins in cycle 100 while
+the injection queue is empty. It could be injected from cycle 104, but lane
+changes take every free eastbound slot, so it waits in cycles 104 to 119, and
+lane 2, its own lane in cycle 119, is latched. Its count is 16 from cycle 120. Lane 2's eastbound
+slot is next free in cycle 122, where an eastbound flit on lane 3 asks for
+it. The lane change is refused and the flit passes on lane 3, a westbound
+offer into lane 2 would be refused too, and the head leaves on
+``re2_out_data`` in cycle 124.
 
 Flits on one lane and direction keep their order. Flits that change lanes,
 eject from different lanes or are injected into different lanes have no
