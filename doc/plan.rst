@@ -621,17 +621,19 @@ die area to it as a goal.
 Functional ECO
 --------------
 
-After netlist freeze one functional ECO is planned for the top. It protects
-an injection head that lane changes keep starving. The base revision omits
-it, and both revisions are delivered.
+After netlist freeze one functional ECO is made in the top. It protects an
+injection head that lane changes keep starving. The base revision omits it,
+and both revisions are delivered with the same ports. The interface
+specification gives the rule as seen at the ports (section Starved injection
+head), and here we describe how it is built and checked.
 
 The ECO adds a 5-bit wait counter for each injection head and a refusal term
 in every lane-change grant, all in the top. The rule is:
 
 * The counter counts the cycles in which the head is valid and is not
   injected. When the head has waited 16 cycles the counter holds at 16 and
-  latches the head's own lane, which stays the head's own lane until it is
-  injected.
+  latches the head's own lane of that 16th cycle, which stays the head's own
+  lane until it is injected.
 * While the counter is at 16, lane changes into the latched lane, in both
   directions of that channel, are refused only in the first cycle in which
   the latched lane's slot in the head's direction is free. In that cycle the
@@ -645,16 +647,134 @@ would need the same partition input bus.
 
 As an example, take the data channel with an eastbound head and lane 2 as
 its own lane. The eastbound slots of every lane arrive full, and whenever
-lane 2's slot is freed by an ejection a lane change from lane 1 takes it, so
-the head waits. After 16 cycles the counter holds at 16 and lane 2 is
-latched. Eight cycles later lane 2's eastbound slot arrives empty. In that
-cycle the arbiter refuses every offer into lane 2 (the eastbound one from
-lane 1 and any westbound one), the head is injected into lane 2 eastbound,
-and the counter returns to zero. The refused flits pass on their own lanes
-and offer again in later cycles.
+lane 2's slot is freed a lane change from lane 3 takes it, so the head
+waits. After 16 cycles the counter holds at 16 and lane 2 is latched. Two
+cycles later lane 2's eastbound slot arrives empty again. In that cycle the
+arbiter refuses every offer into lane 2 (the eastbound one from lane 3 and
+any westbound one), the head is injected into lane 2 eastbound, and the
+counter returns to zero. The refused flits pass on their own lanes and offer
+again in later cycles.
 
-The ECO adds about 90 cells, and it must stay within 200 added or moved
-instances per level. It leaves the ``fab_clk`` tree frozen, and its new flops
-join existing clock leaves and scan chains. The partitions are not touched.
-The refusal term is one more gate in the grant, for which the lane-change
-budget holds its 30 ps reserve.
+Design
+~~~~~~
+
+The counter and the latched lane sit in ``rs_inject_steer`` of each channel.
+Bit 4 of the counter says that the head has waited, and while it is set the
+latched lane replaces the registered least occupied lane as the own lane.
+The latch loads the least occupied lane in every cycle until bit 4 rises, so
+it holds the own lane of the 16th waiting cycle without a separate enable.
+The steering drives a 4-bit ``refuse``, set for the latched lane while its
+slot in the head's direction is free, and ``rs_lc_arbiter`` takes
+``~refuse[target]`` into every request for that target. A refused target
+then has no request, so its pointer stays and its lane counts as available
+for the head. The partitions, the crossbar and the queues are not touched.
+
+The base revision and the ECO revision differ at the ports only while a head
+has waited 16 cycles. In that time the own lane is the latched one rather
+than the least occupied one, and one cycle's lane changes into it are
+refused. The workload never has a head at 16, so its port trace is the same
+on both revisions. The base runs in which a head does reach 16 are listed in
+the verification notes, section ECO revision.
+
+Building the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL stays frozen, and the ECO lives in ``eco/`` as patches to it:
+``rtl.patch`` (steering, arbiter and top), ``model.patch`` (the rule in the
+reference model) and ``tb.patch`` (the run ``+test=eco``, whose tasks are in
+``eco/tb/azov_rs_eco_runs.svh``). ``make eco-tree`` copies every tracked file
+but ``eco/`` into ``build/eco/tree`` and applies the patches with no fuzz, so
+a patch that no longer fits stops the build. The sign-off description of
+the ECO revision is ``designs/azov_rs_eco.json``, which names the files of
+that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``eco-tree``
+     - the patched copy in ``build/eco/tree``
+   * - ``eco-runs``
+     - every run of ``design.json`` and ``+test=eco`` on the copy, with a
+       probe that counts the cycles with a head at 16 and with a refusal
+   * - ``eco-on-base``
+     - ``+test=eco`` on the base with only the bench patched, which must
+       fail
+   * - ``eco-trace``
+     - the workload's port trace of the copy against the recorded one
+   * - ``eco-synth``
+     - synthesis of the patched top in ``build/eco/synth`` and its
+       registers and cells against the base
+   * - ``eco``
+     - ``eco-runs``, ``eco-on-base`` and ``eco-trace``
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Synthesis of the patched top adds 14 registers, ``wait_count[4:0]`` and
+``latched_lane[1:0]`` in ``u_data_steer`` and in ``u_request_steer``, and
+removes none. The top grows from 10,766 to 10,843 cells (19,324 with its
+port buffers), which is 77 cells against the 90 planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - base
+     - ECO
+     - change
+   * - ``u_data_steer``
+     - 115
+     - 152
+     - +37
+   * - ``u_request_steer``
+     - 117
+     - 150
+     - +33
+   * - ``u_data_arbiter``
+     - 110
+     - 115
+     - +5
+   * - ``u_request_arbiter``
+     - 109
+     - 114
+     - +5
+   * - other units
+     - 10,315
+     - 10,312
+     - -3
+   * - top
+     - 10,766
+     - 10,843
+     - +77
+
+A fresh synthesis also resizes or changes the threshold flavour of about
+3,900 cells in units that the ECO does not touch, and renames some, so the
+layout stage must not take that netlist over. The four units that change
+grow from 451 to 531 cells. Replaced whole they would add 531 instances,
+more than the 200 allowed at the top, so the layout ECO keeps their
+unchanged gates in place and adds the difference. The new flops join the
+existing ``fab_clk`` leaves and scan chains. The partitions are not touched.
+
+The refusal term reaches the grant in more than the one gate that was
+planned. In the synthesized top it takes two gates in the steering (an AO32
+that selects the free bit of the head's direction, and an AND4) and an
+inverter ahead of the arbiter's request. The estimate still meets the top's own share of the lane-change
+budget, with the worst ECO path (the head's direction through the refusal
+and the arbiter to ``lc_data_take_dir``) at +2.4 ps. The worst path of the
+top is a merge pop at +0.2 ps, against +4.4 ps in the base. The 30 ps
+reserve in the partition's budget is so far unused, and flat timing of the
+routed ECO revision has to confirm it.
+
+Limits
+~~~~~~
+
+The ECO helps only a head whose latched lane frees. The occupancy counts
+every valid input slot, flits that eject included, so a lane whose free
+slots all come from ejections reads as full. When every lane of the head's
+direction reads 16, lane 0 is the own lane and is latched even if only
+another lane ever frees. In a bench experiment with lane 3 freed by
+ejection every four cycles and each slot taken by a lane change from
+lane 2, the head waited 258 cycles in both revisions, until the lane changes
+stopped. The design review lists this as row I4.
