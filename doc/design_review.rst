@@ -216,11 +216,15 @@ Results).
      - medium
      - The ECO refuses lane changes into the head's latched lane, in both
        directions, in the first cycle in which that lane's slot in the head's
-       direction is free.
-       Not built yet, because the ECO comes after netlist freeze.
-     - not built yet: the ECO's bench run (the head waits at 16 while lane
-       changes take the only free slot at a fixed phase) is in the ECO's
-       test plan
+       direction is free. Built as a patch to a copy of the frozen RTL
+       (the plan, section Functional ECO).
+     - ``+test=eco`` on the ECO revision (``make eco-runs``): the own lane
+       is free once every 17 cycles and a lane change takes it every time,
+       in each channel and direction, and the head goes in 19 cycles after
+       it could first have gone. The same run on the base (``make
+       eco-on-base``) leaves the head waiting 218 cycles, until the lane
+       changes stop. The run also covers the restart and a refusal that
+       meets an opposite-direction lane change
    * - I1
      - The lane-change launch missed its 110 ps segment. After placement
        every offer path took about 134 ps: the flop, an inverter after its
@@ -246,6 +250,18 @@ Results).
      - None found: the partition stays 50.8 um tall at 37% and the miss is
        listed as pending (run ``place1``).
      - ``make check-floorplan`` (open)
+   * - I4
+     - The ECO cannot help a head whose lane frees only by ejection. A
+       flit that ejects counts as a valid slot, so with every eastbound
+       slot holding a flit all four lanes read 16 and lane 0 is the own
+       lane. Lane 3 frees a slot every four cycles by ejection and a lane
+       change from lane 2 takes each one. The head latches lane 0, which
+       never frees, and waits 258 cycles in both revisions, until the lane
+       changes stop.
+     - medium
+     - None yet. Latching the lane whose slot freed last would close this
+       case, but that changes the ECO's rule.
+     - a bench experiment on the ECO revision (open)
 
 
 The reviewers also worked through these and found them sound: the 800 ring
@@ -255,5 +271,5 @@ channels, the ring, tile, fill and register port budgets, the scan domains and
 chain lengths, the size of the ECO and the count of 35 SRAMs. The RTL has
 since grown past the flop estimate, which row I2 settles.
 
-Rows I1 to I3 were found by implementation runs, not by a review round, and
+Rows I1 to I4 were found by implementation runs, not by a review round, and
 the changes they made have had no review round of their own.

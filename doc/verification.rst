@@ -238,6 +238,33 @@ Not checked: ``scan_out`` and shift mode (``scan_out`` is tied low in the
 RTL but carries the chains in the netlist), counter saturation, and the
 exact cycle at which a register access is performed in the fabric domain.
 
+ECO revision
+------------
+
+The ECO revision is checked by the same bench on a patched copy of the tree
+(``make eco-runs``, see ``eco/``). The model's patch adds the starved-head
+rule of the interface specification, and the bench's patch adds the run
+``+test=eco`` (stop 12, N = 20, depth 16). In each channel and direction it
+lets a head wait while lane changes take its own lane, and checks the cycle
+and lane in which the head goes in. The cases are a lane free once every 17
+cycles (R2-5), a lane free every third cycle, a restart after an injection
+into another lane at 16 and at 8 waits, and a refusal cycle that also meets
+a lane change from the opposite direction. On the ECO revision every head
+goes in exactly in the cycle and lane where the rule puts it.
+
+The same run on the base (``make eco-on-base``) fails, as it should. In the
+R2-5 case the head waits 218 cycles there and goes in only when the lane
+changes stop. The twelve base runs also pass on the ECO revision. A head
+reaches 16 in five of them, and a refusal fires in 21 cycles of the second
+random run, 2 of ``full`` and one each of ``inject`` and ``links``. Only in
+the last two did it hold back a lane change. The workload run never has a
+head at 16, and its trace on the ECO revision equals the recorded one.
+
+Sign-off takes at most twelve runs, so the ECO revision's description
+(``designs/azov_rs_eco.json``) leaves out ``+test=latency``, whose ejection
+and merge paths the ECO does not touch, and ``make eco-runs`` runs all
+thirteen.
+
 Port trace
 ----------
 
