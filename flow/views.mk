@@ -23,8 +23,9 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1).pins 
 $(HANDOFF)/%: private THREADS = 4
 
 # Routed databases
-# They are read as they stand. Only a missing one is built, so a view never
-# starts a layout run of its own.
+# A database that exists is read as it stands, and only a missing one is
+# left to the layout rules. So an edit elsewhere never reruns a layout from
+# here.
 $(HANDOFF_WORK)/rs_ring_db.stamp: FORCE | $(if $(wildcard $(RING_DB)),,$(RING_DB))
 	@$(if $(filter final.odb,$(notdir $(RING_DB))),,$(error RING_DB must be a final.odb, since the partition's view script reads that name))
 	@mkdir -p $(@D)
