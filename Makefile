@@ -178,3 +178,4 @@ clean:
 # Hand-off views, the functional ECO and the placed-cell counts, each in its
 # own include
 include $(wildcard flow/views.mk eco/eco.mk flow/counts.mk)
+include $(wildcard flow/eco.mk)
