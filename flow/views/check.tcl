@@ -339,13 +339,15 @@ foreach corner $corners {
 }
 
 # SDC
-# Each mode's file stands alone, with its clocks and without the helper that
-# the project's constraints source.
+# Each mode's file stands alone, with its clocks and scan_en held for the
+# mode, and without the helper that the project's constraints source.
 foreach mode $modes {
   set text [join [lines_of $view_dir/${level}_$mode.sdc] \n]
   set absent [lmap clock $clocks($level) {expr {[regexp "create_clock -name $clock " $text] ? [continue] : $clock}}]
   set sourced [regexp -line {^\s*source\s} $text]
   set delays [regexp -all -line {^set_(input|output)_delay} $text]
+  set scan_enable [expr {$mode eq "shift" ? 1 : 0}]
+  set held [expr {[string first "set_case_analysis $scan_enable \[get_ports {scan_en}\]" $text] >= 0}]
   set detail "[llength $clocks($level)] clocks, $delays port delays"
   if {[llength $absent]} {
     append detail ", no clock [join $absent {, }]"
@@ -353,7 +355,10 @@ foreach mode $modes {
   if {$sourced} {
     append detail ", sources another file"
   }
-  result [expr {[llength $absent] == 0 && !$sourced && $delays > 0}] "$mode SDC" $detail
+  if {!$held} {
+    append detail ", scan_en not held at $scan_enable"
+  }
+  result [expr {[llength $absent] == 0 && !$sourced && $delays > 0 && $held}] "$mode SDC" $detail
 }
 
 # Port groups
