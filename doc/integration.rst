@@ -71,13 +71,12 @@ The check (``flow/views/check.tcl``) requires every view to be present, the
 LEF, pin order, netlist and all three Liberty files to hold the same 8,484
 signal pins of the stop (2,905 of the partition) with the same directions,
 every pin to stand on its edge, the SPEF and SDC to belong to the level,
-each SDC to hold ``scan_en`` at its mode's value, and the mean clock-to-output
-to rise from fast to typical to slow. Before each run
-it is given a copy with the slow Liberty in place of the fast one and one pin
-moved to the opposite edge, and it must fail on both. The base revision's GDS
-match the routed levels' own GDS record for record apart from time stamps, and
-the partition's views match the ones that the top was built with byte for
-byte.
+each SDC to hold ``scan_en`` at its mode's value, and the mean
+clock-to-output to rise from fast to typical to slow. Before each run it is
+given a copy with the slow Liberty in place of the fast one and one pin moved
+to the opposite edge, and it must fail on both. The base revision's GDS match
+the routed levels' own GDS record for record apart from time stamps, and the
+partition's views match the ones that the top was built with byte for byte.
 
 Outline and pins
 ----------------
