@@ -300,13 +300,13 @@ are those of the RTL.
    * - ``scan_``
      - band
      - ``scan_en``, ``scan_in[13:0]``, ``scan_out[13:0]``
-     - 25
+     - 29
    * - clock and reset
      - band, at the centre
      - ``fab_clk``, ``fab_rst_n``
      - 2
 
-That is 2,901 pins, of which 1,301 are on the band side.
+That is 2,905 pins, of which 1,305 are on the band side.
 
 Top ports
 ---------
@@ -366,7 +366,7 @@ Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
      - 56
      - shift mode only (2 ns at the shift period)
 
-The top has 8,464 pins. The clocks and resets enter on the west edge at the
+The top has 8,484 pins. The clocks and resets enter on the west edge at the
 height of the band, where no ring ports stand, close to the root of the
 ``fab_clk`` tree.
 
