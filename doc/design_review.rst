@@ -273,3 +273,177 @@ since grown past the flop estimate, which row I2 settles.
 
 Rows I1 to I4 were found by implementation runs, not by a review round, and
 the changes they made have had no review round of their own.
+
+Partition floorplan, second round
+---------------------------------
+
+Before the layout run of the turned floorplan (run ``fp2`` in
+``runs/rs_ring_floorplan2.rst`` on the ``ringfp`` branch), a reviewer who had
+no part in it recomputed its figures from the placed DEF of ``fp2``, the
+partition's settings with the variant ``turned`` applied, the top's
+floorplan scripts and the routed top. Rows of severity none confirm a figure
+of the run record. Static drop was estimated the way sign-off measures it,
+with each net fed over its own M6 straps, the instance powers of the
+signed-off partition's sign-off run and the kit's resistances. On the
+signed-off partition this estimate gives 0.35% on VDD and 0.46% on VSS, the
+figures that sign-off reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - finding
+     - severity
+     - resolution or figure
+     - covering run
+   * - F1
+     - Each side edge holds 576 ring pins on M4, one on every M4 track
+       (0.048 um) from y = 1.500 to 31.644 um, and 224 on M6, on every
+       second free track (0.128 um) from 1.548 to 39.884 um. The edge
+       offers 872 positions for its 800 pins. The band side holds 1,305
+       pins on M5, at the same x as in the signed-off layout, and the far
+       side none. Every pin is centred on a track of its own layer.
+     - none
+     - As the run record states. The top's 0.192 um step keeps the ring
+       pins on its own M4 and M6 tracks in both orientations.
+     - ``fp2``
+   * - F2
+     - A vertical cut through any turned file crosses 649 M4 tracks below
+       the files' halo (y = 31.652 um) and 20 inside it, and 555 M6 tracks
+       clear of the 13 straps. That is 1,204 tracks for the 800 ring wires
+       and the logic's own wires, and the M4 ring pins alone take 576 of
+       the 649 M4 tracks. Counted the same way, ``fp1`` has 238 M4 tracks
+       and the signed-off floorplan 418, not 433.
+     - none
+     - The record's 649 + 555 and 238 + 555 stand. Its signed-off figure
+       should read 418 + 692 (1,110), which leaves the comparison as it
+       is.
+     - ``fp2``, ``fp1`` and the signed-off placement
+   * - F3
+     - The partition keeps its width of 213.84 um, so ``u_ring2`` still has
+       3,341 M7 tracks (the plan's 3,343 rounds the width to 214 um). The
+       crossing is 2,087 signals, the 1,305 band pins of ``u_ring3`` less
+       the 28 scan bits that leave south, plus the tile's 810. The top now
+       has seven supply columns of 3 um (about 47 tracks each) where the
+       plan counts four, so by the plan's rule M7 is
+       (2,087 + 329) / 3,341 = 72.3% used.
+     - low
+     - Under the 78% hold, with about 190 tracks left for detours. M7 runs
+       north to south, so the shorter partition changes neither count, and
+       the 51.5% measured in run ``be7`` carries over. The plan's 69%
+       (four columns, 2,111 signals) and its interface table, which lists
+       25 scan pins where the partition has 29, are out of date whether
+       or not ``fp2`` is taken.
+     - global route of the top with the new partition views
+   * - F4
+     - Packed about the die's centre, the partitions land where the record
+       puts them (``u_ring0`` from 282.816 to 324.396 um, ``u_ring3`` from
+       32.556 to 74.136 um). The band edges of ``u_ring0`` and ``u_ring3``
+       are 208.68 um apart against 229.42 um today, and the clock pin of
+       ``u_ring0`` is 48.00 um beyond that of ``u_ring1`` against
+       58.37 um. Both channels between outer and inner partitions come out
+       at 6.42 um, not 6.48 and 6.42 um.
+     - none
+     - Figures confirmed, but they rest on the strips of row F6.
+     - the top's stacking and snapping redone by hand
+   * - F5
+     - Cells, taps and register files cover 2,410.8 + 20.4 + 1,638.6 =
+       4,069.8 um2 of the 212.76 x 40.50 um core (8,616.8 um2), which is
+       47.2%, or 47.0% without the taps. The die is 213.84 x 41.58 um,
+       8,891.5 um2.
+     - none
+     - Meets 47 +- 3% and the 9,600 um2 goal. The floorplan check passes
+       on ``fp2`` with the variant applied, and the utilization and die
+       area rows of ``signoff/pending`` would then have to go.
+     - ``fp2``
+   * - F6
+     - With the band kept at 112.68 um, the north and south strips grow to
+       32.54 and 32.56 um. The plan names these strips apart from the
+       channels, but it sizes them at 12 um, and both the top's floorplan
+       script (``strip`` against ``max_channel``) and the floorplan check
+       (items ``channel north strip`` and ``channel south strip``) hold
+       them to the requirements' 12 um channel limit. The packed top
+       fails both.
+     - high
+     - None that keeps the gain. The lane-change wire is the die height
+       less both strips and two partition heights, so with 12 um strips it
+       is 356.94 - 24 - 2 x 41.58 = 249.8 um however the rest is split
+       (249.58 um after the top's snapping, with a band of 153.58 um).
+       That is 20.2 um longer than today, and the clock root at the band's
+       centre moves from 56.34 to 76.79 um from the pins of ``u_ring1``
+       and ``u_ring2``. Flat timing of the lane change (+46.3 ps today) and
+       the 40 ps between partitions must be redone on that outline before
+       ``fp2`` is taken.
+     - layout run of the turned floorplan, with the top rebuilt at 12 um
+       strips
+   * - F7
+     - The router's pin access finds a point for every file pin, as the
+       record says, but every point is a via up to M5 at the pin's centre
+       (y = 32.664 um, 12 nm off the M4 track at the file's edge). The
+       partition's M5 straps (0.12 um wide, one every 1.35 um) run from
+       the band side across the whole pin row. On 136 of the 1,442 signal
+       pins a strap covers the via's M5, and on 166 more it stands within
+       the 72 nm that M5 must keep from a wide shape, 302 pins in all or
+       42 to 46 a file. Upright, the files are reached on M4 from the side
+       and never met this.
+     - high
+     - Cut the M5 straps where they cross the pin row, from the halo
+       (y = 31.65 um) to about 32.8 um, so that the access wires can jog
+       onto the pins' tracks inside the halo. Then repeat the pin access
+       and route the file row in detail before the whole layout run.
+     - layout run of the turned floorplan
+   * - F8
+     - Each file is crossed by one M6 strap of each net, VSS at 34.29 um
+       (1.64 um above its lower edge) and VDD at 36.99 um. The 222 via
+       stacks reach 14 to 16 of the 18 VDD rails and 16 to 17 of the 19
+       VSS rails of a file, and no VSS rail is joined to an M5 strap of
+       its own net. The static drop estimate on the placed DEF of ``fp2``
+       gives 0.34% on VDD and 1.04% (7.3 mV) on VSS, against the
+       partition's 0.5%. The worst VSS nodes are the seven files (6.8 to 7.3 mV),
+       while the rest of the partition stays under 2.3 mV.
+     - high
+     - More M6 over the file row, such as one more strap of each net near
+       y = 39.7 um or straps at half the pitch over the row, with the
+       estimate repeated on the new grid before the layout run. Each added
+       strap costs about four of the 72 spare M6 pin positions.
+     - static drop estimate on ``fp2``, sign-off ``ir`` of the layout run
+   * - F9
+     - Each file has a hold zone of 25.46 x 5 um (127 um2) under its pins.
+       After the global route of ``fp2`` the zones hold 24 to 112 hold
+       buffers each and are 8 to 12% filled, against a limit of 50%.
+     - none
+     - Room is ample.
+     - ``fp2``
+   * - F10
+     - The 29 scan pins of the partition stand where they stood, so the
+       top's scan ports stay in line with them. Packed, the wire from the
+       south edge to the scan pins of ``u_ring3`` grows from 63.77 to
+       74.14 um, and from the north edge to those of ``u_ring0`` from
+       63.76 to 74.12 um. With 12 um strips they shrink to 53.78 and
+       53.58 um.
+     - none
+     - These ports have 2 ns in shift mode, so either outline is fine.
+     - ``fp2``
+   * - F11
+     - Beside each partition, 576 ring ports now stand on every M4 track
+       over 30.1 um, each with its port buffer in the 12 um side channel
+       on the same line. The top was built with ring ports on every second
+       track (500 on M4 and 300 on M6 beside each partition), so its side
+       channels have never been routed at this density.
+     - medium
+     - Not shown yet. The top's layout run must place and connect the
+       ring port buffers in the side channels before ``fp2`` is adopted.
+     - layout run of the top with the new partition views
+   * - F12
+     - The report folder of ``fp2`` holds detailed-route, ECO and final DRC
+       reports that are byte for byte those of the signed-off layout, so
+       its empty ``final_drc.rpt`` says nothing about ``fp2``.
+     - low
+     - Drop them from that folder, and read the figures of ``fp2`` from
+       its own stage logs.
+     - ``fp2``
+
+Rows F6 to F8 stand against taking ``fp2`` as it is. F7 and F8 can be
+mended inside the partition's grid. F6 cannot, because the lane-change wire
+gets shorter only with strips wider than the requirements allow.
