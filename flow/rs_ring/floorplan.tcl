@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
   set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    set register_file_master $master
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -52,12 +53,22 @@ foreach bterm [$block getBTerms] {
   }
 }
 set slots_per_micron 0.0
+set lost_slots 0.0
+set turned_height [micron [$register_file_master getWidth]]
 foreach layer $ring_layers {
   set share [expr {$layer eq "M6" ? 1.0 - 4.0 * $m6_strap_width / $m6_strap_pitch : 1.0}]
   set pitch [micron [[$tech findLayer $layer] getPitch]]
-  set slots_per_micron [expr {$slots_per_micron + $share / ($pitch * [dict get $ring_pin_strides $layer])}]
+  set density [expr {$share / ($pitch * [dict get $ring_pin_strides $layer])}]
+  set slots_per_micron [expr {$slots_per_micron + $density}]
+
+  # Turned register files block the lower layers along the far edge, so those
+  # pins stop below the files' halo. One more pitch covers the row's drop onto a track.
+  if {$register_file_turn && $layer in $logic_only_ring_layers} {
+    set lost [expr {$turned_height + $macro_halo + $core_margin + $pitch - $corner_keepout}]
+    set lost_slots [expr {$lost_slots + $density * $lost}]
+  }
 }
-set edge_height [expr {$ring_ports / 2.0 / $slots_per_micron + 2 * $corner_keepout - 2 * $core_margin}]
+set edge_height [expr {($ring_ports / 2.0 + $lost_slots) / $slots_per_micron + 2 * $corner_keepout - 2 * $core_margin}]
 if {$edge_height > $core_height} {
   puts [format "floorplan: the ring pins need %.2f um of edge, the area %.2f um" $edge_height $core_height]
   set core_height $edge_height
@@ -76,6 +87,16 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site [$site getName]
 make_layout_tracks
 set_layers
+
+# Bottom edge of the turned register files: on the highest M4 track that
+# leaves them inside the core, so a track meets the outer edge of their pins.
+if {$register_file_turn} {
+  set m4_ys [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set m4_pitch [micron [expr {[lindex $m4_ys 1] - [lindex $m4_ys 0]}]]
+  set m4_offset [micron [lindex $m4_ys 0]]
+  set top [expr {$die_height - $core_margin - $turned_height}]
+  set register_row_y [expr {round(($m4_offset + floor(($top - $m4_offset) / $m4_pitch) * $m4_pitch) * 1000.0) / 1000.0}]
+}
 
 source flow/rs_ring/pins.tcl
 source flow/rs_ring/macros.tcl

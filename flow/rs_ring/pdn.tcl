@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register files: their M4 rails meet the M5 straps that cross them
+# register files: upright, their M4 rails meet the M5 straps that cross them
 define_pdn_grid -name register_files -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid register_files -layers {M4 M5}
 
@@ -65,6 +65,73 @@ foreach {layer expected} [list M5 $m5_straps M6 $m6_straps] {
     if {abs($a - $b) > 0.002} {
       error "pdn: $layer strap at $a, planned at $b"
     }
+  }
+}
+
+# Turned register files have their rails along the M5 straps, which the grid
+# builder cannot join. Each M6 strap takes a stack of two cuts through an M5
+# pad onto every rail of its net that it crosses, except where an M5 strap of
+# the other net stands too close to the pad.
+if {$register_file_turn} {
+  set tech [[ord::get_db] getTech]
+  set m5 [$tech findLayer M5]
+  set lower_via [$tech findVia VIA45]
+  set upper_via [$tech findVia VIA56]
+  set pad_half [dbu 0.06]
+  set cut_offset [dbu 0.048]
+  set clearance [dbu [expr {0.12 + 0.072}]]
+  set stacks 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bounds [$inst getBBox]
+    set transform [$inst getTransform]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set swire [odb::dbSWire_create $net ROUTED]
+      set crossing {}
+      foreach centre $m6_straps parity [lsearch -all $m6_straps *] {
+        set strap_net [expr {$parity % 2 == 0 ? "VDD" : "VSS"}]
+        set y [dbu $centre]
+        if {$strap_net eq $net_name && $y > [$bounds yMin] && $y < [$bounds yMax]} {
+          lappend crossing $y
+        }
+      }
+      set others {}
+      foreach centre $m5_straps parity [lsearch -all $m5_straps *] {
+        if {($parity % 2 == 0 ? "VDD" : "VSS") ne $net_name} {
+          lappend others [dbu $centre]
+        }
+      }
+      foreach shape [[lindex [[[$inst getMaster] findMTerm $net_name] getMPins] 0] getGeometry] {
+        set rail [$shape getBox]
+        $transform apply $rail
+        set x [expr {([$rail xMin] + [$rail xMax]) / 2}]
+        set blocked 0
+        foreach other $others {
+          if {abs($other - $x) < $clearance} {
+            set blocked 1
+          }
+        }
+        if {$blocked} {
+          continue
+        }
+        foreach y $crossing {
+          odb::dbSBox_create $swire $m5 [expr {$x - $pad_half}] [expr {$y - 2 * $pad_half}] \
+            [expr {$x + $pad_half}] [expr {$y + 2 * $pad_half}] STRIPE
+          foreach offset [list -$cut_offset $cut_offset] {
+            odb::dbSBox_create $swire $lower_via $x [expr {$y + $offset}] STRIPE
+            odb::dbSBox_create $swire $upper_via $x [expr {$y + $offset}] STRIPE
+          }
+          incr stacks
+        }
+      }
+    }
+  }
+  puts "pdn: $stacks via stacks onto the turned register files"
+  foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -floorplanning
   }
 }
 

@@ -83,7 +83,11 @@ foreach centre [symmetric_straps [micron [$core yMin]] [micron [$core yMax]] $m6
 }
 set slots {}
 foreach layer $ring_layers {
-  set positions [track_positions $layer [expr {$die_y0 + $corner_keepout}] [expr {$die_y1 - $corner_keepout}]]
+  set high [expr {$die_y1 - $corner_keepout}]
+  if {$register_file_turn && $layer in $logic_only_ring_layers} {
+    set high [expr {$register_row_y - $macro_halo}]
+  }
+  set positions [track_positions $layer [expr {$die_y0 + $corner_keepout}] $high]
   if {$layer eq "M6"} {
     set positions [outside_windows $positions $m6_windows]
   }

@@ -45,6 +45,31 @@ set hold_zone_width 5.0
 set hold_zone_density 50
 set min_row_width 14.0
 
+# floorplan variant
+# The signed-off floorplan is signed_off. The trials of runs/rs_ring_floorplan2.rst
+# are dense_pins, with the ring pins on every M4 track, and turned, which also
+# lays the register files along the far edge. Only the lines below change
+# with the variant, and the floorplan check reads the plain lines above, so
+# its macro orientations hold for signed_off and dense_pins alone.
+set floorplan_variant signed_off
+set register_file_turn 0
+switch $floorplan_variant {
+  signed_off {}
+  dense_pins {
+    set ring_pin_strides {M4 1 M6 2}
+  }
+  turned {
+    set ring_pin_strides {M4 1 M6 2}
+    set register_file_turn 1
+    set logic_only_ring_layers {M4}
+    set west_orientation R90
+    set east_orientation MXR90
+  }
+  default {
+    error "settings: unknown floorplan variant $floorplan_variant"
+  }
+}
+
 # power grid
 # M5 straps of one net stand 2.7 um apart. At 5.4 um a register file met one
 # strap of each net, and sign-off read a drop of 0.79% on VDD at the register
