@@ -19,3 +19,5 @@ be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: static drop 22.7%
 be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
 be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
 be9,60c8d46,azov_rs,sign-off,14.1,0,7.1,0,0,84886,recorded in runs/signoff.csv; the record check passes and only the drop stays open
+fp1,63c1ae1,rs_ring,placement,-35.4,-127,,4405,,8891,floorplan_variant dense_pins at 4 threads; ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.8%; global route failed with 2178 nets against 1420 tracks past the upright register files
+fp2,63c1ae1,rs_ring,global route,-17.8,-736,0.0,0,,8891,floorplan_variant turned at 4 threads; placed -7.0 ps at SS; register files turned along the far edge and ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.2%; SLVT 23.3%
