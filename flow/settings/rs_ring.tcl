@@ -28,7 +28,7 @@ set track_y_offsets {M6 0.012}
 # pins
 set band_layer M5
 set ring_layers {M4 M6}
-set ring_pin_strides {M4 2 M6 2}
+set ring_pin_strides {M4 1 M6 2}
 set corner_keepout 1.5
 set clock_port fab_clk
 
@@ -38,37 +38,18 @@ set supply_columns {-75.0 -25.0 25.0 75.0}
 set supply_column_width 3.0
 
 # macros
-set west_orientation R0
-set east_orientation MY
+# The register files lie turned in one row along the far edge, pins down
+# toward the logic, so the M4 ring pins stop below them and only M6 runs the
+# whole edge. Upright files (register_file_turn 0, R0 and MY, both strides 2)
+# give the 51.84 um outline of runs/place1_floorplan.rst.
+set register_file_turn 1
+set logic_only_ring_layers {M4}
+set west_orientation R90
+set east_orientation MXR90
 set macro_halo 1.0
 set hold_zone_width 5.0
 set hold_zone_density 50
 set min_row_width 14.0
-
-# floorplan variant
-# The signed-off floorplan is signed_off. The trials of runs/rs_ring_floorplan2.rst
-# are dense_pins, with the ring pins on every M4 track, and turned, which also
-# lays the register files along the far edge. Only the lines below change
-# with the variant, and the floorplan check reads the plain lines above, so
-# its macro orientations hold for signed_off and dense_pins alone.
-set floorplan_variant signed_off
-set register_file_turn 0
-switch $floorplan_variant {
-  signed_off {}
-  dense_pins {
-    set ring_pin_strides {M4 1 M6 2}
-  }
-  turned {
-    set ring_pin_strides {M4 1 M6 2}
-    set register_file_turn 1
-    set logic_only_ring_layers {M4}
-    set west_orientation R90
-    set east_orientation MXR90
-  }
-  default {
-    error "settings: unknown floorplan variant $floorplan_variant"
-  }
-}
 
 # power grid
 # M5 straps of one net stand 2.7 um apart. At 5.4 um a register file met one
