@@ -38,7 +38,40 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name register_files -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid register_files -layers {M4 M5}
 
+# Turned register files have their pins in a row across the M5 straps, and a
+# pin near a strap gets no via. The M5 straps therefore break for half a halo
+# either side of each row of pins, held off by a blockage while the grid is
+# built. Below the break they still feed the rows, and above it they still
+# join the M6 straps over the files.
+set pin_blockages {}
+if {$register_file_turn} {
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set gap [dbu [expr {$macro_halo / 2.0}]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin_x0 {}
+    set pin_x1 {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend pin_x0 [$box xMin]
+      lappend pin_x1 [$box xMax]
+      set pin_y [$box yMin]
+    }
+    lappend pin_blockages [odb::dbObstruction_create $block $m5 [expr {[tcl::mathfunc::min {*}$pin_x0] - $gap}] \
+      [expr {$pin_y - $gap}] [expr {[tcl::mathfunc::max {*}$pin_x1] + $gap}] [expr {$pin_y + $gap}]]
+  }
+}
+
 pdngen
+
+foreach blockage $pin_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # the straps must come out as computed
 foreach {layer expected} [list M5 $m5_straps M6 $m6_straps] {

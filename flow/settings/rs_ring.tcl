@@ -28,7 +28,7 @@ set track_y_offsets {M6 0.012}
 # pins
 set band_layer M5
 set ring_layers {M4 M6}
-set ring_pin_strides {M4 1 M6 2}
+set ring_pin_strides {M4 2 M6 2}
 set corner_keepout 1.5
 set clock_port fab_clk
 
@@ -38,14 +38,15 @@ set supply_columns {-75.0 -25.0 25.0 75.0}
 set supply_column_width 3.0
 
 # macros
-# The register files lie turned in one row along the far edge, pins down
-# toward the logic, so the M4 ring pins stop below them and only M6 runs the
-# whole edge. Upright files (register_file_turn 0, R0 and MY, both strides 2)
-# give the 51.84 um outline of runs/place1_floorplan.rst.
-set register_file_turn 1
+# The register files stand upright in one row along the far edge. Turned
+# (register_file_turn 1, R90 and MXR90, M4 stride 1) the partition is 41.58 um
+# tall, but it can't be routed: the files' M4 pins then lie 96 nm apart along
+# a horizontal edge, and the 84 nm M4 landing that every pin needs leaves
+# 12 nm between neighbours (runs/fp2_layout.rst).
+set register_file_turn 0
 set logic_only_ring_layers {M4}
-set west_orientation R90
-set east_orientation MXR90
+set west_orientation R0
+set east_orientation MY
 set macro_halo 1.0
 set hold_zone_width 5.0
 set hold_zone_density 50
