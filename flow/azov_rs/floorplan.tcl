@@ -19,12 +19,17 @@ set site_width [micron [$site getWidth]]
 set die_width [expr {$partition_width + 2 * $side_channel}]
 set die_width [expr {floor($die_width / $site_width + 1e-9) * $site_width}]
 set die_height [expr {2 * $row_height * round($aspect * $die_width / (2 * $row_height))}]
-set band [expr {$die_height - 2 * $strip - 4 * $partition_height - 2 * $inner_channel}]
-if {$inner_channel > $max_channel || $side_channel > $max_channel || $strip > $max_channel} {
+set band $band_height
+set stack_height [expr {4 * $partition_height + 2 * $inner_channel + $band}]
+set strip [expr {($die_height - $stack_height) / 2.0}]
+if {$inner_channel > $max_channel || $side_channel > $max_channel} {
   error "floorplan: a channel is wider than $max_channel um"
 }
-puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.3f um" \
-  $die_width $die_height $partition_width $partition_height $band]
+if {$strip < $min_strip - 0.001} {
+  error [format "floorplan: %.3f um strips for the edge ports, at least %.1f needed" $strip $min_strip]
+}
+puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.3f um, strips %.3f um" \
+  $die_width $die_height $partition_width $partition_height $band $strip]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \

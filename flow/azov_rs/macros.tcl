@@ -1,4 +1,4 @@
-# azov_rs macros: the four partitions stacked around the band, the injection register files across it
+# azov_rs macros: the four partitions stacked about the die's centre around the band, the injection register files across it
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -41,7 +41,7 @@ set band_step [micron [[$tech findLayer M5] getPitch]]
 
 set partition_height [micron [[[lindex $partitions 0] getMaster] getHeight]]
 set partition_x [on_grid [expr {$die_x0 + $side_channel}] $band_step 0.0]
-set y [expr {$die_y1 - $strip}]
+set y [expr {($die_y0 + $die_y1 + $stack_height) / 2.0}]
 set boxes {}
 foreach inst $partitions orientation $partition_orientations {
   if {[llength $boxes] == 2} {

@@ -9,11 +9,16 @@ foreach c {slow fast typical} {
 }
 
 # floorplan
-# Height over width is 3:2, from the tile pitch. The band takes what the
-# partitions, strips and channels leave.
+# Height over width is 3:2, from the tile pitch. The band keeps the height it
+# had between partitions 51.84 um tall under 12 um strips, and the partitions
+# and band stack about the die's centre, so the lane-change wires from
+# u_ring0 to u_ring3 only get shorter as the partition loses height. The
+# north and south strips take what is left, and hold only edge ports and
+# their buffers.
 set aspect 1.5
 set side_channel 12.0
-set strip 12.0
+set band_height 112.62
+set min_strip 12.0
 set inner_channel 6.48
 set core_margin 0.54
 set port_buffer_cell BUFx2_ASAP7_75t_R
