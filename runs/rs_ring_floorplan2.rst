@@ -191,9 +191,12 @@ Open points
 * Detailed routing of ``fp2`` was not run. The top's register files were
   routed clean once a track met the outer edge of their pins, and in
   ``place1`` turned files without that alignment gave 211 violations at
-  their pins. The router's pin access on ``fp2`` found an access point for
-  every pin of the files. Moved 24 nm off their tracks, the same files left
-  1,408 pins without one.
+  their pins. The router's pin-access trial on ``fp2`` reported no
+  standard-cell pin without access, but it leaves the files' pins out of that
+  count. Moved 24 nm off their tracks, the same files left 1,408 pins without
+  one. The route itself, in ``fp2_layout.rst``, found 297 file pins without
+  access next to the M5 straps, and once those were cleared, M4 landings
+  12 nm apart at every pin, so the turned files can't be routed.
 * Static drop was not run. Each file is fed through one M6 strap of each net,
   where the upright files met every M5 strap that crossed them.
 * The SLVT share after global route rose from 19.9% to 23.3% of the
@@ -206,3 +209,7 @@ Open points
   item now passes.
 * Every partition view changes, so the top has to be rebuilt from its
   floorplan, and both levels signed off again.
+
+The variant switch has since given way to plain setting lines, with the
+upright files as the default, and ``fp2`` was not adopted
+(``fp2_layout.rst``).
