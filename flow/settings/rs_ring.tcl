@@ -38,6 +38,13 @@ set supply_columns {-75.0 -25.0 25.0 75.0}
 set supply_column_width 3.0
 
 # macros
+# The register files stand upright in one row along the far edge. Turned
+# (register_file_turn 1, R90 and MXR90, M4 stride 1) the partition is 41.58 um
+# tall, but it can't be routed: the files' M4 pins then lie 96 nm apart along
+# a horizontal edge, and the 84 nm M4 landing that every pin needs leaves
+# 12 nm between neighbours (runs/fp2_layout.rst).
+set register_file_turn 0
+set logic_only_ring_layers {M4}
 set west_orientation R0
 set east_orientation MY
 set macro_halo 1.0
