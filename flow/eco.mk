@@ -1,6 +1,9 @@
 # Functional ECO of the top: the patched RTL synthesized, and the frozen routed top taking it on
 
-# The patched copy of the tree comes from eco/eco.mk.
+# The patched copy of the tree comes from eco/eco.mk. The frozen base (its
+# routed top, partition and budget view) is read as it stands: its files go
+# into the stamps but are no prerequisites, so that no target here starts the
+# base flow again.
 ECO_TOP := $(BUILD)/eco/azov_rs
 ECO_RTL_TREE := $(BUILD)/eco/tree
 ECO_RTL_READY := $(if $(wildcard eco/eco.mk),$(ECO_RTL_TREE)/applied)
@@ -8,7 +11,7 @@ eco_rtl_files = $(sort $(wildcard $(ECO_RTL_TREE)/rtl/*.sv))
 
 # Synthesis
 # The same rule and settings as the base top, on the patched copy of the RTL.
-$(ECO_TOP)/synth.stamp: FORCE $(ECO_RTL_READY) $(BOX_LIBS_azov_rs)
+$(ECO_TOP)/synth.stamp: FORCE $(ECO_RTL_READY)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ -s "$(call SYNTH_SETTINGS,azov_rs)" $(eco_rtl_files) $(SDC_azov_rs) $(SYNTH_SCRIPT) $(BOX_LIBS_azov_rs)
 
@@ -29,7 +32,7 @@ ECO_START := $(BUILD)/azov_rs/final
 ECO_LIBS := $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt))) $(call macro_libs,azov_rs)
 ECO_LEFS := $(CELL_LEFS) $(call macro_lefs,azov_rs) $(VIEWS)/rs_ring.lef
 
-$(ECO_TOP)/patch.stamp: FORCE $(ECO_TOP)/synth.v $(ECO_START).v
+$(ECO_TOP)/patch.stamp: FORCE $(ECO_TOP)/synth.v
 	@$(STAMP) $@ $(ECO_TOP)/synth.v $(ECO_START).v flow/eco/patch.py $(VIEWS)/rs_ring.lef
 
 eco_patch = python3 -B flow/eco/patch.py --layout $(ECO_START).v --new $(ECO_TOP)/synth.v --liberty $(ECO_LIBS) \
@@ -43,7 +46,7 @@ $(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
 
 # Layout
 # The frozen top takes the patch, and only new cells are placed and routed.
-$(ECO_TOP)/layout.stamp: FORCE $(ECO_TOP)/patch.tcl $(ECO_START).odb
+$(ECO_TOP)/layout.stamp: FORCE $(ECO_TOP)/patch.tcl
 	@$(STAMP) $@ -s "$(PNR_VERSION)" $(ECO_TOP)/patch.tcl $(ECO_START).odb flow/eco/layout.tcl $(TOP_BACKEND) $(SDC_azov_rs)
 
 $(ECO_TOP)/final.odb: private THREADS = $(LAYOUT_THREADS)
@@ -61,7 +64,7 @@ $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.
 ECO_CELL_LIMIT := 200
 eco_count = python3 -B flow/eco/count.py $(ECO_START).def $(ECO_TOP)/final.def
 
-$(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def $(ECO_START).def flow/eco/count.py
+$(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def flow/eco/count.py
 	@$(eco_count) --limit 0 > $(ECO_TOP)/count_probe.log || true
 	@grep -q "^FAIL  instances" $(ECO_TOP)/count_probe.log \
 		|| { echo "count: a changed layout went unseen, see $(ECO_TOP)/count_probe.log"; exit 1; }
@@ -70,7 +73,7 @@ $(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def $(ECO_START).def flow/eco/count.py
 	@cat $@
 
 # GDS
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(BUILD)/rs_ring/final.gds flow/azov_rs/merge_gds.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/azov_rs/merge_gds.py
 	@echo "GDS of the ECO, log in $(ECO_TOP)/gds.log"
 	@klayout -zz -r flow/azov_rs/merge_gds.py -rd def_file=$(abspath $<) -rd gds_out=$(abspath $@) \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TOP_LEFS))" \
@@ -104,7 +107,11 @@ $(ECO_TOP)/equiv_final/passed: $(ECO_TOP)/final.v
 	$(call equiv_command,azov_rs,$(ECO_TOP)/final.v,,scan_out,$(ECO_TOP)/equiv_final)
 	touch $@
 
-$(BUILD)/eco/equiv_base_final/passed: $(BUILD)/azov_rs/final.v
+$(BUILD)/eco/equiv_base_final.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ -s "$(EQUIV_VERSION)" $(BUILD)/azov_rs/final.v $(RTL_FILES) tools/equiv/azov_rs.yaml
+
+$(BUILD)/eco/equiv_base_final/passed: $(BUILD)/eco/equiv_base_final.stamp
 	rm -f $@
 	$(call equiv_command,azov_rs,$(BUILD)/azov_rs/final.v,,scan_out,$(BUILD)/eco/equiv_base_final)
 	touch $@
@@ -127,7 +134,7 @@ ECO_TRACE_SIM = $(SIM_CMD) $(call sim_top,azov_rs_tb) $(SIM_NETLIST_OPTIONS) $(c
 eco_trace = flow/eco/netlist_trace.sh "$(ECO_TRACE_SIM)" $(1) $(BUILD)/rs_ring/final.v $(ECO_RTL_TREE) $(2)
 
 .PHONY: trace-eco
-trace-eco: $(ECO_TOP)/final.v $(BUILD)/azov_rs/final.v $(BUILD)/rs_ring/final.v $(ECO_RTL_READY)
+trace-eco: $(ECO_TOP)/final.v $(ECO_RTL_READY)
 	$(call eco_trace,$(ECO_TOP)/final.v,$(BUILD)/eco/netlist_trace)
 	$(call eco_trace,$(BUILD)/azov_rs/final.v,$(BUILD)/eco/netlist_trace_base)
 	@cmp -s $(BUILD)/eco/netlist_trace/workload.trace $(BUILD)/eco/netlist_trace_base/workload.trace \
