@@ -48,8 +48,8 @@ fabric edges. ``reg_clk`` runs at ten fabric periods with a phase that
 depends on the run and seed. The bench draws from its own xorshift source
 seeded by ``+seed``, so a run repeats exactly in any simulator. It never
 looks inside ``dut``, writes no file and stops with a watchdog after
-40,000 fabric cycles. The last line is ``BENCH PASS`` or ``BENCH FAIL``
-followed by ``$error``.
+40,000 fabric cycles, or 600,000 with ``+saturate``. The last line is
+``BENCH PASS`` or ``BENCH FAIL`` followed by ``$error``.
 
 What the model checks
 ---------------------
@@ -153,15 +153,18 @@ Runs
      - four lane changes in one channel in one cycle (two each way), every
        path by source, target, direction and channel, round robin on one
        target, both directions of lane 2 ejecting while another lane
-       targets it, ``eject`` and ``lc_req`` both set, two full lanes whose
-       flits prefer each other's lane
+       targets it, ``eject`` and ``lc_req`` both set, lane changes whose
+       ``lc_target`` is not their ``dest_lane`` on every path, bound for the
+       next stop and beyond it, two full lanes whose flits prefer each
+       other's lane
      - DR1, DR4, R2-3
-   * - ``+test=ecc``
+   * - ``+test=ecc +saturate``
      - 0, 127, 64
      - a single error at each of the 72 positions of each word, double
        errors in each word, a double beside a single, errors on passing
        flits, and the ``SEC_COUNT`` and ``DED_COUNT`` registers read and
-       cleared
+       cleared. ``+saturate`` then drives all eight counters past 65,535,
+       reads 0xFFFF from each and clears them
      -
    * - ``+test=full``
      - 4, 9, 255
@@ -213,8 +216,9 @@ Results
 
 All twelve runs pass on the RTL at ``aabdddb``, which is the RTL that the
 trace was recorded from, and on later RTL up to this document. In the
-simulator that sign-off uses they take about 22 s together on a loaded
-machine, against the 40 s budget. The workload figure is 266 GB/s against
+simulator that sign-off uses they take about 20 s together on a loaded
+machine, and 159 s with the saturation of the ecc run (see Mutants), which
+sign-off notes as over its 40 s aim. The workload figure is 266 GB/s against
 the goal of 256, and in the starvation run no flit went round more than once
 before it ejected.
 The runs also pass in the four-state simulator (see ``tools/``).
@@ -227,16 +231,103 @@ and ``tile_tx_ready`` one cycle later, still within five cycles). The third
 raises ``reg_ack`` inside the two or three ``reg_clk`` cycles that the
 fabric reset takes to reach the register domain, which no port can tell.
 
-Sign-off's mutant check catches 27 of 30 mutants and 18 of 20 in control
-logic (limits 85% and 70%). A stop number of 64 or more, which the first
-version of the runs lacked, now kills one more. The survivors change only
-idle SRAM pins, counter saturation after 65,535 errors, an internal select
-of the request offer, and a credit-full term that no credit overflow at a
-depth of 24 or 255, on either channel alone, brings out at the ports.
-
 Not checked: ``scan_out`` and shift mode (``scan_out`` is tied low in the
-RTL but carries the chains in the netlist), counter saturation, and the
-exact cycle at which a register access is performed in the fabric domain.
+RTL but carries the chains in the netlist), and the exact cycle at which a
+register access is performed in the fabric domain.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic (limits 85% and 70%), and a mutant is caught when a run fails.
+A stop number of 64 or more, which the first version of the runs lacked,
+killed one. The counts below come from ``signoff run CONFIG --only
+bench,coverage,mutants`` before and after the runs were extended for the
+survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``azov_rs``, before
+     - 27 of 30
+     - 18 of 20
+   * - ``azov_rs``, after
+     - 28 of 30
+     - 19 of 20
+   * - ``rs_ring``, before
+     - 29 of 30
+     - 20 of 20
+   * - ``rs_ring``, after
+     - 29 of 30
+     - 20 of 20
+
+Two survivors are now caught. Mutant 28 of the top set ``lc_req`` on a lane
+change bound for the next stop whenever its ``dest_lane`` differs from its
+``lc_target``. Well-formed headers always have the two equal, so the lanes
+run now sends such odd headers on every path, and the target lane must pass
+them on with ``eject`` set and ``lc_req`` clear. Mutant 98 let a
+``DED_COUNT`` wrap to zero after 65,535. With ``+saturate`` the ecc run
+sends double-error flits on all four lanes until every ``DED_COUNT`` has
+passed 65,535 and must read 0xFFFF, does the same with single errors for
+``SEC_COUNT``, and then clears all eight. The tile takes one data flit a
+cycle, so this adds about 527,000 cycles: 170 s in the simulator that
+sign-off uses and 24 s in the four-state simulator. It is skipped once the
+run has failed, so a mutant caught earlier in the run does not pay for it.
+
+The three survivors left at the top change nothing at any port, and we prove
+that in ``formal/``. Each proof builds a miter of the original module and a
+copy with the mutation, both starting from zeros, and makes every register
+of both copies an output, so that induction compares the whole state. The
+mutated copy is written by ``formal/mutate.py`` from the RTL and
+``formal/mutants.json``, and the script fails if the changed text is not
+found exactly once. ``make -C formal`` runs every proof and its probe, a
+mutant at the same place that the ports do show and whose proof must end in
+a counterexample. The results go to ``build/formal``. The solver is yices,
+because z3 had not finished the read-pin proof after 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+     - proof (target), time
+   * - 103
+     - the full compare used while the merge takes a credit,
+       ``tx_credits == tile_depth + 1``, stuck at 0
+     - the count never passes the depth, so the compare can only be true
+       at a depth of 255, where the sum wraps to 0, and the merge takes no
+       credit from a count of 0
+     - ``rs_tile_credit`` with the top's two merges driving ``tx_used``,
+       the depth held constant (``credit_full``), 1 s
+   * - 11
+     - ``ren_in`` of a 128x64 register file held high
+     - the read clock is still gated by the read enable
+     - ``rs_sram_128x64`` with its array, ``scan_en`` at 0 (``read_pin``),
+       15 min
+   * - 17
+     - the enable of a 64x64 register file's write clock gate held high
+     - ``wen_in`` still carries the write enable
+     - ``rs_sram_64x64`` with its array, ``scan_en`` at 0
+       (``write_gate``), 5 min
+
+The register-file proofs hold ``scan_en`` at 0, as sign-off does for the
+mutant check. With ``scan_en`` high the read clock runs freely and mutant 11
+would read in every cycle. The credit proof needs one more assertion, that the
+original's count never passes the depth, because induction would otherwise
+start from counts that no reset reaches.
+
+The partition's survivor 7 is still open. The request eject register loads
+in every cycle instead of only on an ejection, which changes only the write
+data of the request queue's register files while their write enable is low,
+so no port can show it. A proof needs the whole partition. We tried one with
+the arrays cut out and their write data masked by the write enable, and its
+induction failed because the miter's clock was free to stay low through the
+whole depth. It needs a harness that toggles the clock, as the other proofs
+have, and a proof of the masked register file like ``write_gate``.
 
 ECO revision
 ------------
