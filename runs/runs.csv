@@ -23,3 +23,4 @@ fp1,63c1ae1,rs_ring,placement,-35.4,-127,,4405,,8891,floorplan_variant dense_pin
 fp2,63c1ae1,rs_ring,global route,-17.8,-736,0.0,0,,8891,floorplan_variant turned at 4 threads; placed -7.0 ps at SS; register files turned along the far edge and ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.2%; SLVT 23.3%
 fp2r,d99c571,rs_ring,routed ECO,-9.4,-59.6,0.8,0,6823,8891,turned register files at 8 threads (settings of d89e8ba); M5 straps broken at the files' pin rows took pins without access from 297 to 0; every pin's 84 nm M4 landing 12 nm from the next; router stopped repairing
 fp2t,5477a00,azov_rs,floorplan,,,,,,84886,band kept at 112.62 um and stack centred; signed-off partition gives the main branch's floorplan database; a 41.58 um stand-in view puts u_ring0 to u_ring3 at 282.816 234.816 80.556 32.556 um with strips of 32.54 and 32.56 um; not routed
+clean1,7001b8e,both,make signoff,14.1,0,7.1,0,0,84886,clean clone; 79 min; both levels failed lock on a stale copy of the locked limits beside the clone; otherwise partition goal and top drop open; own checks pass

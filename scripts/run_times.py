@@ -3,8 +3,7 @@
 import re
 import sys
 
-STEP = re.compile(r"^(\d\d):(\d\d):(\d\d) (synthesis of \S+|layout of \S+ \S+|GDS of \S+|partition view, \S+ corner|"
-                  r"sign-off of \S+|[a-z ]+ of \S+, log in|check: \S+|make signoff: .*)")
+STEP = re.compile(r"^(\d\d):(\d\d):(\d\d) (?:(.+?), logs? in \S+|(make signoff: .*))$")
 VERDICT = re.compile(r"^\d\d:\d\d:\d\d (SIGNOFF \w+ .*|make signoff: .*|exit \d+ .*)")
 END = re.compile(r"^exit (\d+) after (\d+) s")
 
@@ -22,7 +21,7 @@ def main(path):
             line = line.rstrip("\n")
             match = STEP.match(line)
             if match:
-                name = re.sub(r",( log in)?$", "", match.group(4))
+                name = match.group(4) or match.group(5)
                 steps.append((seconds(*match.group(1, 2, 3)), name))
             if VERDICT.match(line):
                 verdicts.append(line[9:])
