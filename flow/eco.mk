@@ -141,8 +141,9 @@ trace-eco: $(ECO_TOP)/final.v $(ECO_RTL_READY)
 		|| { echo "FAIL  the ECO netlist's workload trace differs from the base netlist's"; exit 1; }
 	@echo "PASS  the ECO netlist's workload trace equals the base netlist's, $$(wc -l < $(BUILD)/eco/netlist_trace/workload.trace) cycles"
 	@test -s $(ECO_TRACE) || $(MAKE) --no-print-directory eco-trace
+	@diff $(ECO_TRACE) $(BUILD)/eco/netlist_trace/workload.trace > $(BUILD)/eco/netlist_trace/against_rtl.diff || true
 	@echo "against the patched RTL's trace, cycles that differ:"
-	@diff $(ECO_TRACE) $(BUILD)/eco/netlist_trace/workload.trace | grep '^[0-9]' || echo none
+	@grep '^[0-9]' $(BUILD)/eco/netlist_trace/against_rtl.diff || echo none
 
 # Own checks
 # The base's checks on the ECO revision, with the top's netlist, layout and
