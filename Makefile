@@ -175,6 +175,11 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 -include flow/checks.mk
 
+# Proofs that the mutants no port shows change no output
+.PHONY: formal
+formal:
+	$(MAKE) -C formal OUT=$(abspath $(BUILD))/formal
+
 # Hand-off views, the functional ECO and the placed-cell counts, each in its
 # own include
 include $(wildcard flow/views.mk eco/eco.mk flow/counts.mk)

@@ -36,6 +36,9 @@ signoff_step() {
 signoff_step function_rs_ring signoff/rs_ring.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_rs_ring_function
 signoff_step function_azov_rs signoff/azov_rs.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_azov_rs_function
 
+# proofs for the mutants that no port shows
+run_step formal make formal
+
 # port trace of the sustained workload against the recorded one
 run_step trace make trace-check
 
