@@ -6,8 +6,6 @@ set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 set rules $platform_dir/rcx_patterns.rules
-# Repair may spend area freely on the few paths the patch made late.
-set eco_area_per_period 30
 
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
@@ -406,6 +404,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Sizing may spend area freely on the few paths that the patch made late.
+set eco_area_per_period 30
 repair_settings $eco_area_per_period
 repair_timing_in_place -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
 
