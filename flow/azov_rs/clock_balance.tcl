@@ -72,6 +72,22 @@ proc register_arrivals {clock corner} {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
 }
 
+# {min max mean count} of the register files' clock pins
+proc file_clock_arrivals {clock corner} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $::partition_master} {
+      continue
+    }
+    foreach pin $::sram_clock_pins {
+      lappend times [rising_arrival $clock [get_pins [$inst getName]/$pin] $corner]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
 # Top registers, partition clock pins and windows on fab_clk at a corner. The
 # offset tells how far the middle of the partitions' registers lies behind the
 # middle of the top's.
@@ -117,6 +133,8 @@ proc report_clock_balance {file_name} {
     lappend lines [format "  fabric window %.1f ps (limit %.0f, %s), partition window %.1f ps (limit %.0f, %s)" \
       $fabric $fabric_window [expr {$fabric <= $fabric_window ? "met" : "MISSED"}] \
       $spread $partition_window [expr {$spread <= $partition_window ? "met" : "MISSED"}]]
+    lassign [file_clock_arrivals fab_clk $corner] first last mean count
+    lappend lines [format "  register files: %d clock pins from %.1f to %.1f ps (mean %.1f)" $count $first $last $mean]
     foreach clock {fill_clk reg_clk} {
       lassign [register_arrivals $clock $corner] first last mean count
       lappend lines [format "  %s: %d registers from %.1f to %.1f ps (mean %.1f)" $clock $count $first $last $mean]

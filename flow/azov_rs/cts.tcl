@@ -24,12 +24,15 @@ set band_y0 [[dict get $boxes [lindex $partitions 2]] yMax]
 set band_y1 [[dict get $boxes [lindex $partitions 1]] yMin]
 set centre_y [expr {($band_y0 + $band_y1) / 2}]
 
-# Register file clock pins
-# They come off the tree while it is built and go back on their clock gates
-# afterwards. The builder would otherwise put them on a macro tree of their own
-# and clock them well ahead of the flops that feed them. Each gate moves beside
-# its pin and is made stronger, because the pin is 25 fF.
-set sram_pins {}
+# Register file clock gates
+# Each gate moves beside its file's clock pin, and the pins stay on their
+# gates while the tree is built. The builder then counts the gate's delay,
+# sizes the gate and puts a buffer behind it, and the files land 15 to 35 ps
+# ahead of the registers' mean, which leaves less of their 50 ps hold to
+# buffers. Taken off the tree during the build and put back on their gates
+# after it, the files landed one gate delay late (50 to 80 ps at the slow
+# corner), and their pins took 1,554 hold buffers in place of 211.
+set sram_gates 0
 set gate_master [$db findMaster $sram_clock_gate_cell]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -54,11 +57,10 @@ foreach inst [$block getInsts] {
       set x [expr {[$box xMax] + [dbu $sram_gate_offset]}]
     }
     $gate setLocation $x $pin_y
-    lappend sram_pins $iterm $net
-    $iterm disconnect
+    incr sram_gates
   }
 }
-puts "cts: [expr {[llength $sram_pins] / 2}] register file clock pins set aside"
+puts "cts: $sram_gates register file clock gates moved to their pins"
 
 # A new buffer's output net takes its name with _out, since the sign-off
 # netlist reader refuses an instance named like a net.
@@ -96,10 +98,6 @@ detailed_placement
 
 # Register trees
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells
-
-foreach {iterm net} $sram_pins {
-  $iterm connect $net
-}
 
 # Partition branches
 # Each ends in a driver just outside the clock pin at the middle of the band
