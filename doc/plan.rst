@@ -220,22 +220,29 @@ Size
 
    * - level
      - main contents
-     - cells
+     - estimate (cells)
+     - synthesized (``synth1``)
+     - placed
      - SRAMs
    * - ``rs_ring``
-     - slot, eject and head registers, about 2,900 port buffers, four
-       SEC-DED decoders, output and eject muxes, queue control
+     - slot, eject and head registers, port buffers, four SEC-DED
+       decoders, output and eject muxes, queue control
      - 20,000
+     - 14,079
+     - 21,588 (``route5``)
      - 7 (64x64)
    * - ``azov_rs``
-     - about 8,460 port buffers, fill-bus and queue registers, crossbar
-       about 3,200 at ``LC_PATHS`` = 4, arbiter, steering, merge, register
-       file
+     - port buffers, fill-bus and queue registers, crossbar at
+       ``LC_PATHS`` = 4, arbiter, steering, merge, register file
      - 17,000
+     - 19,247
+     - 60,870 (``hold2``)
      - 7 (128x64)
    * - stop
      - four partitions and the top
      - 97,000
+     - 75,563
+     - 147,222
      - 35
 
 ``LC_PATHS`` may be 2, 3 or 4. The first synthesis counts cells at 4, and we
@@ -243,13 +250,74 @@ set the parameter to bring the stop nearest 97,000 cells. If no setting comes
 near, the estimate is corrected instead.
 
 The first synthesis (run ``synth1``) gave 14,079 cells per partition and
-19,247 in the top, port buffers included, so the stop holds about 75,600
-cells. Two and three paths gave about 76,100 and 77,900, because fewer paths
-add a path allocation ahead of the crossbar. No setting comes near 97,000, so
-``LC_PATHS`` stays at 4, the fastest, and the planned size is corrected to
-about 76,000 cells. The partition's cells took about 1,690 um2, half of the
-estimate below, which is why its utilization ends below target (section
-Floorplan).
+19,247 in the top, with the port buffers that layout adds (about 2,900 and
+8,480), so the stop held about 75,600 cells. Two and three paths gave about
+76,100 and 77,900, because fewer paths add a path allocation ahead of the
+crossbar. No setting comes near 97,000, so ``LC_PATHS`` stays at 4, the
+fastest. The partition's cells took about 1,690 um2, half of the estimate
+below, which is why its utilization ends below target (section Floorplan).
+
+As placed, the stop holds 147,222 cells, 52% above the estimate, and that is
+its corrected size. Of these, 60,477 carry the function (synthesized, rebuilt
+by repair or tied), and layout adds the other 86,745 as repeaters, port and
+hold buffers, the clock tree, taps and end caps. The table counts every
+placed standard cell of the final databases, fillers left out, with the
+partition counted once for each copy. The classes are those of
+``make cell-classes``, which names each cell after the step that made it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``rs_ring`` (``route5``)
+     - ``azov_rs`` (``hold2``)
+     - stop
+   * - synthesized function
+     - 10,600
+     - 10,324
+     - 52,724
+   * - logic rebuilt by repair
+     - 1,174
+     - 561
+     - 5,257
+   * - tie cells
+     - 498
+     - 504
+     - 2,496
+   * - port buffers
+     - 2,475
+     - 7,052
+     - 16,952
+   * - repeaters
+     - 2,445
+     - 31,604
+     - 41,384
+   * - hold buffers
+     - 2,047
+     - 2,568
+     - 10,756
+   * - clock tree
+     - 73
+     - 243
+     - 535
+   * - taps and end caps
+     - 2,276
+     - 8,014
+     - 17,118
+   * - placed cells
+     - 21,588
+     - 60,870
+     - 147,222
+   * - fillers
+     - 200,077
+     - 989,841
+     - 1,790,149
+
+Without taps and end caps the stop holds 130,104 cells. The top's repeaters
+are its largest class, most of them from design repair at placement, and the
+hold buffers of both levels sit mostly behind input ports (the ring and flit
+inputs of the partition, the fill bus of the top). The run record "Hold
+buffers and placed cells" gives the hold buffers by endpoint.
 
 SLVT cells may make up at most 28% of the cells of the stop, which is its
 leakage budget. The partitions start without them.
