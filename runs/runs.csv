@@ -19,3 +19,6 @@ be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: static drop 22.7%
 be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
 be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
 be9,60c8d46,azov_rs,sign-off,14.1,0,7.1,0,0,84886,recorded in runs/signoff.csv; the record check passes and only the drop stays open
+hold1,9af6548,rs_ring,final database,0.1,0,1.3,0,0,11085,route5 layout counted: 2047 hold buffers (568 at the register files and 1053 at the slot pipes); 21588 placed cells
+hold1,9af6548,azov_rs,sign-off timing,14.1,0,7.1,0,0,84886,be9 layout: 3771 hold buffers (1554 at the register files and 1442 at the fill-bus inputs); 61709 placed cells; flat setup +3.4
+hold2,2491b1e,azov_rs,sign-off timing,12.9,0,7.4,0,0,84886,register file pins on their gates through the tree build: 2568 hold buffers (211 at the files); 60870 placed cells and 147222 in the stop; flat setup -0.3 at scan_out[62]
