@@ -24,3 +24,6 @@ fp2,63c1ae1,rs_ring,global route,-17.8,-736,0.0,0,,8891,floorplan_variant turned
 fp2r,d99c571,rs_ring,routed ECO,-9.4,-59.6,0.8,0,6823,8891,turned register files at 8 threads (settings of d89e8ba); M5 straps broken at the files' pin rows took pins without access from 297 to 0; every pin's 84 nm M4 landing 12 nm from the next; router stopped repairing
 fp2t,5477a00,azov_rs,floorplan,,,,,,84886,band kept at 112.62 um and stack centred; signed-off partition gives the main branch's floorplan database; a 41.58 um stand-in view puts u_ring0 to u_ring3 at 282.816 234.816 80.556 32.556 um with strips of 32.54 and 32.56 um; not routed
 clean1,7001b8e,both,make signoff,14.1,0,7.1,0,0,84886,clean clone; 79 min; both levels failed lock on a stale copy of the locked limits beside the clone; otherwise partition goal and top drop open; own checks pass
+hold1,9af6548,rs_ring,final database,0.1,0,1.3,0,0,11085,route5 layout counted: 2047 hold buffers (568 at the register files and 1053 at the slot pipes); 21588 placed cells
+hold1,9af6548,azov_rs,sign-off timing,14.1,0,7.1,0,0,84886,be9 layout: 3771 hold buffers (1554 at the register files and 1442 at the fill-bus inputs); 61709 placed cells; flat setup +3.4
+hold2,2491b1e,azov_rs,sign-off timing,12.9,0,7.4,0,0,84886,register file pins on their gates through the tree build: 2568 hold buffers (211 at the files); 60870 placed cells and 147222 in the stop; flat setup -0.3 at scan_out[62]
