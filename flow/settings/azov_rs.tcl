@@ -137,7 +137,10 @@ set hold_margin 5.0
 
 # routing
 set route_setup_margin 5.0
-set eco_setup_margin 10.0
+# The routed ECO makes cells SLVT on paths within this margin. At 10 ps the
+# fill-bus scan outputs, which flat timing reads about 38 ps more harshly than
+# the top alone, missed by 0.3 ps once the register files' clock moved.
+set eco_setup_margin 15.0
 set eco_hold_margin 0.0
 set eco_route_seconds 1200
 
