@@ -117,12 +117,17 @@ add_straps core M8 [symmetric_straps $core_y0 $core_y1 $mesh_strap_pitch] $mesh_
 add_straps core M9 [symmetric_straps $core_x0 $core_x1 $mesh_strap_pitch] $mesh_strap_width $core_x0
 
 # V6 at the deck's 45 nm cut spacing gives four rows of seven cuts on each
-# M6 and M7 crossing, where {0.34 0.08} gave three rows of two.
+# crossing of a partition's M6 strap with a drop column, where {0.34 0.08}
+# gave three rows of two.
 set drop_cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $drop_cut_pitch
+# In the band the wide arrays crowd the signals' own V6 vias (577 violations
+# left by the detailed route, mostly M7 shorts and V6 spacing), so the top's
+# own straps keep the sparser cuts. Over the partitions the top has no V6 of
+# its own.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
