@@ -175,3 +175,39 @@ signoff:
 		exit 1; \
 	fi
 	@echo "make signoff: PASS, both levels and every own check"
+
+# Release
+# Both revisions of the stop are built to GDS, each level is judged once by
+# the sign-off command with the release bars (every check, nothing open), and
+# every own check follows on both revisions, with the hand-off views of both.
+# The partition's run goes alongside the top's layouts, and the two tops'
+# runs go side by side once the partition's report exists, because each
+# top's levels check reads it. The ECO revision takes the base partition.
+RELEASE_FAILED := $(CHECKS)/release_failed.txt
+release_signoff = flock $(LEVEL_SIGNOFF_LOCK) -c 'signoff run $(2) --release -j $(LEVEL_SIGNOFF_JOBS) --out $(3) \
+	> $(CHECKS)/release_$(1).log 2>&1'; verdict=$$(tail -n 1 $(CHECKS)/release_$(1).log); echo "$$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "release sign-off of $(1)" >> $(RELEASE_FAILED);; esac
+
+.PHONY: release
+release:
+	@mkdir -p $(CHECKS)
+	@rm -f $(RELEASE_FAILED)
+	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
+	@echo "release sign-off of $(PARTITION), log in $(CHECKS)/release_$(PARTITION).log"
+	@( $(call release_signoff,$(PARTITION),signoff/$(PARTITION).toml,$(BUILD)/signoff/$(PARTITION)) ) & \
+	status=0; $(MAKE) gds-azov_rs eco-tree && $(MAKE) gds-eco count-eco || status=$$?; wait; \
+	[ $$status -eq 0 ] || { echo "layout of a revision" >> $(RELEASE_FAILED); exit 1; }
+	@echo "release sign-off of azov_rs and azov_rs_eco, logs in $(CHECKS)/release_azov_rs.log and $(CHECKS)/release_azov_rs_eco.log"
+	@( $(call release_signoff,azov_rs,signoff/azov_rs.toml,$(BUILD)/signoff/azov_rs) ) & \
+	( $(call release_signoff,azov_rs_eco,signoff/azov_rs_eco.toml,$(ECO_SIGNOFF)) ) & wait
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks of the base" >> $(RELEASE_FAILED)
+	@$(MAKE) --no-print-directory -k checks-eco || echo "own checks of the ECO revision" >> $(RELEASE_FAILED)
+	@$(MAKE) --no-print-directory -k trace-check equiv-base-final equiv-eco-final trace-eco eco-runs \
+		|| echo "traces, equivalence or ECO runs" >> $(RELEASE_FAILED)
+	@$(MAKE) --no-print-directory views || echo "views of the base" >> $(RELEASE_FAILED)
+	@$(MAKE) --no-print-directory views REVISION=eco TOP_DB=$(ECO_TOP)/final.odb || echo "views of the ECO revision" >> $(RELEASE_FAILED)
+	@if [ -s $(RELEASE_FAILED) ]; then \
+		echo "make release: FAIL in $$(paste -s -d, $(RELEASE_FAILED))"; \
+		exit 1; \
+	fi
+	@echo "make release: PASS, both revisions at every level and every own check"
