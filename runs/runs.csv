@@ -19,3 +19,5 @@ be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: static drop 22.7%
 be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
 be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
 be9,60c8d46,azov_rs,sign-off,14.1,0,7.1,0,0,84886,recorded in runs/signoff.csv; the record check passes and only the drop stays open
+ir1,0eeacfb,azov_rs,sign-off,7.4,0,5.3,0,0,84886,drop 1.75% VDD at a register file and 1.68% VSS at the south-west corner; partitions 9.3 and 10.1 mV; ir slack and routing alone; 4 threads
+ir2,0eeacfb,azov_rs,sign-off,-1.1,-1.1,6.0,0,0,84886,uncommitted variant with band columns over four register files; drop 1.33% VDD and 1.65% VSS; setup misses on scan_in[67] in func mode; 4 threads
