@@ -411,12 +411,23 @@ repair_timing_in_place -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
 
 # Paths still late take the SLVT twins of their cells, which share the
 # footprint, since repair keeps SLVT for last resort and leaves them alone.
+# Clock gates and clock buffers stay as they are, because the tree is frozen.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
 for {set round 0} {$round < 3} {incr round} {
   set swapped 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst]} {
         continue
       }
       if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
