@@ -29,3 +29,4 @@ hold1,9af6548,azov_rs,sign-off timing,14.1,0,7.1,0,0,84886,be9 layout: 3771 hold
 hold2,2491b1e,azov_rs,sign-off timing,12.9,0,7.4,0,0,84886,register file pins on their gates through the tree build: 2568 hold buffers (211 at the files); 60870 placed cells and 147222 in the stop; flat setup -0.3 at scan_out[62]
 ir1,0eeacfb,azov_rs,sign-off,7.4,0,5.3,0,0,84886,drop 1.75% VDD at a register file and 1.68% VSS at the south-west corner; partitions 9.3 and 10.1 mV; ir slack and routing alone; 4 threads
 ir2,0eeacfb,azov_rs,sign-off,-1.1,-1.1,6.0,0,0,84886,uncommitted variant with band columns over four register files; drop 1.33% VDD and 1.65% VSS; setup misses on scan_in[67] in func mode; 4 threads
+eco1,dc0ccc9,azov_rs,ECO sign-off,18.3,0,6.1,0,0,84886,SIGNOFF FAIL: frozen (3 clock gates made SLVT; mended) and the base's drop; 177 added 18 removed 5 moved; setup +10.9 ps by the router after the mend
