@@ -1,19 +1,19 @@
 name,figure,value
 azov_rs,bench_cycles,3014
 azov_rs,bench_payload_gbytes_per_s,266.4
-azov_rs,cell_area_um2,6104.79
+azov_rs,cell_area_um2,6057.32
 azov_rs,core_area_um2,84244.9
 azov_rs,die_area_um2,84886
 azov_rs,excepted_endpoints,756
 azov_rs,exceptions,18
-azov_rs,hold_slack_ns,0.007118
+azov_rs,hold_slack_ns,0.007576
 azov_rs,max_delays_ns,6
 azov_rs,period_ns,1
-azov_rs,power_mw,225.383
-azov_rs,setup_slack_ns,0.014114
+azov_rs,power_mw,225.88
+azov_rs,setup_slack_ns,0.011026
 azov_rs,synth_cells,10766
 azov_rs,timed_endpoints,31558
-azov_rs,wire_length_um,1.08756e+06
+azov_rs,wire_length_um,1.09114e+06
 rs_ring,bench_cycles,3014
 rs_ring,bench_payload_gbytes_per_s,266.4
 rs_ring,cell_area_um2,2737.8
