@@ -30,3 +30,6 @@ hold2,2491b1e,azov_rs,sign-off timing,12.9,0,7.4,0,0,84886,register file pins on
 ir1,0eeacfb,azov_rs,sign-off,7.4,0,5.3,0,0,84886,drop 1.75% VDD at a register file and 1.68% VSS at the south-west corner; partitions 9.3 and 10.1 mV; ir slack and routing alone; 4 threads
 ir2,0eeacfb,azov_rs,sign-off,-1.1,-1.1,6.0,0,0,84886,uncommitted variant with band columns over four register files; drop 1.33% VDD and 1.65% VSS; setup misses on scan_in[67] in func mode; 4 threads
 eco1,dc0ccc9,azov_rs,ECO sign-off,18.3,0,6.1,0,0,84886,SIGNOFF FAIL: frozen (3 clock gates made SLVT; mended) and the base's drop; 177 added 18 removed 5 moved; setup +10.9 ps by the router after the mend
+int1,8acd94b,azov_rs,routed ECO,,,,0,577,84886,ir1 grid with hold2 clocking and 15 ps SLVT margin; 577 violations after detailed route (M7 shorts and V6 spacing in the band); routed ECO stopped at extraction on 12 shorts
+int2,8acd94b,azov_rs,placement,,,,,,84886,int1 with sparse V6 cuts everywhere; the placement step's trial global route failed with congestion over u_ring2 near (189.2 70.7) um
+top2,5dee819,azov_rs,sign-off,11.0,0,7.6,0,0,84886,wide V6 arrays only over the partitions; 28 checks pass; drop 1.86% VDD at a register file and 1.77% VSS at a corner port buffer; failed only on the stale pending row of the drop (removed); 15 figures recorded
