@@ -503,9 +503,11 @@ partitions, and the tile port's signals cross ``u_ring3`` and ``u_ring2``.
 ``u_ring2`` is the worst case, with the 1,301 band-side signals of
 ``u_ring3`` and the tile's 810 above it, 2,111 in all. A partition 214 um
 wide has 214 / 0.064 = 3,343 M7 tracks. The top's supply drops to the
-partition straps through four via-stack columns 3 um wide, placed at 25 um
-and 75 um either side of the partition's centre line, which take about 190
-tracks. M7 over ``u_ring2`` is then (2,111 + 190) / 3,343 = 69% used. We hold
+partition straps through seven columns 3 um wide, on the partition's centre
+line and at 25, 50 and 75 um either side of it, which take about 330
+tracks. M7 over ``u_ring2`` is then (2,087 + 329) / 3,341 = 72% used by this
+count, and the routed top measures 53.3% (run ``top2``, where a signal that
+passes a gcell counts once). We hold
 it under 78%, which leaves about 300 tracks for detours. Over ``u_ring1``
 the load is smaller (``u_ring0``'s signals and the north strip's ports), and
 over ``u_ring3`` only the tile's signals cross.
@@ -605,12 +607,23 @@ launch segment needs the offer register close to its pins.
 Power
 -----
 
-Each rail has its own bumps on a 50 um pitch, which feed the top's mesh on
-M9 and M8. The mesh drops to the partitions' M6 straps through M7 in the
-four via-stack columns, and those straps stand symmetric about the
+Each rail has its own bumps in columns on the die's centre line, 25 um apart
+along a column, which feed the top's mesh on M9 and M8. Both mesh layers
+carry 1 um straps of each rail every 4.2 um, because the grid builder drops
+the second rail's straps without a message when wider straps come closer
+than 2 um to the first rail's. The mesh drops to the partitions' M6 straps
+through M7 in the seven drop columns, and the top's band has two more
+columns, at 100 um either side of the centre, that stop at its edges.
+Sign-off hands each partition's current to its M6 straps on the partition's
+centre line, so the centre column puts its ground strap on that line between
+two power straps 0.7 um away, and each crossing of a drop column with a
+partition strap has 28 V6 cuts (four rows of seven). In the band the
+crossings keep six cuts, since wider arrays there crowd the signals' own V6
+vias (run ``int1``). The partition straps stand symmetric about the
 partition's centre line, so the mirrored copies meet the same mesh. Sign-off
-is given feed points the size of a bump pad, because M9 is thin and a point
-feed would overstate the drop.
+is given feed points on the M9 straps under each bump pad, because M9 is thin
+and a point feed would overstate the drop. The routed top drops 1.86% on
+VDD, at a register file, and 1.77% on VSS (run ``top2``).
 
 The static drop limit is 3% per rail, shared as 0.5% inside a partition and
 2.5% in the top. The two add, because a partition's straps hang off the
