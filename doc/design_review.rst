@@ -135,9 +135,10 @@ Results).
        supply needed 93% of its 3,343 tracks.
      - high
      - One lane-change bus each way per partition brings the crossing to
-       about 2,110 signals, 69% with the via stacks, and the supply drops
-       through M7 in columns kept clear of the buses.
-     - global route of the top: M7 over ``u_ring2`` 51.4% (run ``place1``)
+       about 2,110 signals, 72% with the seven drop columns, and the supply
+       drops through M7 in columns kept clear of the buses.
+     - global route of the top: M7 over ``u_ring2`` 51.4% (run ``place1``),
+       53.3% with seven columns (run ``top2``)
    * - DR11
      - The top's cell count left out the port buffers. The 6,400 ring port
        buffers and a crossbar of 12,800 cells at four paths put the top
@@ -447,3 +448,11 @@ figures that sign-off reported.
 Rows F6 to F8 stand against taking ``fp2`` as it is. F7 and F8 can be
 mended inside the partition's grid. F6 cannot, because the lane-change wire
 gets shorter only with strips wider than the requirements allow.
+
+The layout run of the turned floorplan (run ``fp2r``) mended F7 by breaking
+the M5 straps at the files' pin rows, which took the pins without an access
+point from 297 to 0. It then stopped at 6,823 routing violations in the pin
+rows, because the turned files' M4 pins stand 96 nm apart and each pin's
+84 nm landing comes within 12 nm of the next. No setting of the flow gets
+round that, so the partition keeps its upright files, F6 and F8 were not
+taken further, and the utilization and outline misses stay pending.
