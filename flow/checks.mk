@@ -195,11 +195,15 @@ release:
 	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
 	@echo "release sign-off of $(PARTITION), log in $(CHECKS)/release_$(PARTITION).log"
 	@( $(call release_signoff,$(PARTITION),signoff/$(PARTITION).toml,$(BUILD)/signoff/$(PARTITION)) ) & \
-	status=0; $(MAKE) gds-azov_rs eco-tree && $(MAKE) gds-eco count-eco || status=$$?; wait; \
-	[ $$status -eq 0 ] || { echo "layout of a revision" >> $(RELEASE_FAILED); exit 1; }
+	status=0; $(MAKE) gds-azov_rs || status=$$?; \
+	if [ $$status -eq 0 ]; then $(MAKE) eco-tree gds-eco || echo "layout of the ECO revision" >> $(RELEASE_FAILED); fi; \
+	if [ $$status -eq 0 ]; then $(MAKE) count-eco || echo "instance count of the ECO revision" >> $(RELEASE_FAILED); fi; \
+	wait; [ $$status -eq 0 ] || { echo "layout of the base" >> $(RELEASE_FAILED); exit 1; }
 	@echo "release sign-off of azov_rs and azov_rs_eco, logs in $(CHECKS)/release_azov_rs.log and $(CHECKS)/release_azov_rs_eco.log"
 	@( $(call release_signoff,azov_rs,signoff/azov_rs.toml,$(BUILD)/signoff/azov_rs) ) & \
-	( $(call release_signoff,azov_rs_eco,signoff/azov_rs_eco.toml,$(ECO_SIGNOFF)) ) & wait
+	if [ -f $(ECO_TOP)/final.gds ]; then \
+		( $(call release_signoff,azov_rs_eco,signoff/azov_rs_eco.toml,$(ECO_SIGNOFF)) ); \
+	fi & wait
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks of the base" >> $(RELEASE_FAILED)
 	@$(MAKE) --no-print-directory -k checks-eco || echo "own checks of the ECO revision" >> $(RELEASE_FAILED)
 	@$(MAKE) --no-print-directory -k trace-check equiv-base-final equiv-eco-final trace-eco eco-runs \
