@@ -33,3 +33,4 @@ eco1,dc0ccc9,azov_rs,ECO sign-off,18.3,0,6.1,0,0,84886,SIGNOFF FAIL: frozen (3 c
 int1,8acd94b,azov_rs,routed ECO,,,,0,577,84886,ir1 grid with hold2 clocking and 15 ps SLVT margin; 577 violations after detailed route (M7 shorts and V6 spacing in the band); routed ECO stopped at extraction on 12 shorts
 int2,8acd94b,azov_rs,placement,,,,,,84886,int1 with sparse V6 cuts everywhere; the placement step's trial global route failed with congestion over u_ring2 near (189.2 70.7) um
 top2,5dee819,azov_rs,sign-off,11.0,0,7.6,0,0,84886,wide V6 arrays only over the partitions; 28 checks pass; drop 1.86% VDD at a register file and 1.77% VSS at a corner port buffer; failed only on the stale pending row of the drop (removed); 15 figures recorded
+rel1,99f3c67,both,make release,11.0,0,7.6,0,0,84886,release bars: rs_ring fails its pending outline goal only; azov_rs fails levels only; ECO revision fails setup -92.5 ps and 249 cells added; base flat timing -0.8 ps
