@@ -64,11 +64,26 @@ $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.
 ECO_CELL_LIMIT := 200
 eco_count = python3 -B flow/eco/count.py $(ECO_START).def $(ECO_TOP)/final.def
 
-$(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def flow/eco/count.py
+# The sign-off configuration's [frozen] except list must name exactly the
+# new registers and the removed and moved cells of this layout; the compare
+# runs first on a copy without the line that names the first removed or moved
+# cell, where it must fail.
+ECO_CONFIG := signoff/azov_rs_eco.toml
+$(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def flow/eco/count.py flow/eco/frozen_except.py $(ECO_CONFIG)
 	@$(eco_count) --limit 0 > $(ECO_TOP)/count_probe.log || true
 	@grep -q "^FAIL  instances" $(ECO_TOP)/count_probe.log \
 		|| { echo "count: a changed layout went unseen, see $(ECO_TOP)/count_probe.log"; exit 1; }
 	$(eco_count) --limit $(ECO_CELL_LIMIT) --list $(ECO_TOP)/changed_cells.txt > $@.new || { cat $@.new; exit 1; }
+	@grep -m 1 -v "^added" $(ECO_TOP)/changed_cells.txt > /dev/null \
+		|| { echo "frozen: the layout removed no cell, so the probe below has no name to drop"; exit 1; }
+	@grep -v -m 1 "^added" $(ECO_TOP)/changed_cells.txt | awk '{print $$2}' > $(ECO_TOP)/except_probe.name
+	@grep -v -F -f $(ECO_TOP)/except_probe.name $(ECO_CONFIG) > $(ECO_TOP)/except_probe.toml
+	@python3 -B flow/eco/frozen_except.py $(ECO_TOP)/changed_cells.txt --check $(ECO_TOP)/except_probe.toml \
+		> $(ECO_TOP)/except_probe.log 2>&1 && { echo "frozen: a stale except list went unseen, see $(ECO_TOP)/except_probe.log"; exit 1; } || true
+	@grep -q "^FAIL  frozen except" $(ECO_TOP)/except_probe.log \
+		|| { echo "frozen: the except probe failed for another reason, see $(ECO_TOP)/except_probe.log"; exit 1; }
+	python3 -B flow/eco/frozen_except.py $(ECO_TOP)/changed_cells.txt --check $(ECO_CONFIG) >> $@.new \
+		|| { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 

@@ -5,8 +5,8 @@ module rs_refusal_bind;
     .rst_n                (fab_reset_n),
     .data_waited          (u_data_steer.waited),
     .request_waited       (u_request_steer.waited),
-    .data_refuse          (data_refuse),
-    .request_refuse       (request_refuse),
+    .data_refuse          (u_data_refuse.refuse),
+    .request_refuse       (u_request_refuse.refuse),
     .data_offer_valid     (data_offer_valid),
     .data_offer_dir       (data_offer_dir),
     .data_offer_target    (data_offer_target),

@@ -45,7 +45,7 @@ def main():
         return entry[0].startswith(arguments.fill)
 
     kinds = {"added": [], "removed": [], "moved": [], "resized": []}
-    fill = {"added": 0, "removed": 0}
+    fill = {"added": 0, "removed": 0, "replaced": 0}
     for name, entry in final.items():
         if name not in start:
             if is_fill(entry):
@@ -54,6 +54,12 @@ def main():
                 kinds["added"].append(name)
             continue
         before = start[name]
+        if is_fill(entry) or is_fill(before):
+            # Fill goes back in after the patch; a filler that keeps its name
+            # at another place or width is fill, not a cell moved or resized.
+            if before != entry:
+                fill["replaced"] += 1
+            continue
         if before[1:] != entry[1:]:
             kinds["moved"].append(name)
         elif before[0] != entry[0]:
@@ -72,6 +78,7 @@ def main():
     print(f"cells_resized {len(kinds['resized'])}")
     print(f"fill_added {fill['added']}")
     print(f"fill_removed {fill['removed']}")
+    print(f"fill_replaced {fill['replaced']}")
     print(f"cells_changed {total}")
     if arguments.list:
         with open(arguments.list, "w") as listing:

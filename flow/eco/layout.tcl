@@ -407,7 +407,7 @@ global_route -start_incremental
 # Sizing may spend area freely on the few paths that the patch made late.
 set eco_area_per_period 30
 repair_settings $eco_area_per_period
-repair_timing_in_place -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+repair_timing_in_place -setup -setup_margin $eco_patch_setup_margin -skip_buffering -skip_gate_cloning
 
 # Paths still late take the SLVT twins of their cells, which share the
 # footprint, since repair keeps SLVT for last resort and leaves them alone.
@@ -424,7 +424,7 @@ proc clock_cell {inst} {
 
 for {set round 0} {$round < 3} {incr round} {
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_patch_setup_margin] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst]} {
@@ -440,7 +440,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$swapped == 0} {
     break
   }
-  repair_timing_in_place -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+  repair_timing_in_place -setup -setup_margin $eco_patch_setup_margin -skip_buffering -skip_gate_cloning
 }
 repair_timing_in_place -hold -hold_margin $eco_hold_margin
 # Twins of the same width stay where they are; new and wider cells move.

@@ -7,12 +7,16 @@ block or output port whose signal changes, we walk down the layout's cone as
 long as its gates give the new signal from new versions of their inputs.
 Where that stops, the net gets one AND or OR gate behind its old driver with
 a cheap correcting signal of the new netlist, or failing that its cone is
-copied from the new netlist. New cells reuse every layout net that carries
-one of their signals. The patched layout netlist is simulated again, and the
-edits are written as a script for the layout database.
+copied from the new netlist. Where the walk reaches a register, block pin or
+port, or a net whose other loads keep its old signal, the one input pin that
+wants the new signal is moved to a net that carries it, and the gate keeps
+its place. New cells reuse every layout net that carries one of their
+signals. The patched layout netlist is simulated again, and the edits are
+written as a script for the layout database.
 """
 
 import argparse
+import copy
 import gzip
 import itertools
 import random
@@ -24,7 +28,6 @@ WIDTH = 8192
 # Most cells a correcting signal may need for a net to be patched by one gate
 # behind its old driver, rather than rebuilt from the new netlist.
 SPLIT_COST = 12
-SPLIT_FANOUT = 64
 MASK = (1 << WIDTH) - 1
 SCAN_TWIN = re.compile(r"^DFF([HL])QNx(\d)_(.*)$")
 
@@ -297,6 +300,14 @@ class Netlist:
         return net, None
 
 
+def module_of(name):
+    """The module that a cell of the flat netlist was synthesized in, if its
+    name tells: the part before its last dot."""
+    if not name.startswith("u_") or "." not in name:
+        return None
+    return name.rsplit(".", 1)[0]
+
+
 # Simulation
 
 def leaf(key):
@@ -443,6 +454,18 @@ class Patch:
             self.versions[idle_sim.value(net)].add(value)
             root, _ = new.root(net)
             self.source.setdefault(value, root)
+        # What the cells of each module of the new netlist read, by idle
+        # value: a leaf of the layout that two modules read in two versions
+        # takes, for a gate of each, the version that its module reads.
+        self.reads = defaultdict(lambda: defaultdict(set))
+        for name, (master, pins) in new.instances.items():
+            module = module_of(name)
+            if module is None or new.kind(name) != "comb":
+                continue
+            for pin, net in pins.items():
+                if net is not None and new.direction(name, pin) == "input":
+                    self.reads[module][idle_sim.value(net)].add(new_sim.value(net))
+        self.modules = {}
         self.propagated = {}
         self.recipes = {}          # signal -> layout gate and its input signals that give it
         self.splits = {}           # layout root net -> (gate, correcting signal)
@@ -450,6 +473,7 @@ class Patch:
         self.required = {}         # layout root net -> new signal
         self.roots = {}            # layout root net to patch -> new signal
         self.inputs = {}           # input key -> new signal, for inputs reconnected
+        self.load_pins = {}        # (layout gate, input pin) -> new signal, for gate inputs moved
 
     def correcting_signals(self, layout, idle_sim):
         """Signals of the new netlist that the change brings, with the cells
@@ -497,18 +521,6 @@ class Patch:
                 found.setdefault(complement, cost + 1)
         return sorted(found.items(), key=lambda item: item[1])
 
-    def fanout(self, net):
-        """Gates that a net reaches through its buffers."""
-        count = 0
-        pending = [net]
-        while pending:
-            for name, _ in self.layout.loads.get(pending.pop(), []):
-                if self.layout.kind(name) == "comb" and self.layout.is_buffer(name):
-                    pending.append(self.layout.instances[name][1]["Y"])
-                else:
-                    count += 1
-        return count
-
     def split(self, old, target):
         """A gate behind a net's old driver that gives the target, if a cheap
         correcting signal serves: an AND where the change only drops ones,
@@ -529,33 +541,29 @@ class Patch:
     def match(self, key, layout_net, target, current):
         """Walk down from an input whose signal is wrong in the current
         state of the patch."""
-        pending = [(layout_net, target, None)]
+        pending = [(layout_net, target, None, None)]
         walked = set()
         while pending:
-            net, target, parent = pending.pop()
+            net, target, parent, load = pending.pop()
             root, gate = self.layout.root(net)
             known = self.required.get(root)
             if known is not None and known != target:
-                # Its loads want two signals, so the gate above it is
-                # patched instead.
-                self.patch_above(key, parent, target)
+                # Its other loads want another signal, so this load's pin
+                # moves to a net of its own.
+                self.move_load(key, parent, load, target)
                 continue
-            self.required[root] = target
-            if current.value(root) == target or root in walked:
+            if current.value(root) == target:
+                self.required.setdefault(root, target)
                 continue
-            walked.add(root)
             if gate is None or self.layout.kind(gate) != "comb":
                 # A register, block or port can't take another signal, so the
-                # gate above it is patched, or with none the input itself.
-                self.patch_above(key, parent, target)
+                # pin that reads it moves to a net that carries the new one.
+                self.move_load(key, parent, load, target)
                 continue
-            # A net that feeds many gates is patched where it stands, with
-            # one gate for all its loads, if a cheap correcting signal serves.
-            if self.fanout(root) >= SPLIT_FANOUT:
-                split = self.split(current.value(root), target)
-                if split is not None:
-                    self.splits[root] = split
-                    continue
+            self.required[root] = target
+            if root in walked:
+                continue
+            walked.add(root)
             inputs = self.input_versions(gate, target, current)
             if inputs is None:
                 split = self.split(current.value(root), target)
@@ -564,7 +572,19 @@ class Patch:
                 else:
                     self.splits[root] = split
                 continue
-            pending.extend((input_net, input_target, (root, target)) for input_net, input_target in inputs)
+            pending.extend((input_net, input_target, (root, target), (gate, pin))
+                           for pin, input_net, input_target in inputs)
+
+    def move_load(self, key, parent, load, target):
+        if load is None:
+            self.inputs[key] = target
+        else:
+            known = self.load_pins.get(load)
+            if known is not None and known != target:
+                # The gate is asked for two signals: it is patched whole.
+                self.patch_above(key, parent, target)
+            else:
+                self.load_pins[load] = target
 
     def patch_above(self, key, parent, target):
         if parent is None:
@@ -572,9 +592,65 @@ class Patch:
         else:
             self.roots[parent[0]] = parent[1]
 
-    def version(self, net):
+    def changed_versions(self, value):
+        """Signals of the new netlist that equal the value while the new
+        registers are idle and differ from it otherwise, or whose
+        complements do."""
+        changed = [version for version in self.versions.get(value, ()) if version != value]
+        changed += [version ^ MASK for version in self.versions.get(value ^ MASK, ()) if version != value ^ MASK]
+        return list(dict.fromkeys(changed))
+
+    def layout_module(self, gate):
+        """The module of a layout gate: from its name, or for a gate that
+        repair made, from the nearest named gate that it drives."""
+        if gate in self.modules:
+            return self.modules[gate]
+        module = module_of(gate)
+        seen = {gate}
+        front = [gate]
+        for _ in range(6):
+            if module is not None:
+                break
+            following = []
+            for name in front:
+                for pin, net in self.layout.instances[name][1].items():
+                    if net is None or self.layout.direction(name, pin) != "output":
+                        continue
+                    for load, _ in self.layout.loads.get(net, []):
+                        if load in seen or self.layout.kind(load) != "comb":
+                            continue
+                        seen.add(load)
+                        if module is None and module_of(load) is not None:
+                            module = module_of(load)
+                        following.append(load)
+            front = following
+        self.modules[gate] = module
+        return module
+
+    def leaf_version(self, value, module):
+        """The new version of a register, block pin or port that a gate of
+        the module reads: the one changed signal that the module's cells read
+        in the new netlist, else the one changed signal of the whole netlist,
+        else the old signal."""
+        if module is not None and module in self.reads:
+            reads = self.reads[module]
+            read = set(reads.get(value, ())) | {version ^ MASK for version in reads.get(value ^ MASK, ())}
+            changed = [version for version in read if version != value]
+            if value not in read and len(changed) == 1:
+                return changed[0]
+            if value in read and not changed:
+                return value
+        changed = self.changed_versions(value)
+        return changed[0] if len(changed) == 1 else value
+
+    def version(self, net, module=None):
         """A layout net's new version: its one changed version in the new
-        netlist, else what its gate gives from its inputs' new versions."""
+        netlist, else what its gate gives from its inputs' new versions. A
+        register, block pin or port takes the version that the reading
+        gate's module reads."""
+        root, gate = self.layout.root(net)
+        if gate is None or self.layout.kind(gate) != "comb":
+            return self.leaf_version(self.layout_sim.value(net), module)
         if net in self.propagated:
             return self.propagated[net]
         pending = [net]
@@ -583,21 +659,24 @@ class Patch:
             if current in self.propagated:
                 pending.pop()
                 continue
-            value = self.layout_sim.value(current)
-            changed = [version for version in self.versions.get(value, ()) if version != value]
             root, gate = self.layout.root(current)
-            if len(changed) == 1 or gate is None or self.layout.kind(gate) != "comb":
-                self.propagated[current] = changed[0] if len(changed) == 1 else value
-                pending.pop()
-                continue
             pins = self.layout.instances[gate][1]
+            module = self.layout_module(gate)
             inputs = {pin: net for pin, net in pins.items()
                       if net is not None and self.layout.direction(gate, pin) == "input"}
-            missing = [net for net in inputs.values() if net not in self.propagated]
+            values = {}
+            missing = []
+            for pin, input_net in inputs.items():
+                input_root, input_gate = self.layout.root(input_net)
+                if input_gate is None or self.layout.kind(input_gate) != "comb":
+                    values[pin] = self.leaf_version(self.layout_sim.value(input_net), module)
+                elif input_net in self.propagated:
+                    values[pin] = self.propagated[input_net]
+                else:
+                    missing.append(input_net)
             if missing:
                 pending.extend(missing)
                 continue
-            values = {pin: self.propagated[net] for pin, net in inputs.items()}
             self.propagated[current] = self.layout_sim.gate(gate, values)
             if self.propagated[current] not in values.values():
                 self.recipes.setdefault(self.propagated[current], (gate, values))
@@ -615,15 +694,37 @@ class Patch:
             if root in self.required:
                 choices.append([self.required[root]])
                 continue
-            versions = [self.version(pins[pin]), current.value(pins[pin]), value]
-            versions += sorted(self.versions.get(value, ()))[:3]
+            versions = [self.version(pins[pin], self.layout_module(gate)), current.value(pins[pin]), value]
+            # A net that the new netlist holds in one changed version may
+            # take that version where its own gates give another.
+            unique = self.changed_versions(value)
+            if len(unique) == 1:
+                versions.insert(1, unique[0])
+            versions += self.changed_versions(value)[:3]
             choices.append(list(dict.fromkeys(versions)))
         for combination in itertools.islice(itertools.product(*choices), 1024):
             if self.layout_sim.gate(gate, dict(zip(names, combination))) == target:
                 if target not in combination:
                     self.recipes.setdefault(target, (gate, dict(zip(names, combination))))
-                return [(pins[pin], value) for pin, value in zip(names, combination)]
+                return [(pin, pins[pin], value) for pin, value in zip(names, combination)]
         return None
+
+
+def with_moved_loads(netlist, load_pins):
+    """A copy of the netlist whose moved input pins read nets of their own,
+    and the values that those nets are to carry."""
+    moved = copy.copy(netlist)
+    moved.instances = dict(netlist.instances)
+    values = {}
+    for number, ((name, pin), value) in enumerate(sorted(load_pins.items())):
+        master, pins = moved.instances[name]
+        pins = dict(pins)
+        net = f"__moved_load_{number}"
+        pins[pin] = net
+        moved.instances[name] = [master, pins]
+        values[net] = value
+    moved.index()
+    return moved, values
 
 
 def layout_fanout(netlist, nets):
@@ -785,11 +886,16 @@ def main():
             patch.match(key, layout_points[key], new_sim.value(new_points[key]), current)
         forced = dict(patch.roots)
         forced.update((root, patch.required[root]) for root in patch.splits)
-        current = Simulation(layout, arguments.clock_ports, forced=forced)
+        moved, moved_values = with_moved_loads(layout, patch.load_pins)
+        forced.update(moved_values)
+        current = Simulation(moved, arguments.clock_ports, forced=forced)
 
     # Layout nets whose signal stays are free to reuse, a buffer's input
     # before its output.
-    moving = layout_fanout(layout, patch.roots)
+    moved_outputs = [net for (name, _) in patch.load_pins
+                     for pin, net in layout.instances[name][1].items()
+                     if net is not None and layout.direction(name, pin) == "output"]
+    moving = layout_fanout(layout, list(patch.roots) + list(patch.splits) + moved_outputs)
     available = {}
     for net in layout.inputs + list(layout.driver):
         if net in moving:
@@ -835,6 +941,8 @@ def main():
         connections = next(item for item in builder.added if item[0] == register)[2]
         connections["D"] = builder.signal(new_sim.value(pins["D"]))
 
+    for (name, pin), value in sorted(patch.load_pins.items()):
+        reconnect.append((name, pin, builder.signal(value)))
     for key, value in sorted(patch.inputs.items()):
         kind, _, rest = key.partition(":")
         if kind == "port":
@@ -918,6 +1026,7 @@ def main():
         report.write(f"new registers: {len(added_registers)}\n")
         report.write(f"layout nets patched: {len(patch.roots)}\n")
         report.write(f"layout nets patched by one gate behind the old driver: {len(patch.splits)}\n")
+        report.write(f"gate inputs moved to another net: {len(patch.load_pins)}\n")
         report.write(f"inputs reconnected: {len(reconnect)}\n")
         report.write(f"nets joined: {len(merged)}\n")
         report.write(f"cells added: {len(added)}\n")

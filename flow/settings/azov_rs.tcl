@@ -142,6 +142,10 @@ set route_setup_margin 5.0
 # the top alone, missed by 0.3 ps once the register files' clock moved.
 set eco_setup_margin 15.0
 set eco_hold_margin 0.0
+# The functional ECO repairs setup to this margin, since the sign-off command
+# read the routed base 6.6 ps more harshly than the layout tool (17.7 ps
+# against 11.0 ps, run rel1).
+set eco_patch_setup_margin 10.0
 set eco_route_seconds 1200
 
 # finishing
