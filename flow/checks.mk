@@ -26,16 +26,21 @@ check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 check_def = $(BUILD)/signoff/$(1)/layout/final.def
 check_spef_dir = $(BUILD)/signoff/$(1)/parasitics
 endif
+check_timing_dir = $(if $(call check_spef_dir,$(1)),$(patsubst %/parasitics,%/timing,$(call check_spef_dir,$(1))))
 check_spefs = $(if $(call check_spef_dir,$(1)),$(foreach corner,$(CHECK_CORNERS),$(call check_spef_dir,$(1))/$(corner_tag_$(corner)).spef))
 
 # Flat timing
 # Both levels' netlists linked under the top, every mode and corner, with a
-# probe that slows one partition and must be seen to fail.
+# probe that slows one partition and must be seen to fail. The top's port
+# budgets count from the register that the top's sign-off run took as its
+# clock's mean arrival, read from that run's effective SDC, since the mean of
+# the flat stop's registers lies later by the partitions' own trees.
 FLAT_DIR := $(CHECKS)/flat_timing
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=azov_rs FLAT_OUT=$(FLAT_DIR) FLAT_PENDING=$(PENDING) \
 	FLAT_NETLISTS="$(call check_netlist,$(PARTITION)) $(call check_netlist,azov_rs)" \
 	FLAT_MACROS="$(sort $(MACROS_rs_ring) $(MACROS_azov_rs))" FLAT_BLOCKS="$(PARTITION_COPIES)" \
 	FLAT_TOP_SPEF="$(call check_spef_dir,azov_rs)" FLAT_BLOCK_SPEF="$(call check_spef_dir,$(PARTITION))" \
+	FLAT_TOP_TIMING="$(call check_timing_dir,azov_rs)" \
 	FLAT_MODES="func shift" FLAT_CORNERS="$(CHECK_CORNERS)" FLAT_PROBE=1
 
 .PHONY: check-flat-timing

@@ -11,10 +11,11 @@ set block_spef_dir $::env(FLAT_BLOCK_SPEF)
 set modes $::env(FLAT_MODES)
 set corners $::env(FLAT_CORNERS)
 set out_dir $::env(FLAT_OUT)
+set top_timing_dir $::env(FLAT_TOP_TIMING)
 set pending_file $::env(FLAT_PENDING)
 set skew_clock fab_clk
 file mkdir $out_dir
-file delete $out_dir/summary.tsv $out_dir/arrivals_$skew_clock.tsv
+file delete $out_dir/summary.tsv $out_dir/arrivals_$skew_clock.tsv $out_dir/port_references.tsv
 
 # kit views
 # The register files have a typical view only, which each corner reads last
@@ -73,6 +74,95 @@ proc read_parasitics {corner} {
   return "top [lindex $read 0], partitions [lindex $read 1]"
 }
 
+# Port budgets
+# The top's SDC sets its port delays against the register nearest its
+# clock's mean arrival, which the sign-off command's helper finds among the
+# registers of the session. Linked flat, those include the partitions', whose
+# own trees put the mean later, so the flat budgets would differ from those
+# signed off. The register that the top's sign-off run took for each clock is
+# read from its effective SDC of the mode (slow corner), and the mode's SDC is
+# read from a copy whose at_mean_arrival calls name that register. Without a
+# sign-off run (placed netlists) the SDC is read as it stands.
+proc signed_off_references {mode} {
+  global top_timing_dir
+  set file $top_timing_dir/$mode/SS/effective.sdc
+  if {![file readable $file]} {
+    error "flat_timing: no effective SDC $file of the top's sign-off run"
+  }
+  set references [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp -- {-reference_pin } $line]} {
+      continue
+    }
+    if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      close $handle
+      error "flat_timing: a port delay of $file that this script can't read: $line"
+    }
+    dict lappend references $clock $pin
+  }
+  close $handle
+  set chosen [dict create]
+  dict for {clock pins} $references {
+    set pins [lsort -unique $pins]
+    if {[llength $pins] != 1} {
+      error "flat_timing: $file references $clock at [llength $pins] registers: $pins"
+    }
+    dict set chosen $clock [lindex $pins 0]
+  }
+  if {![dict size $chosen]} {
+    error "flat_timing: $file has no port delay with a reference pin"
+  }
+  return $chosen
+}
+
+proc flat_reference {clock} {
+  global port_references
+  if {![dict exists $port_references $clock]} {
+    error "flat_timing: the top's sign-off run referenced no port delay to $clock"
+  }
+  set pin [get_pins [dict get $port_references $clock]]
+  if {[llength $pin] != 1} {
+    error "flat_timing: no pin [dict get $port_references $clock] in the flat stop"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc mode_sdc {mode} {
+  global top top_timing_dir out_dir port_references
+  if {$top_timing_dir eq ""} {
+    return constraints/${top}_$mode.sdc
+  }
+  set port_references [signed_off_references $mode]
+  set copy $out_dir/sdc_$mode
+  file delete -force $copy
+  file mkdir $copy
+  set replaced 0
+  foreach file [glob constraints/*.sdc] {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    incr replaced [regsub -all {\[at_mean_arrival } $text {[flat_reference } text]
+    set handle [open $copy/[file tail $file] w]
+    puts -nonewline $handle $text
+    close $handle
+  }
+  if {$replaced == 0} {
+    error "flat_timing: no at_mean_arrival call in constraints/*.sdc to take the signed-off references"
+  }
+  set lines {}
+  dict for {clock pin} $port_references {
+    lappend lines "$mode\t$clock\t$pin"
+  }
+  set handle [open $out_dir/port_references.tsv a]
+  puts $handle [join $lines "\n"]
+  close $handle
+  return $copy/${top}_$mode.sdc
+}
+
 # Worst endpoint and slack of a report in end format. A report with no path
 # is an error, since the stop has paths of every kind asked for.
 proc worst_end {report} {
@@ -109,7 +199,7 @@ foreach mode $modes {
     set parasitics [read_parasitics $corner]
   }
   set ::clock_tree_built 1
-  read_sdc constraints/${top}_$mode.sdc
+  read_sdc [mode_sdc $mode]
   set_propagated_clock [all_clocks]
 
   foreach corner $corners {
