@@ -739,16 +739,28 @@ again in later cycles.
 Design
 ~~~~~~
 
-The counter and the latched lane sit in ``rs_inject_steer`` of each channel.
-Bit 4 of the counter says that the head has waited, and while it is set the
-latched lane replaces the registered least occupied lane as the own lane.
-The latch loads the least occupied lane in every cycle until bit 4 rises, so
-it holds the own lane of the 16th waiting cycle without a separate enable.
-The steering drives a 4-bit ``refuse``, set for the latched lane while its
-slot in the head's direction is free, and ``rs_lc_arbiter`` takes
-``~refuse[target]`` into every request for that target. A refused target
-then has no request, so its pointer stays and its lane counts as available
-for the head. The partitions, the crossbar and the queues are not touched.
+The counter, the latched lane and the latched direction sit in
+``rs_inject_steer`` of each channel. Bit 4 of the counter says that the head
+has waited. The own lane passes through a small module on each direction's
+least occupied lane register (``rs_lane_hold``), which gives the latched
+lane instead while bit 4 is set. The latch loads the own lane in every
+cycle, which is the least occupied lane until bit 4 rises and the latched
+lane after, so it holds the own lane of the 16th waiting cycle without an
+enable. The head cannot change while it waits, so its direction is latched
+with the lane (``latched_dir``), and the refusal reads registers and the
+free slots only.
+
+The steering names the held lane to a second small module in the top
+(``rs_lc_refuse``). It refuses that lane while its slot in the latched
+direction is free, and then shows the arbiter no free slot in that lane, in
+either direction. ``rs_lc_arbiter`` itself is unchanged. A refused target
+has no request, so its pointer stays and its lane counts as available for
+the head. The partitions, the crossbar and the queues are not touched.
+
+Both small modules are kept as modules in synthesis. Their outputs then stay
+nets of the new netlist, and the layout ECO can move the gate inputs that
+read the own lane and the free slots onto them, where a netlist optimised
+across these borders left deep cones to be copied whole.
 
 The base revision and the ECO revision differ at the ports only while a head
 has waited 16 cycles. In that time the own lane is the latched one rather
@@ -793,10 +805,12 @@ that copy.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesis of the patched top adds 14 registers, ``wait_count[4:0]`` and
-``latched_lane[1:0]`` in ``u_data_steer`` and in ``u_request_steer``, and
-removes none. The top grows from 10,766 to 10,843 cells (19,324 with its
-port buffers), which is 77 cells against the 90 planned.
+Synthesis of the patched top adds 16 registers, ``wait_count[4:0]``,
+``latched_lane[1:0]`` and ``latched_dir`` in ``u_data_steer`` and in
+``u_request_steer``, and removes none. The top grows from 10,777 to 10,895
+cells, which is 118 cells against the 90 planned. The refusal modules and
+the steering take the growth, and the other units change by a few cells
+because synthesis optimises across their borders.
 
 .. list-table::
    :header-rows: 1
@@ -807,46 +821,47 @@ port buffers), which is 77 cells against the 90 planned.
      - change
    * - ``u_data_steer``
      - 115
-     - 152
-     - +37
+     - 155
+     - +40
    * - ``u_request_steer``
      - 117
-     - 150
-     - +33
-   * - ``u_data_arbiter``
-     - 110
-     - 115
-     - +5
-   * - ``u_request_arbiter``
-     - 109
-     - 114
-     - +5
+     - 158
+     - +41
+   * - ``u_data_refuse``, ``u_request_refuse``
+     - 0
+     - 42
+     - +42
+   * - ``u_data_arbiter``, ``u_request_arbiter``
+     - 219
+     - 214
+     - -5
    * - other units
-     - 10,315
-     - 10,312
-     - -3
+     - 10,326
+     - 10,326
+     - 0
    * - top
-     - 10,766
-     - 10,843
-     - +77
+     - 10,777
+     - 10,895
+     - +118
 
-A fresh synthesis also resizes or changes the threshold flavour of about
-3,900 cells in units that the ECO does not touch, and renames some, so the
-layout stage must not take that netlist over. The four units that change
-grow from 451 to 531 cells. Replaced whole they would add 531 instances,
-more than the 200 allowed at the top, so the layout ECO keeps their
-unchanged gates in place and adds the difference. The new flops join the
-existing ``fab_clk`` leaves and scan chains. The partitions are not touched.
+A fresh synthesis also resizes or changes the threshold flavour of
+thousands of cells in units that the ECO does not touch, and renames some,
+so the layout stage must not take that netlist over. It keeps the routed
+gates and adds only what the new function needs (``runs/azov_rs_eco.rst``):
+127 cells with the 16 registers, 5 removed, and 72 gate inputs moved onto
+the new nets of the two small modules. Three buffers feed the new flops'
+scan enables, and repair adds or widens a few cells, so the layout adds 137
+instances, removes 5 and moves 2, which is 144 of the 200 allowed. The new
+flops join the existing ``fab_clk`` leaves and scan chain 64. The partitions
+are not touched.
 
-The refusal term reaches the grant in more than the one gate that was
-planned. In the synthesized top it takes two gates in the steering (an AO32
-that selects the free bit of the head's direction, and an AND4) and an
-inverter ahead of the arbiter's request. The estimate still meets the top's own share of the lane-change
-budget, with the worst ECO path (the head's direction through the refusal
-and the arbiter to ``lc_data_take_dir``) at +2.4 ps. The worst path of the
-top is a merge pop at +0.2 ps, against +4.4 ps in the base. The 30 ps
-reserve in the partition's budget is so far unused, and flat timing of the
-routed ECO revision has to confirm it.
+The refusal adds two gates to the free slots' path into the arbiter (a
+select of the latched direction's free bit with an AND, and the mask of the
+lane's free bits), and none to the offers' path. After the patch the routed
+top misses setup by 40.6 ps on the request lane-change path, and sizing at
+a 10 ps margin, with no new buffer, brings it to +9.3 ps in the layout tool
+(run ``eco2``). The first sign-off of the ECO revision read +8.5 ps setup
+and +7.0 ps hold, against +11.0 ps and +7.6 ps for the base.
 
 Limits
 ~~~~~~

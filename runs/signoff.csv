@@ -14,6 +14,21 @@ azov_rs,setup_slack_ns,0.011026
 azov_rs,synth_cells,10766
 azov_rs,timed_endpoints,31558
 azov_rs,wire_length_um,1.09114e+06
+azov_rs_eco,bench_cycles,3014
+azov_rs_eco,bench_payload_gbytes_per_s,266.4
+azov_rs_eco,cell_area_um2,6072.8
+azov_rs_eco,core_area_um2,84244.9
+azov_rs_eco,die_area_um2,84886
+azov_rs_eco,excepted_endpoints,756
+azov_rs_eco,exceptions,18
+azov_rs_eco,hold_slack_ns,0.006985
+azov_rs_eco,max_delays_ns,6
+azov_rs_eco,period_ns,1
+azov_rs_eco,power_mw,225.932
+azov_rs_eco,setup_slack_ns,0.00852
+azov_rs_eco,synth_cells,10884
+azov_rs_eco,timed_endpoints,31622
+azov_rs_eco,wire_length_um,1.09388e+06
 rs_ring,bench_cycles,3014
 rs_ring,bench_payload_gbytes_per_s,266.4
 rs_ring,cell_area_um2,2737.8

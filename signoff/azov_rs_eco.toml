@@ -16,8 +16,10 @@ gds = "build/eco/azov_rs/final.gds"
 [frozen]
 start = "build/azov_rs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO: the new registers join the fabric clock tree, and the patch removes the cells it left driving nothing"
+reason = "functional ECO: the new registers join the fabric clock tree, the patch removes the cells it left driving nothing, and the legalizer moves two cells aside for new ones"
 except = [
+    # moved by the legalizer beside a new or wider cell
+    "max_length52286", "u_request_queue._0414_",
     # new register, a new sink of the fabric clock tree
     "u_data_steer.latched_dir$_DFFE_PP_", "u_data_steer.latched_lane[0]$_DFF_P_",
     "u_data_steer.latched_lane[1]$_DFF_P_", "u_data_steer.wait_count[0]$_SDFFE_PP0P_",

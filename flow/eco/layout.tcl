@@ -343,6 +343,40 @@ foreach entry $new_registers {
   puts "eco: [$inst getName] on [[lindex $best 0] getName], chain $bit before [[$link getInst] getName],\
     [expr {[llength [dict get $chains $bit]] - 1}] flops"
 }
+# The scan enable branches that the chains' flops hang on are near the slew
+# limit (0.324 ns at the branch that chain 64 takes, by sign-off), and 16 more
+# SE pins put the new flops 11 ps over it. Each branch that new flops join
+# therefore feeds them through one buffer of their own, placed among them.
+set scan_enable_groups [dict create]
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  dict lappend scan_enable_groups [[[$inst findITerm SE] getNet] getName] $inst
+}
+set group 0
+dict for {branch insts} $scan_enable_groups {
+  set name eco_scan_enable_$group
+  odb::dbNet_create $block $name
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco_scan_enable_buffer_$group]
+  join_net [$buffer findITerm A] [find_net $branch]
+  join_net [$buffer findITerm Y] [find_net $name]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    leave_net [$inst findITerm SE]
+    join_net [$inst findITerm SE] [find_net $name]
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  touch [find_net $branch]
+  touch [find_net $name]
+  puts "eco: [$buffer getName] drives [llength $insts] new SE pins from $branch"
+  incr group
+}
+
 global_connect
 set marked 0
 foreach mark $held_marks {

@@ -74,14 +74,6 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
-# M8 and M9 are thin, 0.4 ohm a square, and carry the whole stop's current
-# from the bumps, so their straps are as wide as a strap can be without two
-# cuts at every via (1.805 um), and each rail has one every 12.5 um. At
-# 6.25 um the power grid builder left out the ground straps.
-set m8_strap_width 1.8
-set m8_strap_pitch 12.5
-set m9_strap_width 1.8
-set m9_strap_pitch 12.5
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
@@ -146,6 +138,7 @@ set eco_hold_margin 0.0
 # read the routed base 6.6 ps more harshly than the layout tool (17.7 ps
 # against 11.0 ps, run rel1).
 set eco_patch_setup_margin 10.0
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set eco_route_seconds 1200
 
 # finishing
