@@ -350,6 +350,8 @@ reaches 16 in five of them, and a refusal fires in 21 cycles of the second
 random run, 2 of ``full`` and one each of ``inject`` and ``links``. Only in
 the last two did it hold back a lane change. The workload run never has a
 head at 16, and its trace on the ECO revision equals the recorded one.
+These counts were taken again with ``make eco-runs`` on the patch built from
+two kept modules (commit fc5d672), and all thirteen runs pass.
 
 Sign-off takes at most twelve runs, so the ECO revision's description
 (``designs/azov_rs_eco.json``) leaves out ``+test=latency``, whose ejection
@@ -456,8 +458,17 @@ Flat timing
 The router's timer reads both layout netlists, links the top with its
 hierarchy kept, and reads the top's parasitics and then the partition's
 once under each of ``u_ring0`` to ``u_ring3``. The top's SDC of each mode is
-read with the clock tree taken as built, so port budgets count from the
-mean arrival of all fabric registers of the stop, partitions included. For
+read with the clock tree taken as built. Its port budgets count from the
+register nearest the clock's mean arrival, which the helper of the SDC
+would pick among all registers of the session, the partitions' included,
+whose own trees move that mean about 10 ps later. The check therefore reads
+the register that the top's sign-off run took for each clock from that
+run's effective SDC (``timing/MODE/SS/effective.sdc``) and reads a copy of
+the constraints that names it. On the ``rel1`` layouts this took the worst
+setup in functional mode at slow from -0.8 ps (a fill-bus scan input) to
++8.9 ps, against +11.0 ps in the top's sign-off. An effective SDC without
+reference pins stops the check with an error, which we tried on a copy with
+them removed. For
 every mode and corner we report the worst setup and hold slack of the whole
 design. In functional mode we also report the worst paths that start in one
 partition and end in another, which are the lane changes and the merge's

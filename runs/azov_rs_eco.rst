@@ -1,16 +1,112 @@
 Functional ECO of the top
 =========================
 
-Run ``eco1`` takes the wait counters of the injection heads (``eco/rtl.patch``)
+The ECO takes the wait counters of the injection heads (``eco/rtl.patch``)
 into the frozen routed top, ``build/azov_rs/final.odb``, and signs off the
 ECO revision. The stage is ``make signoff-eco``, which synthesizes the
 patched RTL, writes the patch, lays it out, counts the changed instances and
 merges the GDS before sign-off (``flow/eco.mk``, scripts in ``flow/eco``).
-Slacks are at the slow corner from the router's extraction unless the text
-says sign-off.
+Slacks are at the slow corner from the layout tool's extraction unless the
+text says sign-off.
+
+Run ``eco2`` is the current one. It starts from the base of the release run
+``rel1`` (commit 99f3c67), on which the patch of run ``eco1``, described
+further down, needed 278 instances and missed setup by 92.5 ps.
+
+Run eco2
+--------
+
+The patch of ``eco1`` copied deep cones of the new netlist into the layout.
+Synthesis optimises across module borders, so the new netlist had no net for
+the own lane as the held lane replaces it, nor for the free slots as the
+refusal masks them, and the walk of ``flow/eco/patch.py`` could not reach
+the routed gates that read them. It copied the steering's and the queue's
+logic behind them instead (110 of the 240 cells for one queue net), and the
+copies, placed among locked cells, were 236 ps late.
+
+The RTL patch now builds the same rule from two small modules that
+synthesis keeps whole. ``rs_lane_hold`` sits on each least occupied lane
+register of the steering and gives the latched lane while the head has
+waited, and ``rs_lc_refuse`` in the top masks the free slots that the
+unchanged arbiter sees. The head's direction is latched with its lane, since
+the head does not change while it waits. In the first try the refusal still
+read the head's direction, which put the queue head in front of the whole
+lane-change path, and the layout missed by 218 ps after the patch.
+
+The patch script changed in four ways. A gate input that meets a register,
+a partition pin or a net whose other loads keep their signal moves to a net
+of its own, where the gate was copied before. A register's or pin's new
+version is the one that the reading gate's module reads in the new
+netlist, so the arbiter's gates take the masked free slots and the
+steering's gates the plain ones. A net's one changed version is offered
+beside the version that its gates give. A net with many loads gets a gate
+behind its driver only where the walk fails, no longer first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco1``
+     - ``eco2``
+   * - cells added by the patch, registers among them
+     - 240 (14)
+     - 127 (16)
+   * - cells removed by the patch
+     - 22
+     - 5
+   * - gate inputs moved to a new net
+     - 0
+     - 72
+   * - setup after the patch
+     - -441.6 ps
+     - -40.6 ps
+   * - cells made SLVT on late paths
+     - 2,196
+     - 0
+   * - setup and hold in the layout tool, final
+     - -93.5 ps, +9.4 ps
+     - +9.3 ps, +8.3 ps
+   * - instances added, removed and moved
+     - 249, 22, 7 (278)
+     - 137, 5, 2 (144)
+
+Setup repair now sizes to a 10 ps margin, because sign-off read the routed
+base 6.6 ps more harshly than the layout tool. The whole sign-off of the
+layout before the scan enable buffers (out folder
+``build/eco/signoff_top``, with ``--record``) ended::
+
+    PASS  frozen       7 of 7 items passed, 267 s
+    PASS  slack        36 of 36 items passed, 1073 s
+    FAIL  electrical   11 of 13 items passed, 1073 s
+            fail slew/func/SS: 26 pins over; worst u_data_steer.latched_dir$_DFFE_PP_/SE 0.3313 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed, 1649 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rs_ring: build/signoff/rs_ring/report.json says FAIL
+    SIGNOFF FAIL azov_rs_eco (not signed off): 28 passed; failed: electrical, levels
+
+Setup was +8.5 ps and hold +7.0 ps. The 16 new scan enable pins had put
+the branch of chain 64 (``scan_enable_tree_0_70``, 0.324 ns at its output)
+over the limit. Each branch that new flops join now feeds them through one
+buffer of their own (three buffers), and a run of electrical, frozen and
+slack alone passed, with setup +8.4 ps. The supply sources of the ECO's
+configuration had been a stale copy of the base's, so ``ir`` could not run
+in ``rel1``. Both configurations now include one shared file
+(``signoff/azov_rs.common.toml``). ``levels`` failed because the
+partition's report in that build had been written with the release bars,
+where its pending outline goal fails. The coverage error of ``rel1``
+(the compiler killed) came from running both tops' sign-offs at once by
+hand, and did not recur.
+
+The sign-off configuration's ``[frozen] except`` list is printed by
+``flow/eco/frozen_except.py`` from the stage's count, and ``make
+count-eco`` fails when the list and the layout differ. It caught the two
+cells that the legalizer moved for the scan enable buffers.
+
+Run eco1
+--------
 
 Synthesis
----------
+~~~~~~~~~
 
 The patched RTL synthesizes with the base's rule and settings to 10,854
 cells and 3,054 registers, 77 cells and the 14 new registers (a 5-bit wait
@@ -20,7 +116,7 @@ rebuilt all over, since synthesis optimizes across module borders: only
 1,933 of the base's 10,777 cells kept their names and connections.
 
 The patch
----------
+~~~~~~~~~
 
 No tool writes a functional patch, so ``flow/eco/patch.py`` finds one. It
 simulates both netlists on 8,192 random words, with registers, partition
@@ -73,7 +169,7 @@ Words whose parts lean towards 1 or 0 by turns, 8,192 of them, found 154
 more changed inputs, and the layout of that patch proves equivalent.
 
 Placement, clock and scan
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Fill comes out, every cell of the frozen top is locked, and the new cells
 start at the mean of the pins they connect to before the legalizer places
@@ -85,7 +181,7 @@ changed lose their wires and are routed again, and the router ends with no
 violation.
 
 Timing
-------
+~~~~~~
 
 The patch leaves the setup at -236.7 ps. The late paths run from the
 partitions' ``lc_*_free`` outputs through the new refusal to the crossbar
@@ -126,7 +222,7 @@ of them), which keeps every buffer out of the count.
      - 199
 
 Instances
----------
+~~~~~~~~~
 
 ``flow/eco/count.py`` compares the components of the base's and the ECO's
 DEF. The limit is 200 instances added, removed or moved, and the check runs
@@ -154,7 +250,7 @@ The ECO meets the limit with nothing to spare. The next change of this kind
 should look for the correcting signals that repair can leave unbuffered.
 
 Equivalence and trace
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +285,7 @@ RTL's simulator failed from cycle 70, because the register files read
 before their writes there, so the trace uses the event-ordered simulator.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The base's checks run on the ECO revision with ``make checks-eco``, the
 top's netlist, layout and parasitics taken from the ECO's sign-off run and
@@ -197,7 +293,7 @@ the partition's from the base. The four-state runs use the patched RTL and
 the ECO's synthesized netlist (``make check-four-state-eco``).
 
 Sign-off
---------
+~~~~~~~~
 
 The whole run (``make signoff-eco``, out folder ``build/eco/signoff_top``)
 ended SIGNOFF FAIL with 28 checks passed and three failed::
@@ -223,18 +319,15 @@ added cells, the fill and the hold buffers, which sign-off does not count as
 changes of the placement or the tree, and now names only the new clock sinks
 and the cells removed or moved.
 
+What ``eco1`` left open (the record row, the own checks on its layout,
+the drop of the base it started from) was taken up by ``eco2`` and the
+release runs (``runs/rel1.rst`` and after).
+
 Open
 ----
 
-* The ECO's sign-off is to run again on the mended layout, with
-  ``TOP_SIGNOFF_ARGS=--record`` so that the record gets its row. The GDS
-  is to be merged again first (``make signoff-eco`` does both).
-* ``make checks-eco`` (flat timing, fabric skew, scan shift through chain
-  64 and the others, SLVT share) needs that run's layout and parasitics and
-  has not run. The four-state runs pass (``make check-four-state-eco``):
-  no unknown control output in 510 cycles on the patched RTL and on the
-  ECO's netlist, and the probe's forced unknown is caught.
-* The drop stays above 2.5% until the ECO starts from a base with a
-  mended supply mesh.
-* The netlist trace equals the base netlist's, not the RTL's, for the reason
-  given above.
+* The release run of the ECO revision with ``eco2``'s layout gives its
+  final verdict; ``levels`` cannot pass while the partition's outline goal
+  is pending.
+* The netlist trace equals the base netlist's, not the RTL's, for the
+  reason given under run ``eco1``.
