@@ -185,9 +185,10 @@ signoff:
 # Both revisions of the stop are built to GDS, each level is judged once by
 # the sign-off command with the release bars (every check, nothing open), and
 # every own check follows on both revisions, with the hand-off views of both.
-# The partition's run goes alongside the top's layouts, and the two tops'
-# runs go side by side once the partition's report exists, because each
-# top's levels check reads it. The ECO revision takes the base partition.
+# The partition's run goes alongside the top's layouts. The two tops' runs
+# start once the partition's report exists, because each top's levels check
+# reads it, and the machine's lock lets them run one after the other, since
+# two at once ran out of memory. The ECO revision takes the base partition.
 RELEASE_FAILED := $(CHECKS)/release_failed.txt
 release_signoff = flock $(LEVEL_SIGNOFF_LOCK) -c 'signoff run $(2) --release -j $(LEVEL_SIGNOFF_JOBS) --out $(3) \
 	> $(CHECKS)/release_$(1).log 2>&1'; verdict=$$(tail -n 1 $(CHECKS)/release_$(1).log); echo "$$verdict"; \
