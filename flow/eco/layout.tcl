@@ -356,7 +356,7 @@ set group 0
 dict for {branch insts} $scan_enable_groups {
   set name eco_scan_enable_$group
   odb::dbNet_create $block $name
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco_scan_enable_buffer_$group]
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_scan_enable_buffer] eco_scan_enable_buffer_$group]
   join_net [$buffer findITerm A] [find_net $branch]
   join_net [$buffer findITerm Y] [find_net $name]
   set sum_x 0

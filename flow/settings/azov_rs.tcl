@@ -138,7 +138,7 @@ set eco_hold_margin 0.0
 # read the routed base 6.6 ps more harshly than the layout tool (17.7 ps
 # against 11.0 ps, run rel1).
 set eco_patch_setup_margin 10.0
-set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set eco_scan_enable_buffer BUFx4f_ASAP7_75t_R
 set eco_route_seconds 1200
 
 # finishing
