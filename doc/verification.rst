@@ -285,8 +285,12 @@ mutated copy is written by ``formal/mutate.py`` from the RTL and
 ``formal/mutants.json``, and the script fails if the changed text is not
 found exactly once. ``make -C formal`` runs every proof and its probe, a
 mutant at the same place that the ports do show and whose proof must end in
-a counterexample. The results go to ``build/formal``. The solver is yices,
-because z3 had not finished the read-pin proof after 15 minutes.
+a counterexample. The results go to ``build/formal``. A proof uses z3
+where it finishes within 15 minutes, which holds for ``credit_full``,
+``eject_load`` and ``push_data``. ``read_pin`` and ``write_gate`` keep
+yices, because z3 had not finished them after 15 and 30 minutes.
+``make -C formal SOLVER=yices`` runs every proof with another solver, and
+each verdict line gives the solver and the wall time.
 
 .. list-table::
    :header-rows: 1
@@ -307,12 +311,25 @@ because z3 had not finished the read-pin proof after 15 minutes.
      - ``ren_in`` of a 128x64 register file held high
      - the read clock is still gated by the read enable
      - ``rs_sram_128x64`` with its array, ``scan_en`` at 0 (``read_pin``),
-       15 min
+       12 min
    * - 17
      - the enable of a 64x64 register file's write clock gate held high
      - ``wen_in`` still carries the write enable
      - ``rs_sram_64x64`` with its array, ``scan_en`` at 0
-       (``write_gate``), 5 min
+       (``write_gate``), 4 min
+   * - 7 (partition)
+     - the request eject register ``req_eject_flit`` loads in every cycle,
+       not only when a slot ejects
+     - the flit differs only while ``req_eject_valid`` is low, and the queue
+       writes only while ``push`` (``req_eject_valid``) is high
+     - ``rs_ring`` cut at the inputs of the eject register
+       (``eject_load``), 4 s
+   * - 7 (partition)
+     - the request queue's write data free while ``push`` is low
+     - the write clock gate and ``wen_in`` of both register files take
+       ``push``
+     - ``rs_eject_queue`` at a width of 80 with both register files,
+       ``scan_en`` at 0 (``push_data``), 12 min
 
 The register-file proofs hold ``scan_en`` at 0, as sign-off does for the
 mutant check. With ``scan_en`` high the read clock runs freely and mutant 11
@@ -320,14 +337,28 @@ would read in every cycle. The credit proof needs one more assertion, that the
 original's count never passes the depth, because induction would otherwise
 start from counts that no reset reaches.
 
-The partition's survivor 7 is still open. The request eject register loads
-in every cycle instead of only on an ejection, which changes only the write
-data of the request queue's register files while their write enable is low,
-so no port can show it. A proof needs the whole partition. We tried one with
-the arrays cut out and their write data masked by the write enable, and its
-induction failed because the miter's clock was free to stay low through the
-whole depth. It needs a harness that toggles the clock, as the other proofs
-have, and a proof of the masked register file like ``write_gate``.
+The partition's survivor 7 is proved with two smaller proofs, because a
+proof of the whole partition is too big. The mutant loads the request eject
+register ``req_eject_flit`` in every cycle instead of only when a slot
+ejects, so its value differs from the original only while
+``req_eject_valid`` is low. The register feeds nothing but the write data of
+the request ejection queue, whose register files write only while ``push``
+is high. The first proof (``eject_load``) takes the ring and its mutant,
+makes the inputs of the eject register (the local reset, the two
+``slot_ejects`` bits and the two slots) inputs that both copies share, and
+shows that the copies always agree on ``req_eject_valid``, and on
+``req_eject_flit`` whenever ``req_eject_valid`` is high. The second proof
+(``push_data``) compares ``rs_eject_queue`` at the request width of 80 bits,
+with both register files and ``scan_en`` at 0, against a copy that writes a
+free value while ``push`` is low, and outputs and state agree in every
+cycle. Joining the two into a statement about the whole partition is an
+argument on paper, not a machine proof. The eject register's inputs come
+from logic that the mutation reaches only through the queue's outputs, and
+``push_data`` shows those to be equal. The mutant text of ``eject_load``
+was written from the description of survivor 7 and not compared with the
+text that sign-off's mutant tool drew. An earlier attempt failed in
+induction because the miter's clock could stay low for the whole depth, so
+both harnesses toggle the clock on every step, as the other proofs do.
 
 ECO revision
 ------------

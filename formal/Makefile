@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 ROOT := $(abspath ..)
 OUT ?= $(ROOT)/build/formal
-PROOFS := credit_full read_pin write_gate
+PROOFS := credit_full read_pin write_gate eject_load push_data
 PROOF_SECONDS ?= 1800
 
 .PHONY: all proofs probes $(PROOFS) $(PROOFS:%=%_probe) clean
@@ -14,7 +14,8 @@ proofs: $(PROOFS)
 probes: $(PROOFS:%=%_probe)
 
 # prove NAME, MUTANT, EXPECTED, DEPTH: sby's status word. A probe runs deeper,
-# so that its base case reaches a write and a later read.
+# so that its base case reaches a write and a later read. SOLVER replaces the
+# solver that the sby file names.
 define prove
 	rm -rf $(OUT)/$(2)
 	mkdir -p $(OUT)/$(2)
@@ -22,10 +23,12 @@ define prove
 	sed -e 's#^mutant.sv$$#mutant.sv $(OUT)/$(2)/mutant.sv#' \
 	    -e 's#^\.\./#$(ROOT)/#' \
 	    -e 's#^\([a-z_]*\.sv\)$$#$(CURDIR)/\1#' \
-	    -e '$(if $(4),s#^depth .*#depth $(4)#)' $(1).sby > $(OUT)/$(2)/run.sby
-	cd $(OUT)/$(2) && timeout $(PROOF_SECONDS) sby -f run.sby > sby.log 2>&1; \
+	    -e '$(if $(4),s#^depth .*#depth $(4)#)' \
+	    -e '$(if $(SOLVER),s#^smtbmc .*#smtbmc $(SOLVER)#)' $(1).sby > $(OUT)/$(2)/run.sby
+	cd $(OUT)/$(2) && SECONDS=0 && timeout $(PROOF_SECONDS) sby -f run.sby > sby.log 2>&1; \
 	  status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log); \
-	  echo "$(2): $${status:-no verdict}, expected $(3)"; \
+	  solver=$$(sed -n 's/^smtbmc //p' run.sby); \
+	  echo "$(2): $${status:-no verdict}, expected $(3) ($$solver, $$SECONDS s)"; \
 	  [ "$$status" = "$(3)" ]
 endef
 
