@@ -598,15 +598,11 @@ own limit.
 Last results
 ~~~~~~~~~~~~
 
-The last run was ``make checks`` at commit b174765, on the final netlists,
-DEFs and parasitics that sign-off wrote for both levels from the layouts
-committed by then. The partition's own sign-off run had ended FAIL, with
--4.3 ps of setup slack. Every figure of the top rests on the register
-files' typical-only views, so the slacks are estimates.
-
-Flat timing passes in functional mode at every corner and fails setup in
-shift mode. These are its worst slacks in ps, where "between partitions"
-is the worst over the four copies as endpoints:
+The last run was the release run ``rel2`` (commit 4649e6b, ``make
+release`` from a clean checkout), on the netlists, DEFs and parasitics that
+its sign-off runs wrote. Every own check passed on both revisions, and each
+probe was seen to fail. Flat timing's worst slacks in ps are below, where
+"between partitions" is the worst over the four copies as endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -618,100 +614,54 @@ is the worst over the four copies as endpoints:
      - typical
    * - func
      - setup
-     - 26.0
-     - 209.4
-     - 151.7
+     - 8.9
+     - 200.7
+     - 132.8
    * - func
      - hold
-     - 3.6
-     - 6.1
-     - 4.7
+     - 16.8
+     - 7.7
+     - 12.1
    * - func
      - setup between partitions
-     - 46.3
-     - 457.1
-     - 311.4
+     - 20.7
+     - 444.8
+     - 292.4
    * - func
      - hold between partitions
-     - 153.6
-     - 77.7
-     - 104.2
+     - 172.9
+     - 84.3
+     - 115.7
    * - shift
      - setup
-     - -1439.3
-     - -1272.0
-     - -1332.4
+     - 117.4
+     - 548.8
+     - 396.3
    * - shift
      - hold
-     - 3.6
-     - 6.1
-     - 4.7
+     - 16.8
+     - 7.4
+     - 11.0
 
-The worst lane change at the slow corner ends in ``u_ring0``
-(``u_req_east.slot_out[65]``) with 46.3 ps to spare. The shift-mode misses
-are paths of the top alone, and sign-off's run of the top reports the same
-ones. The path from ``u_data_merge.output_complement[33]`` to
-``scan_out[58]`` reads -1408.2 ps in both, which also shows that the flat
-run times the top as sign-off does. In shift mode the top's scan ports
-carry a 2 ns port delay against all three clocks, so a scan port path to or
-from a ``reg_clk`` register falls under the 1 ns bound that the shift SDC
-sets between ``fab_clk`` and ``reg_clk``:
-
-.. code-block:: text
-
-   Startpoint: scan_in[61] (input port clocked by fab_clk)
-   Endpoint: u_reg_port.reg_rdata[17]$_SDFFE_PP0P_
-             (rising edge-triggered flip-flop clocked by reg_clk)
-   Path Group: path delay
-                 2000.0 2298.1 v input external delay
-                         978.7   data required time
-                        -1439.3   slack (VIOLATED)
-
-That is a fault of the constraints rather than of the layout, and flat
-timing fails with sign-off until it is mended. The probe was seen: the
-slowed ``u_ring0`` read -304.7 ps at the slow corner, against 46.3 ps.
-
-The clock skew check passes, and its probe was seen. Figures in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - spread
-     - slow
-     - fast
-     - typical
-     - limit
-   * - every ``fab_clk`` register of the stop (15,936)
-     - 34.8
-     - 32.0
-     - 30.1
-     - 100
-   * - registers of the four partitions (13,964)
-     - 17.6
-     - 19.1
-     - 18.4
-     - 40
-
-At the slow corner the partitions' registers have mean arrivals of 276.0,
-270.3, 272.3 and 278.0 ps (``u_ring0`` to ``u_ring3``), and the top's 1,972
-registers 273.4 ps.
-
-The other three checks pass, and each probe was seen.
+The worst setup in functional mode is the fill bus's scan output
+``scan_out[63]``, a path of the top alone. The ECO revision reads the same
+worst setup and +4.7 ps hold (shift mode, fast), and its lane changes
+between partitions lose 9.5 ps to the refusal, at +11.2 ps at slow. The
+probe's slowed ``u_ring0`` read -276.4 ps at slow.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
+   * - fabric skew
+     - 32.4 ps at slow, 40.3 ps at fast, 36.4 ps at typical over 15,952
+       registers, and 18.2 to 19.1 ps between the partitions
    * - four-state
      - no unknown control output in 510 cycles, on the RTL and on both
-       synthesized netlists, with 1,184 data flits on the ring outputs, 813
-       flits to the tile and 6 register acknowledges, and no empty ring slot
-       with unknown bits
+       synthesized netlists, and on the patched RTL and the ECO's netlist
    * - scan shift
-     - the partition's 14 chains hold 249 or 250 flops, and the stop's 72
-       chains hold all 17,004 scan flops, 40 to 250 a chain, every one
-       shifting intact after its traced length
+     - the stop's 72 chains hold all 17,020 scan flops of the ECO revision,
+       40 to 250 a chain, every one shifting intact after its traced length
    * - SLVT share
-     - 15,176 of 125,571 cells of the stop (12.1%), 20.4% in the partition
-       and under 0.1% in the top
+     - 15,301 of 130,312 cells of the stop (11.7%) in the ECO revision

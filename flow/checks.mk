@@ -182,6 +182,8 @@ signoff:
 	@echo "make signoff: PASS, both levels and every own check"
 
 # Release
+# The recipes run under 'bash -e', so the sign-off command's failing exit
+# must not end the subshell before its verdict is read and listed.
 # Both revisions of the stop are built to GDS, each level is judged once by
 # the sign-off command with the release bars (every check, nothing open), and
 # every own check follows on both revisions, with the hand-off views of both.
@@ -191,7 +193,7 @@ signoff:
 # two at once ran out of memory. The ECO revision takes the base partition.
 RELEASE_FAILED := $(CHECKS)/release_failed.txt
 release_signoff = flock $(LEVEL_SIGNOFF_LOCK) -c 'signoff run $(2) --release -j $(LEVEL_SIGNOFF_JOBS) --out $(3) \
-	> $(CHECKS)/release_$(1).log 2>&1'; verdict=$$(tail -n 1 $(CHECKS)/release_$(1).log); echo "$$verdict"; \
+	> $(CHECKS)/release_$(1).log 2>&1' || true; verdict=$$(tail -n 1 $(CHECKS)/release_$(1).log); echo "$$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "release sign-off of $(1)" >> $(RELEASE_FAILED);; esac
 
 .PHONY: release
