@@ -860,8 +860,9 @@ select of the latched direction's free bit with an AND, and the mask of the
 lane's free bits), and none to the offers' path. After the patch the routed
 top misses setup by 40.6 ps on the request lane-change path, and sizing at
 a 10 ps margin, with no new buffer, brings it to +9.3 ps in the layout tool
-(run ``eco2``). The first sign-off of the ECO revision read +8.5 ps setup
-and +7.0 ps hold, against +11.0 ps and +7.6 ps for the base.
+(run ``eco2``). With the release bars (run ``rel2``) sign-off read +8.4 ps
+setup and +7.0 ps hold, against +11.0 ps and +7.6 ps for the base, and flat
+timing +11.2 ps on the lane changes between partitions, against +20.7 ps.
 
 Limits
 ~~~~~~
