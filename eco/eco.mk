@@ -69,7 +69,7 @@ eco-on-base: $(ECO_BASE_TREE)/applied
 eco-trace: $(ECO_TREE)/applied $(ECO_PROBE)
 	@$(call eco_runs,$(ECO_TREE),$(ECO)/trace) --runs "+test=workload" --extra $(ECO_PROBE) \
 		--command "$(call eco_sim,$(ECO_TREE),$(call sim_top,rs_refusal_bind))" > /dev/null
-	@sh eco/trace_check.sh $(ECO_TREE) $(ECO)/trace/test=workload.log $(abspath $(ECO)/trace)
+	@SIM_COMMAND="$(TRACE_SIM)" sh eco/trace_check.sh $(ECO_TREE) $(ECO)/trace/test=workload.log $(abspath $(ECO)/trace)
 
 # Synthesis of the patched top
 # The partition is not touched, so its netlist comes from the base build and

@@ -24,12 +24,13 @@ fi
 
 mkdir -p "$trace_build"
 status=0
-(cd "$tree" && TRACE_BUILD="$trace_build" tests/trace/workload_trace.sh check) > "$trace_build/check.log" 2>&1 || status=$?
+: "${SIM_COMMAND:?SIM_COMMAND is not set: run this through make eco-trace}"
+(cd "$tree" && tests/trace/bench_trace.sh check "$trace_build/check" tests/cases/workload.trace) > "$trace_build/check.log" 2>&1 || status=$?
 cat "$trace_build/check.log"
 if [ "$status" -eq 0 ]; then
   exit 0
 fi
-if ! grep -q '^trace differs' "$trace_build/check.log"; then
+if ! grep -q '^FAIL  the RTL.s workload trace differs' "$trace_build/check.log"; then
   echo "the trace could not be made"
   exit 1
 fi

@@ -147,7 +147,8 @@ checks: $(OWN_CHECKS)
 # off, the partition before the top, whose levels check reads the
 # partition's run. One whole sign-off runs on the machine at a time, under
 # the lock that the levels' own sign-off targets take. The own checks
-# follow, all of them even after a failure, and the target fails if any
+# follow, all of them even after a failure, then the workload traces of the
+# RTL and the routed netlist against the reference, and the target fails if any
 # step failed. A sign-off run that ends OPEN, or an own check whose misses
 # are all pending, counts as passed.
 # The sign-off runs stand in a line of their own without a sub-make, so
@@ -175,6 +176,7 @@ signoff:
 		esac; \
 	done
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k trace-check trace-netlist-base || echo "workload traces against the reference" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then \
 		echo "make signoff: FAIL in $$(paste -s -d, $(SIGNOFF_FAILED))"; \
 		exit 1; \
@@ -214,8 +216,10 @@ release:
 	fi & wait
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks of the base" >> $(RELEASE_FAILED)
 	@$(MAKE) --no-print-directory -k checks-eco || echo "own checks of the ECO revision" >> $(RELEASE_FAILED)
-	@$(MAKE) --no-print-directory -k trace-check equiv-base-final equiv-eco-final trace-eco eco-runs \
-		|| echo "traces, equivalence or ECO runs" >> $(RELEASE_FAILED)
+	@$(MAKE) --no-print-directory -k trace-check eco-trace trace-netlist-base trace-netlist-eco \
+		|| echo "workload traces against the reference" >> $(RELEASE_FAILED)
+	@$(MAKE) --no-print-directory -k equiv-base-final equiv-eco-final eco-runs \
+		|| echo "equivalence or ECO runs" >> $(RELEASE_FAILED)
 	@$(MAKE) --no-print-directory views || echo "views of the base" >> $(RELEASE_FAILED)
 	@$(MAKE) --no-print-directory views REVISION=eco TOP_DB=$(ECO_TOP)/final.odb || echo "views of the ECO revision" >> $(RELEASE_FAILED)
 	@if [ -s $(RELEASE_FAILED) ]; then \

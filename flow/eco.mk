@@ -137,28 +137,26 @@ equiv-eco-final: $(ECO_TOP)/equiv_final/passed
 equiv-base-final: $(BUILD)/eco/equiv_base_final/passed
 
 # Workload trace
-# The routed ECO netlist and the routed base, each with the partition's
-# netlist in its four places, run the recorded workload on the patched bench
-# from a zero start, as the RTL's trace does. The two must agree cycle for
-# cycle. Against the patched RTL's trace (from eco/eco.mk) both differ in the
-# same cycles, where the register port's synchronizers take an edge of
-# reg_clk that meets an edge of fab_clk a step later behind the clock trees,
-# so that comparison is printed and not judged.
-ECO_TRACE := $(BUILD)/eco/trace/workload.trace
-ECO_TRACE_SIM = $(SIM_CMD) $(call sim_top,azov_rs_tb) $(SIM_NETLIST_OPTIONS) $(call sim_zero_start,azov_rs)
-eco_trace = flow/eco/netlist_trace.sh "$(ECO_TRACE_SIM)" $(1) $(BUILD)/rs_ring/final.v $(ECO_RTL_TREE) $(2)
+# Each routed netlist runs the workload with the partition's routed netlist in
+# its four places, from a zero start, as the RTL's trace does, and its trace
+# must equal the reference (tests/trace/trace.mk) cycle for cycle: the base
+# on this checkout's bench, the ECO revision on the patched bench, whose
+# workload is the same. The workload's reg_clk edges stand half a fabric
+# period from fab_clk's, so its register accesses are captured in the same
+# cycle at every level.
+NETLIST_TRACE_SIM = $(SIM_CMD) $(call sim_top,azov_rs_tb) $(SIM_NETLIST_OPTIONS) $(call sim_zero_start,azov_rs)
+netlist_trace = flow/eco/netlist_trace.sh "$(NETLIST_TRACE_SIM)" $(1) $(BUILD)/rs_ring/final.v $(2) $(3) $(TRACE_REFERENCE)
 
-.PHONY: trace-eco
-trace-eco: $(ECO_TOP)/final.v $(ECO_RTL_READY)
-	$(call eco_trace,$(ECO_TOP)/final.v,$(BUILD)/eco/netlist_trace)
-	$(call eco_trace,$(BUILD)/azov_rs/final.v,$(BUILD)/eco/netlist_trace_base)
-	@cmp -s $(BUILD)/eco/netlist_trace/workload.trace $(BUILD)/eco/netlist_trace_base/workload.trace \
-		|| { echo "FAIL  the ECO netlist's workload trace differs from the base netlist's"; exit 1; }
-	@echo "PASS  the ECO netlist's workload trace equals the base netlist's, $$(wc -l < $(BUILD)/eco/netlist_trace/workload.trace) cycles"
-	@test -s $(ECO_TRACE) || $(MAKE) --no-print-directory eco-trace
-	@diff $(ECO_TRACE) $(BUILD)/eco/netlist_trace/workload.trace > $(BUILD)/eco/netlist_trace/against_rtl.diff || true
-	@echo "against the patched RTL's trace, cycles that differ:"
-	@grep '^[0-9]' $(BUILD)/eco/netlist_trace/against_rtl.diff || echo none
+.PHONY: trace-netlist-base trace-netlist-eco trace-eco
+trace-netlist-base: $(BUILD)/azov_rs/final.v $(BUILD)/rs_ring/final.v
+	@echo "workload trace of the base's routed netlists, log in $(TRACE_BUILD)/netlist_base"
+	@$(call netlist_trace,$(BUILD)/azov_rs/final.v,$(CURDIR),$(TRACE_BUILD)/netlist_base)
+
+trace-netlist-eco: $(ECO_TOP)/final.v $(BUILD)/rs_ring/final.v $(ECO_RTL_READY)
+	@echo "workload trace of the ECO revision's routed netlists, log in $(BUILD)/eco/netlist_trace"
+	@$(call netlist_trace,$(ECO_TOP)/final.v,$(ECO_RTL_TREE),$(BUILD)/eco/netlist_trace)
+
+trace-eco: trace-netlist-base trace-netlist-eco
 
 # Own checks
 # The base's checks on the ECO revision, with the top's netlist, layout and

@@ -1,10 +1,11 @@
 #!/bin/sh
-# Workload trace of a routed netlist: netlist_trace.sh COMMAND TOP PARTITION TREE OUT
+# Workload trace of a routed netlist: netlist_trace.sh COMMAND TOP PARTITION TREE OUT [REFERENCE]
 #
 # COMMAND is the simulator with its options, the files follow it. TOP and
 # PARTITION are the routed netlists of the top and of the ring partition,
-# TREE the patched copy whose bench runs, and OUT a build folder, which gets
-# workload.trace. A run that fails never counts as a trace.
+# TREE the checkout whose bench runs, and OUT a build folder, which gets
+# workload.trace. With REFERENCE, the trace's TRACE lines must equal the
+# reference's, or the script fails. A run that fails never counts as a trace.
 set -eu
 
 command=$1
@@ -12,6 +13,7 @@ top=$2
 partition=$3
 tree=$4
 out=$5
+reference=${6:-}
 models=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
 
 mkdir -p "$out"
@@ -37,3 +39,13 @@ if ! grep -q '^BENCH PASS' "$out/workload.log"; then
 fi
 grep '^TRACE ' "$out/workload.log" > "$out/workload.trace"
 echo "workload trace of $top: $(wc -l < "$out/workload.trace") cycles"
+if [ -n "$reference" ]; then
+  grep '^TRACE ' "$reference" > "$out/reference.trace" || { echo "FAIL  no TRACE line in $reference"; exit 1; }
+  if cmp -s "$out/reference.trace" "$out/workload.trace"; then
+    echo "PASS  the workload trace of $top equals the reference, $(wc -l < "$out/reference.trace") cycles"
+  else
+    echo "FAIL  the workload trace of $top differs from the reference $reference, first lines that differ:"
+    diff "$out/reference.trace" "$out/workload.trace" | head -6
+    exit 1
+  fi
+fi

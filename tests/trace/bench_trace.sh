@@ -28,21 +28,29 @@ usage() {
   exit 2
 }
 
-# take_tree COMMIT DIR: the commit's rtl, model, tb and design.json in DIR
+# take_tree COMMIT DIR PATH...: the commit's files under PATH... in DIR
 take_tree() {
-  git -C "$root" rev-parse --verify -q "$1^{commit}" > /dev/null || { echo "no commit $1" >&2; exit 1; }
-  rm -rf "$2"
-  mkdir -p "$2"
-  git -C "$root" archive "$1" rtl model tb design.json | tar -x -C "$2"
+  commit=$1 dir=$2
+  shift 2
+  git -C "$root" rev-parse --verify -q "$commit^{commit}" > /dev/null || { echo "no commit $commit" >&2; exit 1; }
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  git -C "$root" archive "$commit" "$@" | tar -x -C "$dir"
 }
 
 # files RTL_DIR BENCH_DIR: the file list of a run, RTL from the first
-# tree's design.json, bench from the second's
+# tree's design.json (or all of its rtl/*.sv where it has none), bench from
+# the second tree
 files() {
   python3 - "$1" "$2" <<'EOF'
 import json, sys
 rtl_dir, bench_dir = sys.argv[1], sys.argv[2]
-rtl = json.load(open(rtl_dir + "/design.json"))["files"]
+import glob, os
+if os.path.exists(rtl_dir + "/design.json"):
+    rtl = json.load(open(rtl_dir + "/design.json"))["files"]
+else:
+    # commits older than the design description: every RTL file of the commit
+    rtl = sorted(os.path.relpath(f, rtl_dir) for f in glob.glob(rtl_dir + "/rtl/*.sv"))
 bench = ["model/rs_model_pkg.sv", "tb/rs_tb_pkg.sv", "tb/rs_reg_agent.sv", "tb/rs_fill_agent.sv", "tb/azov_rs_tb.sv"]
 out = [rtl_dir + "/rtl/macros/fakeregfile_64x64.v", rtl_dir + "/rtl/macros/fakeregfile_128x64.v"]
 out += [rtl_dir + "/" + f for f in rtl]
@@ -77,8 +85,8 @@ case "$mode" in
     rtl_commit=$(git -C "$root" rev-parse --short "$2^{commit}")
     bench_commit=$(git -C "$root" rev-parse --short "$3^{commit}")
     out=$4 reference=$5
-    take_tree "$rtl_commit" "$out/rtl_tree"
-    take_tree "$bench_commit" "$out/bench_tree"
+    take_tree "$rtl_commit" "$out/rtl_tree" rtl $(git -C "$root" ls-tree --name-only "$rtl_commit" design.json)
+    take_tree "$bench_commit" "$out/bench_tree" model tb
     run "$out/rtl_tree" "$out/bench_tree" "$out/workload.log" +test=workload +trace +period_ns=1 || true
     trace_of "$out/workload.log" "$out/workload.trace"
     {
@@ -95,8 +103,8 @@ case "$mode" in
     rtl_commit=$(git -C "$root" rev-parse --short "$2^{commit}")
     bench_commit=$(git -C "$root" rev-parse --short "$3^{commit}")
     out=$4
-    take_tree "$rtl_commit" "$out/rtl_tree"
-    take_tree "$bench_commit" "$out/bench_tree"
+    take_tree "$rtl_commit" "$out/rtl_tree" rtl $(git -C "$root" ls-tree --name-only "$rtl_commit" design.json)
+    take_tree "$bench_commit" "$out/bench_tree" model tb
     python3 -c "import json; [print(p) for p in json.load(open('$root/design.json'))['bench']['plusargs']]" > "$out/plusargs.txt"
     test -s "$out/plusargs.txt" || { echo "no runs listed in design.json" >&2; exit 1; }
     echo "# runs of the RTL of $rtl_commit with the bench of $bench_commit" > "$out/runs.txt"
