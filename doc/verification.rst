@@ -45,7 +45,11 @@ so the scoreboard drops them there.
 The fabric clock takes its period from ``+period_ns``. ``fill_clk`` runs
 0.5% slower and starts a quarter period late, so its edges drift across the
 fabric edges. ``reg_clk`` runs at ten fabric periods with a phase that
-depends on the run and seed. The bench draws from its own xorshift source
+depends on the run and seed, except in the workload run (see Port trace).
+The three clocks start once the run's settings are read. Before commit
+e6b5739 they read the periods and the phase before the main block had set
+them, so every run had the same phase, with ``reg_clk`` rising on a falling
+``fab_clk`` edge. The bench draws from its own xorshift source
 seeded by ``+seed``, so a run repeats exactly in any simulator. It never
 looks inside ``dut``, writes no file and stops with a watchdog after
 40,000 fabric cycles, or 600,000 with ``+saturate``. The last line is
@@ -214,13 +218,15 @@ Runs
 Results
 -------
 
-All twelve runs pass on the RTL at ``aabdddb``, which is the RTL that the
-trace was recorded from, and on later RTL up to this document. In the
-simulator that sign-off uses they take about 20 s together on a loaded
+All twelve runs pass on the frozen RTL (``aabdddb``) and on the first RTL
+that passes the bench (``75d43c6``, see Port trace), with the bench of
+commit e6b5739, in the project's simulator (``make trace-history``). Before
+e6b5739 they passed on ``aabdddb`` with the clocks at one phase. In the
+simulator that sign-off uses they took about 20 s together on a loaded
 machine, and 159 s with the saturation of the ecc run (see Mutants), which
-sign-off notes as over its 40 s aim. The workload figure is 266 GB/s against
-the goal of 256, and in the starvation run no flit went round more than once
-before it ejected.
+sign-off notes as over its 40 s aim. The workload figure is 265.9 GB/s
+against the goal of 256 (266.4 before e6b5739), and in the starvation run
+no flit went round more than once before it ejected.
 The runs also pass in the four-state simulator (see ``tools/``).
 
 Before the RTL existed the bench ran against ``model/rs_model_stop.sv``. A
@@ -395,13 +401,147 @@ Port trace
 With ``+trace`` the workload run prints ``TRACE <cycle> <digest>`` for
 every fabric cycle from the end of the first reset. The digest is an FNV-1a
 hash of every output sampled at the fabric edge, the register and fill
-outputs included. ``tests/trace/workload_trace.sh`` builds the bench on the
-RTL that ``design.json`` lists, with the kit's clock-gate cell model, runs
-the workload and either records the trace into
-``tests/cases/workload.trace`` or compares a new one with it. The make
-targets in ``tests/trace/trace.mk`` are ``trace-record`` and
-``trace-check``. The recorded trace has 2,949 cycles. A copy of it with one
-line changed, and a missing file, both make ``trace-check`` fail.
+outputs included. The RTL ties ``scan_out`` low; the routed netlists carry
+the chains there, and their trace script holds the pins low as the RTL
+does, so the scan outputs count as zero in every trace alike.
+
+The reference
+~~~~~~~~~~~~~
+
+The reference, ``tests/cases/workload.trace``, comes from the first RTL
+that passes the bench. ``make trace-history`` (it needs the repository's
+history) runs the twelve runs of ``design.json`` on the RTL of every commit
+with the full RTL, from c026be3 on, with the bench of e6b5739, and records
+each workload trace. For f1038e6, the RTL when the bench was first
+committed, and for 75d43c6 and the frozen aabdddb it also runs the bench of
+that first commit, b489e16. Its summary is ``runs/trace_history.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL commits
+     - bench of e6b5739
+     - bench of b489e16
+     - workload trace
+   * - c026be3, 5822b37, 73ee53f, b5b644e, 1295dc1
+     - 0 of 12 pass: tile flits in the fabric reset
+     - not run
+     - none
+   * - 697c1d0
+     - 0 of 12 pass: ``tile_tx_ready`` a cycle later than the latest that
+       the specification allows
+     - not run
+     - none
+   * - 75d43c6, ddb0240, 930690c, f1038e6, aabdddb
+     - 12 of 12 pass
+     - 0 of 12 pass for 75d43c6, f1038e6 and aabdddb
+     - all five equal, 2,959 cycles
+
+Every run with the bench of b489e16 fails on its model, which wanted
+``tile_tx_ready`` low in the first cycle after the fabric reset; the model
+took the specification's reading in commit 5d3b156. No RTL passes that
+bench, so the first RTL that passes the bench is 75d43c6, the fix of
+``tile_tx_ready`` after the fabric reset.
+
+``make trace-record`` takes the RTL of 75d43c6 and the bench and model of
+e6b5739 from git by commit (``tests/trace/bench_trace.sh``), never from the
+working tree, and writes the reference with a header naming both. The
+reference is never recorded from a later RTL; if the bench's workload
+changes, it is recorded again from 75d43c6 with the new bench's commit.
+
+The reference before commit 335462d came from the RTL of aabdddb in another
+simulator. There the register agent's request, which the bench drives by a
+nonblocking assignment on a ``reg_clk`` edge, reached the RTL's request
+register on that same edge, so each register access ended a ``reg_clk``
+period (ten fabric cycles) early. The project's simulator takes it on the
+next edge, as the language's event order says, and so do the netlists. That,
+and not the clock trees, was why the routed netlists' traces differed from
+the RTL's in the cycles of the register accesses (run ``eco1`` in
+``runs/azov_rs_eco.rst``): the netlist runs have no delays.
+
+Comparisons
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - target
+     - bench
+   * - the RTL of the working tree
+     - ``make trace-check``
+     - the working tree's
+   * - the patched RTL of the ECO revision, with the refusal probe
+       counting heads at 16 waits and refusals
+     - ``make eco-trace``
+     - the patched tree's
+   * - the base's routed top and partition netlists
+     - ``make trace-netlist-base``
+     - the working tree's
+   * - the ECO revision's routed top and the base's partition netlists
+     - ``make trace-netlist-eco``
+     - the patched tree's
+
+Each takes the ``TRACE`` lines of its run and fails on any difference from
+the reference's, or when the run fails. The netlists run with the kit's
+cell models without delays, from a zero start like the RTL's.
+``make signoff`` runs the first and third, ``make release`` all four.
+``make trace-probe`` shows the check failing on a copy of the reference
+with its last digest altered, and the netlist comparison was seen to fail
+against the former reference (2,949 cycles) on the base's routed netlist.
+
+On commit 335462d, with the routed netlists of the layouts that ``rel2``
+built, all four equal the reference over 2,959 cycles. In the patched RTL a
+head waits 16 cycles in 8 cycles of the workload and no refusal fires.
+
+The register crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The workload run puts ``reg_clk``'s rising edges half a fabric period after
+``fab_clk``'s (phase 0), on which every synchronizer captures. The netlist
+runs carry no delays, so in simulation the two clocks arrive at the
+synchronizers together. In silicon they would not: at the slow corner,
+``fab_clk`` reaches the request synchronizer 255 to 297 ps after the pin
+and ``reg_clk`` reaches the register port's flops at 317 ps (sign-off
+timing of the layouts that ``rel2`` built, the fast corner lower), so half
+a period keeps every capture more than 400 ps from the other clock's edge.
+Its register accesses are therefore taken in the same cycle at every level.
+
+The other runs keep a random phase. The table gives where ``reg_clk`` rises
+after the last ``fab_clk`` rising edge, in fabric periods, from each run's
+``clocks:`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reg_clk edge after fab_clk
+   * - ``workload``
+     - 0.500
+   * - ``random +seed=1``
+     - 0.614
+   * - ``random +seed=2``, ``latency``, ``inject``, ``starve``
+     - 0.348
+   * - ``lanes``
+     - 0.903
+   * - ``ecc``
+     - 0.192
+   * - ``full``
+     - 0.036
+   * - ``resets``
+     - 0.325
+   * - ``regport``, ``links``
+     - 0.770
+
+No simulation here moves a capture by a cycle, since none has delays. In
+``full`` (36 ps after a fabric edge), ``lanes`` (97 ps before one) and
+``ecc`` (192 ps after one) a difference in clock arrival of that size would
+move the crossing by a cycle either way. What the runs check holds for
+either cycle: each field of a register read must match the model at some
+cycle of the access, counts may lag by up to four cycles, a write takes
+effect in the model in the fabric cycle where the requester sees
+``reg_ack``, and ``reg_ack`` after a reset is judged from four ``reg_clk``
+cycles after the pin. Only the workload is compared cycle for cycle.
 
 Own sign-off scripts
 --------------------

@@ -277,12 +277,20 @@ the routed base, each with the partition's routed netlist in its four
 places, from a zero start. Both pass the bench and give the same trace over
 2,968 cycles. Neither equals the RTL's trace: both differ in cycles 2,710 to
 2,719, 2,760 to 2,769, 2,820 to 2,839 and 2,870 to 2,889, and run 19 cycles
-longer. Those are the cycles of the workload's register accesses, whose
-handshake crosses from ``reg_clk`` into ``fab_clk`` on edges that fall
-together in the bench. Behind the clock trees the synchronizers take them a
-step later than in the RTL. A zero-delay build of the netlists in the
-RTL's simulator failed from cycle 70, because the register files read
-before their writes there, so the trace uses the event-ordered simulator.
+longer. Those are the cycles of the workload's register accesses. A zero-delay
+build of the netlists in the RTL's simulator failed from cycle 70, because
+the register files read before their writes there, so the trace uses the
+event-ordered simulator.
+
+Correction, commit 335462d: the cause given here at first, the clock trees
+delaying the synchronizers' capture, was wrong, since the netlist runs have
+no delays. The RTL's trace came from the other simulator, in which the
+register agent's request, driven by a nonblocking assignment on a
+``reg_clk`` edge, reached the RTL's request register on that same edge, so
+each access ended a ``reg_clk`` period early. The RTL in the project's
+simulator gives the netlists' trace. The reference is now recorded in the
+project's simulator from the first RTL that passes the bench, and the RTL
+and both routed netlists equal it (``doc/verification.rst``, Port trace).
 
 Own checks
 ~~~~~~~~~~
@@ -329,5 +337,6 @@ Open
 * The release run of the ECO revision with ``eco2``'s layout gives its
   final verdict; ``levels`` cannot pass while the partition's outline goal
   is pending.
-* The netlist trace equals the base netlist's, not the RTL's, for the
-  reason given under run ``eco1``.
+* The netlist trace equalled the base netlist's, not the RTL's; see the
+  correction under run ``eco1``: since commit 335462d both equal the
+  reference.
