@@ -765,9 +765,10 @@ across these borders left deep cones to be copied whole.
 The base revision and the ECO revision differ at the ports only while a head
 has waited 16 cycles. In that time the own lane is the latched one rather
 than the least occupied one, and one cycle's lane changes into it are
-refused. The workload never has a head at 16, so its port trace is the same
-on both revisions. The base runs in which a head does reach 16 are listed in
-the verification notes, section ECO revision.
+refused. In the workload a head reaches 16 in 8 cycles but no refusal
+fires, and its port trace is the same on both revisions. The base runs in
+which a head reaches 16 are listed in the verification notes, section ECO
+revision.
 
 Building the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -795,7 +796,7 @@ that copy.
      - ``+test=eco`` on the base with only the bench patched, which must
        fail
    * - ``eco-trace``
-     - the workload's port trace of the copy against the recorded one
+     - the workload's port trace of the copy against the reference
    * - ``eco-synth``
      - synthesis of the patched top in ``build/eco/synth`` and its
        registers and cells against the base

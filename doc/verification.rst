@@ -382,13 +382,16 @@ goes in exactly in the cycle and lane where the rule puts it.
 
 The same run on the base (``make eco-on-base``) fails, as it should. In the
 R2-5 case the head waits 218 cycles there and goes in only when the lane
-changes stop. The twelve base runs also pass on the ECO revision. A head
-reaches 16 in five of them, and a refusal fires in 21 cycles of the second
-random run, 2 of ``full`` and one each of ``inject`` and ``links``. Only in
-the last two did it hold back a lane change. The workload run never has a
-head at 16, and its trace on the ECO revision equals the recorded one.
-These counts were taken again with ``make eco-runs`` on the patch built from
-two kept modules (commit fc5d672), and all thirteen runs pass.
+changes stop. The twelve base runs also pass on the ECO revision. With the
+bench of commit e6b5739 (``make eco-runs`` on commit 335462d) a head
+reaches 16 in six of them: in 8 cycles of the workload, 191 and 234 of the
+random runs, 774 of ``full``, one of ``inject`` and 408 of ``links``. A
+refusal fires in 7 cycles of each random run and one each of ``full``,
+``inject`` and ``links``, and held back a lane change only in ``inject``.
+No refusal fires in the workload, and its trace on the ECO revision equals
+the reference (see Port trace). All thirteen runs pass. With the bench
+before e6b5739, whose clocks all had one phase, the counts were lower and
+the workload had no head at 16.
 
 Sign-off takes at most twelve runs, so the ECO revision's description
 (``designs/azov_rs_eco.json``) leaves out ``+test=latency``, whose ejection
