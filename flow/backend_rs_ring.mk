@@ -38,9 +38,7 @@ $(RING)/final.gds: $(RING)/gds.stamp
 # Views for the top, from the routed database
 # Each corner is written in a session of its own, because with several
 # corners loaded every view takes the slow clock-to-output. The SDC leaves out
-# the driving cell, which would be counted into every arc. The explicit rules
-# here take the place of the pattern rule that wrote the views from the
-# placed database.
+# the driving cell, which would be counted into every arc.
 $(RING)/views.stamp: FORCE $(RING)/11_finish.odb
 	@$(STAMP) $@ -s "$(PNR_VERSION)" $(RING)/final.odb flow/rs_ring/abstract.tcl $(BACKEND_FLOW) \
 		flow/settings/rs_ring.tcl $(SDC_rs_ring)

@@ -52,20 +52,8 @@ floorplan-$(1): $(BUILD)/$(1)/2_pdn.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views for the top, one corner a session, because with several
-# corners loaded every view takes the slow clock-to-output. The SDC leaves
-# out the driving cell, which would be counted into every arc.
-$(BUILD)/rs_ring/abstract.stamp: FORCE $(BUILD)/rs_ring/6_place_detail.odb
-	@$(STAMP) $@ -s "$(PNR_VERSION)" $(BUILD)/rs_ring/6_place_detail.odb flow/rs_ring/abstract.tcl \
-		$(COMMON_FLOW) flow/settings/rs_ring.tcl $(SDC_rs_ring)
-
-$(VIEWS)/rs_ring_%.lib: private THREADS = 4
-$(VIEWS)/rs_ring_%.lib: $(BUILD)/rs_ring/abstract.stamp
-	@mkdir -p $(@D)
-	@echo "partition view, $* corner, log in $(BUILD)/rs_ring/abstract_$*.log"
-	@$(call layout_env,rs_ring) VIEW_DIR=$(VIEWS) CORNER=$* SDC_IDEAL_DRIVERS=1 $(PNR_CMD) flow/rs_ring/abstract.tcl \
-		> $(BUILD)/rs_ring/abstract_$*.log 2>&1 || { tail -n 20 $(BUILD)/rs_ring/abstract_$*.log; exit 1; }
-
+# Partition views for the top: written from the routed database, one corner a
+# session, by the rules in flow/backend_rs_ring.mk.
 $(VIEWS)/rs_ring.lef: $(VIEWS)/rs_ring_slow.lib
 
 .PHONY: abstract-rs_ring
