@@ -97,7 +97,9 @@ choice is bounded.
        link-ready is low, and each freed entry paid within six cycles
    * - register reads across the clock crossing
      - each field must match the model at some cycle of the access, and
-       counts may lag by up to four cycles
+       counts may lag by up to four cycles; ``INJ_COUNT`` holds the
+       injections up to the cycle before the model's decision, since the
+       stop pops a cycle after it (model of commit 3d4cfd2)
    * - ``reg_ack`` after either reset
      - judged from four ``reg_clk`` cycles after the pin
 
@@ -220,7 +222,9 @@ Results
 
 All twelve runs pass on the frozen RTL (``aabdddb``) and on the first RTL
 that passes the bench (``75d43c6``, see Port trace), with the bench of
-commit e6b5739, in the project's simulator (``make trace-history``). Before
+commit e6b5739, in the project's simulator (``make trace-history``), and
+again with the bench and model of commit 3d4cfd2 (``tests/trace/bench_trace.sh
+runs`` on both RTLs). Before
 e6b5739 they passed on ``aabdddb`` with the clocks at one phase. In the
 simulator that sign-off uses they took about 20 s together on a loaded
 machine, and 159 s with the saturation of the ecc run (see Mutants), which
@@ -228,6 +232,30 @@ sign-off notes as over its 40 s aim. The workload figure is 265.9 GB/s
 against the goal of 256 (266.4 before e6b5739), and in the starvation run
 no flit went round more than once before it ejected.
 The runs also pass in the four-state simulator (see ``tools/``).
+
+The release run ``rel3`` (``runs/rel3.rst``) failed the partition's
+gate-level runs: from random initial values, ``+test=resets`` read
+``INJ_COUNT`` one above the model's bounds, and the RTL did the same under
+those options and from zero with ``+seed=15``. The model had taken the
+injections of the read's own cycle, while the stop's count drops a cycle
+after the injection decision (its pop count follows the model's by one
+cycle more than its accept count, in 3,140 of 3,145 cycles). Commit 3d4cfd2
+takes the cycle before. On the RTL, in the simulator that sign-off uses, all
+48 gate-level option sets, the twelve runs, and ``+test=resets`` with
+``+seed=1`` to ``24`` pass with it.
+
+Weaknesses found there and left as they are:
+
+* Random initial values change a run's stimulus. In the first fabric cycles,
+  before the reset has taken hold, the stop's outputs hold those values, and
+  the bench's tile side reacts to them and draws from its random source. A
+  gate-level run from a random start is therefore another stimulus than the
+  same run from zero, not the same stimulus on another start.
+* Register counts read under traffic are bounded loosely: a field passes if
+  it fits the model at any cycle of the access, widened by six cycles. A
+  copy of the register file that reads the request count one high whenever
+  it is not zero failed ``links`` and ``full`` (exact reads when the queue
+  is full), but passed ``resets`` and ``regport``.
 
 Before the RTL existed the bench ran against ``model/rs_model_stop.sv``. A
 copy of the model with 30 deliberate faults showed the checks fail: 27
