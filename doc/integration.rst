@@ -16,11 +16,12 @@ Two revisions are delivered, the base and the one with the functional ECO.
 The ECO changes no port, so both have the same pins. ``make views`` writes
 each revision's views from the routed databases into
 ``build/views/<revision>/<level>/``, one folder for the stop (``azov_rs``)
-and one for the partition (``rs_ring``), and checks them. The base revision
-is built from the routed top of run ``be9`` and the partition of run
-``route5``. The ECO revision is built the same way once its routed top
-exists, with ``make views REVISION=eco TOP_DB=<its routed database>``. It
+and one for the partition (``rs_ring``), and checks them. The ECO
+revision's come from ``make views REVISION=eco
+TOP_DB=build/eco/azov_rs/final.odb``, and ``make release`` writes both. It
 takes the same partition, since the ECO leaves the partitions untouched.
+The views of release 1.0 are those of run ``rel4`` (commit 3d4cfd2), whose
+view check passed for both levels of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -403,16 +404,16 @@ two shares add, because a partition's straps hang off the top's mesh.
      - 0.5%
      - 0.35%
      - 0.46%
-     - ``route5``
-   * - top, partitions fed at their centres
+     - ``route5``, ``rel4``
+   * - top
      - 2.5%
-     - 3.8%
-     - 6.0% (42 mV)
-     - ``be8``, ``be9``
+     - 1.85%
+     - 1.77%
+     - ``rel4``, both revisions
 
-The top's drop is over its share and open. The worst points are the
-partitions' centres, where sign-off feeds each partition's current at one
-point, and the top's own cells drop at most 3.3%. The stop draws 225 mW in
+Both levels are within their shares. In the earlier runs ``be8`` and
+``be9``, before the top's supply grid was rebuilt (``runs/azov_rs_supply.rst``),
+the top read 3.8% and 6.0%. The stop draws 225 mW in
 the sustained workload at the typical corner, of which each partition draws
 39 mW.
 

@@ -38,3 +38,4 @@ eco2,fc5d672,azov_rs,ECO sign-off,8.5,0,7.0,0,0,84886,patch from two kept module
 eco2b,ba7c8fb,azov_rs,ECO electrical frozen slack,8.4,0,,0,0,84886,three buffers for the new flops' scan enables; 144 of 200 instances changed; electrical frozen and slack pass (--only)
 rel2,4649e6b,both,make release,11.0,0,7.6,0,0,84886,release bars: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only (30 checks pass in the ECO: setup +8.4 hold +7.0; 144 of 200 instances); every own check passes on both revisions; make release wrongly printed PASS (mended after)
 rel3,7381210,both,make release (stopped),11.0,0,7.6,0,0,84886,new machine; rs_ring failed gatesim (model bound on INJ_COUNT one cycle off; mended in 3d4cfd2) and its pending outline goal; azov_rs failed levels only with rel2 figures; stopped during the ECO sign-off; lock N/A (no locked copy beside the clone)
+rel4,3d4cfd2,both,make release,11.0,0,7.6,0,0,84886,release 1.0: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only (ECO setup +8.4 hold +7.0; 144 of 200 instances); lock passes; own checks traces equivalence and views pass on both revisions; make release printed each verdict and FAIL; 8632 s
