@@ -687,8 +687,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit aabdddb. Its bench runs all pass, coverage and
-mutants meet their bars, and the sustained workload's port trace was recorded
-from it. From here an RTL change needs a reason from a report, a review or a
+mutants meet their bars, and it gives the sustained workload's port trace of
+the reference, which was recorded from the first RTL that passed the bench
+(75d43c6). From here an RTL change needs a reason from a report, a review or a
 failing test, and the functional ECO below is applied as a patch to a copy.
 
 The freeze also fixes the outline. The partition stays 213.84 x 51.84 um, the
@@ -861,7 +862,7 @@ select of the latched direction's free bit with an AND, and the mask of the
 lane's free bits), and none to the offers' path. After the patch the routed
 top misses setup by 40.6 ps on the request lane-change path, and sizing at
 a 10 ps margin, with no new buffer, brings it to +9.3 ps in the layout tool
-(run ``eco2``). With the release bars (run ``rel2``) sign-off read +8.4 ps
+(run ``eco2``). With the release bars (runs ``rel2`` and ``rel4``) sign-off read +8.4 ps
 setup and +7.0 ps hold, against +11.0 ps and +7.6 ps for the base, and flat
 timing +11.2 ps on the lane changes between partitions, against +20.7 ps.
 
