@@ -43,6 +43,12 @@ VSS in both revisions, the partition's 0.35% and 0.46%. The gate-level runs
 passed at every level (24 of 24 in the partition). The record check
 passed at every level; the bench figures moved from the record's 3,014
 cycles and 266.4 GB/s to 3,004 and 265.9 (bench of commit e6b5739 on).
+After the run, ``signoff run signoff/<level>.toml --only bench,power
+--record`` on this run's build renewed those figures and the power in
+``runs/signoff.csv`` at each level (about 8 minutes a level): 3,004 cycles,
+265.9 GB/s, and 39.15, 225.95 and 226.00 mW for the partition, the top and
+the ECO revision. The other figures stay as recorded, since the layouts
+repeat those runs.
 
 The layouts repeat ``rel2`` and ``rel3``: the same slacks, drop and
 instance counts. The ECO revision adds 137 instances, removes 5 and moves 2
