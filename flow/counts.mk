@@ -50,3 +50,57 @@ cell-classes: $(foreach level,$(COUNT_LEVELS),cell-classes-$(level))
 		$(call count_dir,rs_ring)/cell_classes.rpt $(call count_dir,azov_rs)/cell_classes.rpt
 
 counts: hold-groups cell-classes
+
+# Power by group
+# Each level's power check, split into the clock network, registers, logic,
+# register files and partitions. A partition counts with its own run's power,
+# as the sign-off command counts it. The probe drops the standard cell of most
+# power and gives another a cell of no group, and must fail on both.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+power_groups = python3 scripts/power_groups.py $(POWER_SIGNOFF)/$(1) --config signoff/$(1).toml \
+	$(foreach block,$(COUNT_PARTITION_$(1)),--block $(block)=$(POWER_SIGNOFF)/$(block)/report.json)
+
+define power_rules
+.PHONY: power-groups-$(1)
+power-groups-$(1): scripts/power_groups.py
+	@mkdir -p $(call count_dir,$(1))
+	@$(call power_groups,$(1)) --probe > $(call count_dir,$(1))/power_groups_probe.rpt \
+		&& { echo "power_groups: the probe of $(1) passed, see $(call count_dir,$(1))/power_groups_probe.rpt"; exit 1; } || true
+	@grep -q "^FAIL  no group for probe_cell" $(call count_dir,$(1))/power_groups_probe.rpt \
+		&& grep -q "^FAIL  total" $(call count_dir,$(1))/power_groups_probe.rpt \
+		|| { echo "power_groups: a dropped or ungrouped cell went unseen in $(1)"; tail -n 3 $(call count_dir,$(1))/power_groups_probe.rpt; exit 1; }
+	@$(call power_groups,$(1)) > $(call count_dir,$(1))/power_groups.rpt \
+		|| { tail -n 5 $(call count_dir,$(1))/power_groups.rpt; exit 1; }
+	@echo "== $(1)"
+	@cat $(call count_dir,$(1))/power_groups.rpt
+endef
+$(foreach level,$(COUNT_LEVELS),$(eval $(call power_rules,$(level))))
+
+.PHONY: power-groups
+power-groups: $(foreach level,$(COUNT_LEVELS),power-groups-$(level))
+
+# Repeaters by rule and net class
+# Any stage's database of a level (REPEATER_STAGE, final by default). The
+# probe adds a repeater whose input nothing drives, which must fail.
+REPEATER_STAGE ?= final
+define repeater_rules
+.PHONY: repeater-classes-$(1)
+repeater-classes-$(1): private THREADS = $(LAYOUT_THREADS)
+repeater-classes-$(1): $(BUILD)/$(1)/$(REPEATER_STAGE).odb scripts/repeater_classes.tcl
+	@mkdir -p $(call count_dir,$(1))
+	@REPEATER_DB=$$< REPEATER_PARTITION=$(COUNT_PARTITION_$(1)) REPEATER_PROBE=1 \
+		REPEATER_REPORT=$(call count_dir,$(1))/repeaters_probe.rpt \
+		$$(PNR_CMD) scripts/repeater_classes.tcl > $(call count_dir,$(1))/repeaters_probe.log 2>&1 || true
+	@grep -q "^FAIL  no driven input for rebuffer999999" $(call count_dir,$(1))/repeaters_probe.rpt \
+		|| { echo "repeater_classes: an undriven repeater went unseen in $(1)"; exit 1; }
+	@REPEATER_DB=$$< REPEATER_PARTITION=$(COUNT_PARTITION_$(1)) \
+		REPEATER_REPORT=$(call count_dir,$(1))/repeaters_$(REPEATER_STAGE).rpt \
+		REPEATER_LIST=$(call count_dir,$(1))/repeaters_$(REPEATER_STAGE).tsv \
+		$$(PNR_CMD) scripts/repeater_classes.tcl > $(call count_dir,$(1))/repeaters.log 2>&1 \
+		|| { tail -n 5 $(call count_dir,$(1))/repeaters_$(REPEATER_STAGE).rpt $(call count_dir,$(1))/repeaters.log; exit 1; }
+	@cat $(call count_dir,$(1))/repeaters_$(REPEATER_STAGE).rpt
+endef
+$(foreach level,$(COUNT_LEVELS),$(eval $(call repeater_rules,$(level))))
+
+.PHONY: repeater-classes
+repeater-classes: $(foreach level,$(COUNT_LEVELS),repeater-classes-$(level))
