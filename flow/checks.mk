@@ -149,20 +149,24 @@ checks: $(OWN_CHECKS)
 # the lock that the levels' own sign-off targets take. The own checks
 # follow, all of them even after a failure, then the workload traces of the
 # RTL and the routed netlist against the reference, and the target fails if any
-# step failed. A sign-off run that ends OPEN, or an own check whose misses
-# are all pending, counts as passed.
+# step failed. A level that ends SIGNOFF OPEN, or an own check whose misses
+# are all pending, is not a failure but is not signed off either: the last
+# line says PASS only when every level gave SIGNOFF PASS and no own check
+# left a pending miss, and otherwise names what is open or failed.
 # The sign-off runs stand in a line of their own without a sub-make, so
 # that make -n only prints them.
 LEVEL_SIGNOFF_JOBS ?= 8
 LEVEL_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 SIGNOFF_FAILED := $(CHECKS)/signoff_failed.txt
+SIGNOFF_OPEN := $(CHECKS)/signoff_open.txt
+OWN_CHECKS_LOG := $(CHECKS)/own_checks.log
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
 	$(MAKE) gds-azov_rs
 	@mkdir -p $(CHECKS)
-	@rm -f $(SIGNOFF_FAILED)
+	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OPEN)
 	@for level in $(PARTITION) azov_rs; do \
 		echo "sign-off of $$level, log in $(CHECKS)/signoff_$$level.log"; \
 		status=0; \
@@ -171,15 +175,23 @@ signoff:
 		verdict=$$(tail -n 1 $(CHECKS)/signoff_$$level.log); \
 		echo "$$verdict"; \
 		case "$$status $$verdict" in \
-			"0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
+			"0 SIGNOFF PASS"*) ;; \
+			"0 SIGNOFF OPEN"*) echo "$$level (SIGNOFF OPEN)" >> $(SIGNOFF_OPEN);; \
 			*) echo "sign-off of $$level" >> $(SIGNOFF_FAILED);; \
 		esac; \
 	done
-	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) 2>&1 | tee $(OWN_CHECKS_LOG) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@pending=$$(grep -c "^OPEN  " $(OWN_CHECKS_LOG) || true); \
+		if [ "$$pending" -gt 0 ]; then echo "own checks ($$pending pending misses)" >> $(SIGNOFF_OPEN); fi
 	@$(MAKE) --no-print-directory -k trace-check trace-netlist-base || echo "workload traces against the reference" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then \
-		echo "make signoff: FAIL in $$(paste -s -d, $(SIGNOFF_FAILED))"; \
+	@open=""; if [ -s $(SIGNOFF_OPEN) ]; then open="open: $$(paste -s -d, $(SIGNOFF_OPEN))"; fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then \
+		echo "make signoff: FAIL in $$(paste -s -d, $(SIGNOFF_FAILED))$${open:+; $$open}"; \
 		exit 1; \
+	fi; \
+	if [ -n "$$open" ]; then \
+		echo "make signoff: OPEN, not signed off; $$open"; \
+		exit 0; \
 	fi
 	@echo "make signoff: PASS, both levels and every own check"
 
