@@ -44,3 +44,10 @@ proc route_in_time {seconds args} {
 proc repair_timing_in_place {args} {
   repair_timing {*}$args -skip_cell_moves
 }
+
+# Repair's cures of nets that switching neighbours may disturb (wires into
+# and over hardened blocks, resets), kept in the design from the step that
+# sets them. No limit of the stop asks for them.
+proc noise_settings {cures} {
+  set_signoff_parts -noise_cures $cures
+}
