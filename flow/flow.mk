@@ -3,7 +3,7 @@
 LAYOUT_THREADS ?= 8
 OPENROAD_EXE ?= openroad
 CORNERS := slow fast typical
-COMMON_FLOW := flow/common/setup.tcl
+COMMON_FLOW := flow/common/setup.tcl $(PNR_HOOKS)
 
 # Scripts of each stage, the first of them run
 stage_scripts_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl

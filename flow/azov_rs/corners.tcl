@@ -59,6 +59,7 @@ proc load_stage {name {tree_built 1}} {
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
+  set_wire_rc -signal {*}$::signal_wire_rc
 }
 
 proc save_stage {name} {

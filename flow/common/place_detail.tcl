@@ -10,6 +10,40 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
+# Scan enable tree
+# Its upper branches reach across the die, but scan enable is held by case
+# analysis in both modes, so repair sees no slew on them. Repair runs once
+# more with the constant lifted, and the buffers that it adds join the
+# tree, which stays dont-touch.
+proc scan_enable_tree {} {
+  set net [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]
+  set objects {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending branch]
+    lappend objects $branch
+    foreach iterm [$branch getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend objects $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $objects
+}
+foreach object [scan_enable_tree] {
+  $object setDoNotTouch 0
+}
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design -slew_margin $scan_enable_slew_margin
+foreach object [scan_enable_tree] {
+  $object setDoNotTouch 1
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts "place_detail: scan enable tree of [llength [scan_enable_tree]] nets and buffers"
+
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement

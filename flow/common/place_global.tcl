@@ -3,6 +3,9 @@
 source flow/common/setup.tcl
 load_stage 3_scan_swap
 set_layers
+if {[info exists noise_cures]} {
+  noise_settings $noise_cures
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -5,6 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 source flow/settings/$level.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)
 
 # technology and cells
@@ -63,6 +64,16 @@ proc load_stage {name} {
   read_db $build_dir/$name.odb
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
+  set_signal_wires
+}
+
+# Signal wire values for estimates, where a level gives its own in place of
+# the kit's single figure for every layer.
+proc set_signal_wires {} {
+  global signal_wire_rc
+  if {[info exists signal_wire_rc]} {
+    set_wire_rc -signal {*}$signal_wire_rc
+  }
 }
 
 proc save_stage {name} {

@@ -83,6 +83,15 @@ set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.25
 set place_density 0.50
+# Repair's noise cures buffered every net into or over the partitions for
+# sharper edges, which no limit asks for: 6,782 buffers at global route and
+# most of the 27,000 of placement (run rp1).
+set noise_cures 0
+# Signal wires are estimated from the layers that the top's long nets take
+# (scripts/long_net_layers.tcl on rel4's global route: 77% of their vertical
+# length on M7, 10% on M5 and 14% on M3, and M2, M4 and M6 about alike
+# horizontally) in place of the kit's 32 ohm/um for every layer (run rp1).
+set signal_wire_rc {-h_resistance 0.0258 -h_capacitance 0.183 -v_resistance 0.0164 -v_capacitance 0.150}
 # Setup repair aims 20 ps past zero, which the detours of the global route take back.
 set setup_margin 20.0
 
@@ -104,6 +113,9 @@ set scan_cluster_gap 20.0
 set scan_cluster_min 50
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx8_ASAP7_75t_R
+# Its upper branches are repaired for slew with this share of the limit in
+# hand, which the routes take back.
+set scan_enable_slew_margin 20
 set sync_first_stage_pattern {*stage1*}
 
 # clock tree

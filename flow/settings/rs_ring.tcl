@@ -92,6 +92,9 @@ set scan_cluster_gap 20.0
 set scan_cluster_min 50
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx8_ASAP7_75t_R
+# Its upper branches are repaired for slew with this share of the limit in
+# hand, which the routes take back.
+set scan_enable_slew_margin 20
 set sync_first_stage_pattern {*stage1*}
 
 # clock tree
