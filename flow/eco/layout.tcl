@@ -236,7 +236,8 @@ foreach net [$block getNets] {
 }
 
 # The scan input of the next link, found through the buffers that hold
-# repair put on shift paths. The chain ends at the buffer of its scan output.
+# repair put on shift paths and the inverter pairs that setup repair may put
+# behind a scan input port. The chain ends at the buffer of its scan output.
 proc next_link {net bit} {
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -247,7 +248,7 @@ proc next_link {net bit} {
       if {$pin eq "SI"} {
         return $iterm
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} {
           continue
