@@ -39,3 +39,9 @@ eco2b,ba7c8fb,azov_rs,ECO electrical frozen slack,8.4,0,,0,0,84886,three buffers
 rel2,4649e6b,both,make release,11.0,0,7.6,0,0,84886,release bars: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only (30 checks pass in the ECO: setup +8.4 hold +7.0; 144 of 200 instances); every own check passes on both revisions; make release wrongly printed PASS (mended after)
 rel3,7381210,both,make release (stopped),11.0,0,7.6,0,0,84886,new machine; rs_ring failed gatesim (model bound on INJ_COUNT one cycle off; mended in 3d4cfd2) and its pending outline goal; azov_rs failed levels only with rel2 figures; stopped during the ECO sign-off; lock N/A (no locked copy beside the clone)
 rel4,3d4cfd2,both,make release,11.0,0,7.6,0,0,84886,release 1.0: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only (ECO setup +8.4 hold +7.0; 144 of 200 instances); lock passes; own checks traces equivalence and views pass on both revisions; make release printed each verdict and FAIL; 8632 s
+rp1a,2f662e1,azov_rs,global route (stopped),-1.2,,,congestion,,,trial: placement keeps no repair; 21192 repeaters at placement; repair at global route added 8524 buffers and global route failed on congestion (GRT-0232)
+rp1b,2f662e1,azov_rs,global route,-52.2,-489,7.4,10 gcells,,,trial: signal wire values of the long nets' layers alone; 29026 repeaters at global route (noise cures added 11066)
+rp1c,2f662e1,azov_rs,routed,28.3,0,8.0,0,0,3583,trial: noise cures off and the long nets' wire values; 6097 repeaters at global route; 35507 placed cells; sign-off electrical failed on the scan enable tree (0.463 ns)
+rp1d,2f662e1,azov_rs,routed,52.9,0,3.4,0,0,3708,trial: noise cures off alone; 7697 repeaters at global route; 37246 placed cells
+rp1e,adc46e3,azov_rs,routed,43.8,0,7.4,0,0,3569,noise cures off; long nets' wire values; scan enable tree repaired; 6101 repeaters; 35324 placed cells; sign-off slack electrical clocks pass (setup +38.3 hold +5.9)
+int1,d67c8fc,azov_rs,routed and ECO,43.8,0,7.4,0,0,3569,rp1e's top with rel4's partition; ECO on it: 188 of 200 instances (173 added 12 removed 3 moved); ECO router setup +14.7 hold +7.4
