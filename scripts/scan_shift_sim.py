@@ -14,7 +14,7 @@ from four_state_sim import map_netlist, read_pending
 
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+)|(.)", re.S)
 SCAN_FLOP = re.compile(r"^SDF")
-PASSING = re.compile(r"^(BUF|HB|INV)")
+PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class Module:
@@ -211,7 +211,7 @@ def trace(level, levels, port_in, port_out, bit, limit):
                 elif PASSING.match(cell) and pin == "A":
                     output = level.pin_net.get((name, "Y"))
                     if output is not None and output not in reached:
-                        reached[output] = parity + cell.startswith("INV")
+                        reached[output] = parity + cell.startswith(("INV", "CKINV"))
                         queue.append(output)
         if len(ends) != 1:
             return flops, inversions, f"{len(ends)} scan loads behind {net}", passed

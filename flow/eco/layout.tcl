@@ -236,8 +236,9 @@ foreach net [$block getNets] {
 }
 
 # The scan input of the next link, found through the buffers that hold
-# repair put on shift paths and the inverter pairs that setup repair may put
-# behind a scan input port. The chain ends at the buffer of its scan output.
+# repair put on shift paths and the inverters, clock inverters among them,
+# that setup repair may put on them. The chain ends at the buffer of its scan
+# output.
 proc next_link {net bit} {
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -248,7 +249,7 @@ proc next_link {net bit} {
       if {$pin eq "SI"} {
         return $iterm
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} {
           continue
