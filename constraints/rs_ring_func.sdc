@@ -13,6 +13,14 @@ set fab [at_mean_arrival fab_clk]
 # delay is 1000 - 27 (setup uncertainty) - P. Clock skew between registers of
 # different levels (40) and clock-path OCV (26) belong to the top's share.
 
+# Minimum delays of the inputs that the top drives are derived from rel4's
+# routed top at the fast corner (scripts/input_hold_delays.tcl on the rel4
+# sign-off layouts). Each comment gives the earliest arrival after the copy's
+# mean, plus rel4's skew from the launching register, less the top's
+# repeaters and hold buffers on that path (a rebuilt top may drop them), 5%
+# OCV on the data and on the clock below the band centre, and the 40 ps
+# window between partitions.
+
 # Ring ports
 # Outside the top 500, top port buffer about 45, side-channel wire 5, skew 40,
 # clock OCV 26: 616, which leaves P = 357 for the eject decision ahead of the
@@ -36,9 +44,9 @@ set_output_delay {*}$fab -min 0 $offer_out
 set flit_in [get_ports {lc_data_in* lc_req_in*}]
 set select_in [get_ports {lc_*_take* lc_*_grant}]
 set_input_delay {*}$fab -max 823 $flit_in
-set_input_delay {*}$fab -min 0 $flit_in
+set_input_delay {*}$fab -min 5 $flit_in    ;# injection head: 73.4 + 14.0 - 35.2 - 7.0 - 40 = 5.2
 set_input_delay {*}$fab -max 663 $select_in
-set_input_delay {*}$fab -min 0 $select_in
+set_input_delay {*}$fab -min 7 $select_in  ;# injection head: 83.6 + 23.3 - 52.5 - 6.9 - 40 = 7.5
 
 # Ejection queues to the merge
 # Heads, valids, counts and occupancies leave from flops at the band side,
@@ -52,7 +60,7 @@ set_output_delay {*}$fab -min 0 $queue_out
 # round-robin pick 100, wire back 90, skew 40, clock OCV 26: 496, P = 477.
 set pop_in [get_ports {ej_data_pop ej_req_pop}]
 set_input_delay {*}$fab -max 496 $pop_in
-set_input_delay {*}$fab -min 0 $pop_in
+set_input_delay {*}$fab -min 18 $pop_in    ;# merge pointer: 80.2 + 21.6 - 35.7 - 7.6 - 40 = 18.6
 
 # Error pulses to the register file
 # They leave from flops like the queue outputs, P = 150: 823. The top keeps
@@ -64,10 +72,12 @@ set_output_delay {*}$fab -min 0 $status_out
 
 # Configuration and reset from the top
 # Taken as launched by a top flop: clock-to-output 80, wire across the band
-# 150, skew and clock OCV 66: 296, P = 677. The straps behind cfg_* are static.
+# 150, skew and clock OCV 66: 296, P = 677. The straps behind cfg_* are
+# static and cfg_lane is tied, so no clock of the top launches them.
 set top_in [get_ports {cfg_* fab_rst_n}]
 set_input_delay {*}$fab -max 296 $top_in
-set_input_delay {*}$fab -min 0 $top_in
+set_input_delay {*}$fab -min 0 [get_ports cfg_*]
+set_input_delay {*}$fab -min 10 [get_ports fab_rst_n]  ;# synchronizer: 144.9 + 24.4 - 112.1 - 7.1 - 40 = 10.2
 
 # Scan ports
 # They stand with the ring ports in functional mode: 616, P = 357.

@@ -52,6 +52,35 @@ check-flat-timing: $(call check_netlist,$(PARTITION)) $(call check_netlist,azov_
 		|| { grep -E "^(PASS|FAIL|STALE|OPEN)  |^Error|^flat_timing:" $(FLAT_DIR)/flat_timing.log; exit 1; }
 	@grep -E "^(PASS|FAIL|STALE|OPEN)  |^flat_timing:" $(FLAT_DIR)/flat_timing.log
 
+# Input hold delays
+# The earliest arrivals of the routed top at the partition's inputs, fast
+# corner, with the allowances that give the partition's minimum input delays
+# (input-hold-delays), and the top's hold at those pins against the
+# partition's fast view (input-hold-view). INPUT_HOLD_SOURCE names the
+# sign-off folder of another build, such as a release's.
+INPUT_HOLD_DIR := $(CHECKS)/input_hold
+INPUT_HOLD_SOURCE ?= $(BUILD)/signoff
+input_hold_env = PLATFORM_DIR=$(PLATFORM_DIR) INPUT_HOLD_BLOCKS="$(PARTITION_COPIES)" \
+	INPUT_HOLD_TOP_NETLIST=$(INPUT_HOLD_SOURCE)/azov_rs/layout/final.v \
+	INPUT_HOLD_TOP_SPEF=$(INPUT_HOLD_SOURCE)/azov_rs/parasitics/FF.spef \
+	INPUT_HOLD_TOP_TIMING=$(INPUT_HOLD_SOURCE)/azov_rs/timing
+
+.PHONY: input-hold-delays input-hold-view
+input-hold-delays:
+	@mkdir -p $(INPUT_HOLD_DIR)
+	@$(input_hold_env) INPUT_HOLD_BLOCK_NETLIST=$(INPUT_HOLD_SOURCE)/$(PARTITION)/layout/final.v \
+		INPUT_HOLD_BLOCK_SPEF=$(INPUT_HOLD_SOURCE)/$(PARTITION)/parasitics/FF.spef \
+		INPUT_HOLD_REPORT=$(INPUT_HOLD_DIR)/delays.rpt $(PNR_CMD) scripts/input_hold_delays.tcl \
+		> $(INPUT_HOLD_DIR)/delays.log 2>&1 || { tail -n 5 $(INPUT_HOLD_DIR)/delays.log; exit 1; }
+	@cat $(INPUT_HOLD_DIR)/delays.rpt
+
+input-hold-view: $(VIEWS)/rs_ring_fast.lib
+	@mkdir -p $(INPUT_HOLD_DIR)
+	@$(input_hold_env) INPUT_HOLD_VIEW=$< INPUT_HOLD_REPORT=$(INPUT_HOLD_DIR)/view.rpt \
+		$(PNR_CMD) scripts/input_hold_delays.tcl > $(INPUT_HOLD_DIR)/view.log 2>&1 \
+		|| { tail -n 5 $(INPUT_HOLD_DIR)/view.log; exit 1; }
+	@cat $(INPUT_HOLD_DIR)/view.rpt
+
 # Four-state simulation
 # The stop from an unknown start, on its RTL and on both synthesized
 # netlists with the kit's cell models, and once more with an unknown forced

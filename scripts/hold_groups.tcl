@@ -63,7 +63,10 @@ proc port_group {name} {
   set name [plain_name $name]
   foreach {pattern group} {
     {^(rw|re)[0-9]*_(in|out)_} ring
+    {^lc_(data|req)_in} {lane-change flit}
+    {^lc_[a-z]+_(take|take_dir|grant)$} {lane-change select}
     {^lc_} {lane change}
+    {^ej_[a-z]+_pop$} pop
     {^(ej_|tile_)} {tile link}
     {^fill_} {fill bus}
     {^reg_} {register port}
@@ -137,17 +140,19 @@ proc fanout_groups {nets} {
   return $found
 }
 
-# Whether the nearest startpoints behind a net include an input port
-proc from_port {net} {
+# Input ports among the nearest startpoints behind a net, none where a
+# register or block comes first
+proc ports_behind {net} {
   set seen {}
   set nets [list $net]
   for {set depth 0} {$depth < $::max_depth && [llength $nets] > 0} {incr depth} {
     set next {}
     set starts 0
+    set ports {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
-          return 1
+          lappend ports [$bterm getName]
         }
       }
       foreach iterm [$net getITerms] {
@@ -170,12 +175,15 @@ proc from_port {net} {
         }
       }
     }
+    if {[llength $ports] > 0} {
+      return $ports
+    }
     if {$starts > 0} {
-      return 0
+      return {}
     }
     set nets $next
   }
-  return 0
+  return {}
 }
 
 # A chain starts at a hold buffer that no hold buffer drives and takes every
@@ -218,6 +226,7 @@ if {$probe} {
 }
 
 set groups {}
+set inputs {}
 set counted 0
 set chains 0
 set mixed 0
@@ -248,7 +257,20 @@ foreach inst $hold_buffers {
   if {[dict size $found] > 1} {
     incr mixed
   }
-  set ported [expr {$net ne "NULL" && [from_port $net]}]
+  set ports [expr {$net ne "NULL" ? [ports_behind $net] : {}}]
+  set ported [expr {[llength $ports] > 0}]
+  # A chain behind ports of several groups counts for the group with the most.
+  if {$ported} {
+    set port_groups {}
+    foreach port $ports {
+      dict incr port_groups [port_group $port]
+    }
+    set port_group [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_groups] 0]
+    dict update inputs $port_group entry {
+      dict incr entry buffers [llength $buffers]
+      dict incr entry chains
+    }
+  }
   dict update groups $best entry {
     dict incr entry buffers [llength $buffers]
     dict incr entry chains
@@ -283,6 +305,13 @@ dict for {kind rows} $kinds {
   puts $report [format "%-14s %-44s %8d" $kind "(all)" $total]
 }
 puts $report [format "%-14s %-44s %8d %7d" total "" $counted $chains]
+if {[dict size $inputs] > 0} {
+  puts $report ""
+  puts $report [format "%-30s %8s %7s" "chains from input ports" buffers chains]
+  dict for {name entry} [lsort -stride 2 $inputs] {
+    puts $report [format "%-30s %8d %7d" $name [dict get $entry buffers] [dict get $entry chains]]
+  }
+}
 if {$mixed > 0} {
   puts $report "note: $mixed chains reach endpoints of several groups at the same depth, and count for the one with the most pins"
 }
