@@ -206,6 +206,43 @@ The resets and straps are bounded inside the stop to 1 ns from their pins to
 their first registers, but the chip owes them no timing beyond what Resets
 and Straps say.
 
+Hold at the inputs costs buffers inside the stop, because every input is
+taken to change as early as the mean clock arrival itself. The table counts
+the hold buffers that stand behind the stop's own inputs in the release
+run ``rel5`` (``make hold-groups``), the partition's counted once for each
+of its four copies, and the minimum input delay that the chip would have to
+guarantee for most of them to go. A ``BUFx2_ASAP7_75t_R`` holds a bit about
+15 ps at the fast corner, so a chain's length gives the delay it stands for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - hold buffers (chains)
+     - buffers a chain
+     - guaranteed minimum that would remove most of them
+   * - ``fill_n_*``
+     - 1,859 (550)
+     - 3.4
+     - 50 ps
+   * - ``rw<lane>_in_*``, ``re<lane>_in_*``
+     - 1,871 (1,419): 183 in the top, 422 in each partition
+     - 1.3
+     - 20 ps
+   * - ``tile_*`` inputs
+     - 296 (148)
+     - 2.0
+     - 30 ps
+   * - ``scan_in``
+     - 117 (57)
+     - 2.1
+     - 30 ps
+
+Inside the stop the partition's lane-change, pop and reset inputs are
+driven by registers of the top, and the partition takes the minimum delays
+that the top guarantees there (5 to 18 ps, derived in its constraints), so
+only the ports above keep 0 ps.
+
 Clocks
 ------
 
