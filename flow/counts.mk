@@ -10,7 +10,7 @@ count_dir = $(BUILD)/$(1)/reports/counts
 define count_rules
 .PHONY: hold-groups-$(1) cell-classes-$(1)
 hold-groups-$(1): private THREADS = $(LAYOUT_THREADS)
-hold-groups-$(1): $(BUILD)/$(1)/final.odb scripts/hold_groups.tcl
+hold-groups-$(1): $(BUILD)/$(1)/final.odb scripts/hold_groups.tcl scripts/net_procs.tcl
 	@mkdir -p $(call count_dir,$(1))
 	@HOLD_DB=$$< HOLD_PARTITION=$(COUNT_PARTITION_$(1)) HOLD_PROBE=1 HOLD_REPORT=$(call count_dir,$(1))/hold_groups_probe.rpt \
 		$$(PNR_CMD) scripts/hold_groups.tcl > $(call count_dir,$(1))/hold_groups_probe.log 2>&1 || true
@@ -86,7 +86,7 @@ REPEATER_STAGE ?= final
 define repeater_rules
 .PHONY: repeater-classes-$(1)
 repeater-classes-$(1): private THREADS = $(LAYOUT_THREADS)
-repeater-classes-$(1): $(BUILD)/$(1)/$(REPEATER_STAGE).odb scripts/repeater_classes.tcl
+repeater-classes-$(1): $(BUILD)/$(1)/$(REPEATER_STAGE).odb scripts/repeater_classes.tcl scripts/net_procs.tcl
 	@mkdir -p $(call count_dir,$(1))
 	@REPEATER_DB=$$< REPEATER_PARTITION=$(COUNT_PARTITION_$(1)) REPEATER_PROBE=1 \
 		REPEATER_REPORT=$(call count_dir,$(1))/repeaters_probe.rpt \

@@ -6,6 +6,7 @@ set partition_master [expr {[info exists ::env(HOLD_PARTITION)] ? $::env(HOLD_PA
 set probe [expr {[info exists ::env(HOLD_PROBE)] && $::env(HOLD_PROBE)}]
 set max_depth 12
 
+source scripts/net_procs.tcl
 read_db $database
 set block [ord::get_db_block]
 
@@ -15,24 +16,6 @@ proc is_hold_buffer {inst} {
   regexp {^hold[0-9]+$} [$inst getName]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -40,23 +23,6 @@ proc driver {net} {
     }
   }
   return NULL
-}
-
-proc plain_name {name} {
-  string map {\\ {}} $name
-}
-
-# Unit of a cell: its path down to the first module instance (u_*), with
-# generate indices folded
-proc unit_of {name} {
-  set kept {}
-  foreach part [split [plain_name $name] .] {
-    lappend kept [regsub -all {\[[0-9]+\]} $part {[*]}]
-    if {[string match u_* $part]} {
-      return [join $kept .]
-    }
-  }
-  return "(top level)"
 }
 
 proc port_group {name} {

@@ -7,9 +7,9 @@ set partition_master [expr {[info exists ::env(REPEATER_PARTITION)] ? $::env(REP
 set probe [expr {[info exists ::env(REPEATER_PROBE)] && $::env(REPEATER_PROBE)}]
 set max_depth 40
 
+source scripts/net_procs.tcl
 read_db $database
 set block [ord::get_db_block]
-set dbu_per_um [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # Repair names each buffer after the rule that put it in: rebuffer for
 # timing, load_slew for slew and capacitance, max_length for wire length,
@@ -24,10 +24,6 @@ set rule_names {
   {^scan_enable_tree_} {scan enable tree}
 }
 
-proc plain_name {name} {
-  string map {\\ {}} $name
-}
-
 proc rule_of {inst} {
   set name [plain_name [$inst getName]]
   foreach {pattern rule} $::rule_names {
@@ -36,24 +32,6 @@ proc rule_of {inst} {
     }
   }
   return ""
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
 }
 
 # Port and pin groups, by prefix
@@ -81,16 +59,6 @@ proc pin_group {name} {
 }
 
 # Unit of a cell: its path down to the first module instance (u_*)
-proc unit_of {name} {
-  set kept {}
-  foreach part [split [plain_name $name] .] {
-    lappend kept [regsub -all {\[[0-9]+\]} $part {[*]}]
-    if {[string match u_* $part]} {
-      return [join $kept .]
-    }
-  }
-  return "(top level)"
-}
 
 # Ends of a net beyond repeaters and port buffers: the first driver and
 # the loads, each as a partition pin, a port or a unit's cell.
