@@ -263,6 +263,18 @@ Results).
      - None yet. Latching the lane whose slot freed last would close this
        case, but that changes the ECO's rule.
      - a bench experiment on the ECO revision (open)
+   * - I5
+     - The partition's minimum input delays at the lane-change, pop and
+       reset inputs (5 to 18 ps) hold only while the top's launching
+       registers stand within 40 ps of the partitions' registers at the
+       fast corner. The plan bounds the top against the partitions only at
+       100 ps, so a top whose tree put those registers 60 ps early would
+       miss hold inside the partition, where neither level's own timing
+       sees it.
+     - medium
+     - The derivation takes the whole 40 ps window and no credit for the
+       top's repeaters and hold buffers (run ``rp2``).
+     - flat timing of both levels at every corner in each release run
 
 
 The reviewers also worked through these and found them sound: the 800 ring
@@ -272,7 +284,7 @@ channels, the ring, tile, fill and register port budgets, the scan domains and
 chain lengths, the size of the ECO and the count of 35 SRAMs. The RTL has
 since grown past the flop estimate, which row I2 settles.
 
-Rows I1 to I4 were found by implementation runs, not by a review round, and
+Rows I1 to I5 were found by implementation runs, not by a review round, and
 the changes they made have had no review round of their own.
 
 Partition floorplan, second round
