@@ -234,10 +234,11 @@ signoff:
 # start once the partition's report exists, because each top's levels check
 # reads it, and the machine's lock lets them run one after the other, since
 # two at once ran out of memory. The ECO revision takes the base partition.
-# The release's runs renew the figures of runs/signoff.csv, which the record
-# check compares later runs with, so the file is committed from the release.
+# The record check compares each run with runs/signoff.csv, and the sign-off
+# command takes no --record in a release run (SIGNOFF ERROR), so the figures
+# are recorded beforehand on a build of the same commit and settings.
 RELEASE_FAILED := $(CHECKS)/release_failed.txt
-RELEASE_SIGNOFF_ARGS ?= --record
+RELEASE_SIGNOFF_ARGS ?=
 release_signoff = flock $(LEVEL_SIGNOFF_LOCK) -c 'signoff run $(2) --release $(RELEASE_SIGNOFF_ARGS) -j $(LEVEL_SIGNOFF_JOBS) --out $(3) \
 	> $(CHECKS)/release_$(1).log 2>&1' || true; verdict=$$(tail -n 1 $(CHECKS)/release_$(1).log); echo "$$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "release sign-off of $(1)" >> $(RELEASE_FAILED);; esac
