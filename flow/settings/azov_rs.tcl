@@ -17,6 +17,10 @@ foreach c {slow fast typical} {
 # their buffers.
 set aspect 1.5
 set side_channel 12.0
+# Cell density cap of global placement in the four corners of the north and
+# south strips, where the top of run int1 dropped 2.55% on VSS.
+set strip_corner_width 40.0
+set strip_corner_density 35
 set band_height 112.62
 set min_strip 12.0
 set inner_channel 6.48
