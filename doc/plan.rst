@@ -229,20 +229,20 @@ Size
        decoders, output and eject muxes, queue control
      - 20,000
      - 14,079
-     - 21,588 (``route5``)
+     - 21,327 (``rel5``)
      - 7 (64x64)
    * - ``azov_rs``
      - port buffers, fill-bus and queue registers, crossbar at
        ``LC_PATHS`` = 4, arbiter, steering, merge, register file
      - 17,000
      - 19,247
-     - 60,870 (``hold2``)
+     - 35,883 (``rel5``)
      - 7 (128x64)
    * - stop
      - four partitions and the top
      - 97,000
      - 75,563
-     - 147,222
+     - 121,191
      - 35
 
 ``LC_PATHS`` may be 2, 3 or 4. The first synthesis counts cells at 4, and we
@@ -257,67 +257,70 @@ crossbar. No setting comes near 97,000, so ``LC_PATHS`` stays at 4, the
 fastest. The partition's cells took about 1,690 um2, half of the estimate
 below, which is why its utilization ends below target (section Floorplan).
 
-As placed, the stop holds 147,222 cells, 52% above the estimate, and that is
-its corrected size. Of these, 60,477 carry the function (synthesized, rebuilt
-by repair or tied), and layout adds the other 86,745 as repeaters, port and
-hold buffers, the clock tree, taps and end caps. The table counts every
-placed standard cell of the final databases, fillers left out, with the
-partition counted once for each copy. The classes are those of
-``make cell-classes``, which names each cell after the step that made it:
+As placed in release 1.1 (run ``rel5``), the stop holds 121,191 cells, 25%
+above the estimate, and that is its corrected size. Of these, 59,109 carry
+the function (synthesized, rebuilt by repair or tied), and layout adds the
+other 62,082 as repeaters, port and hold buffers, the clock tree, taps and
+end caps. The table counts every placed standard cell of the final
+databases, fillers left out, with the partition counted once for each copy.
+The classes are those of ``make cell-classes``, which names each cell after
+the step that made it:
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - ``rs_ring`` (``route5``)
-     - ``azov_rs`` (``hold2``)
+     - ``rs_ring``
+     - ``azov_rs``
      - stop
    * - synthesized function
-     - 10,600
-     - 10,324
-     - 52,724
+     - 10,929
+     - 9,571
+     - 53,287
    * - logic rebuilt by repair
-     - 1,174
-     - 561
-     - 5,257
+     - 803
+     - 114
+     - 3,326
    * - tie cells
      - 498
      - 504
      - 2,496
    * - port buffers
-     - 2,475
-     - 7,052
-     - 16,952
+     - 2,603
+     - 7,849
+     - 18,261
    * - repeaters
-     - 2,445
-     - 31,604
-     - 41,384
+     - 2,386
+     - 5,445
+     - 14,989
    * - hold buffers
-     - 2,047
-     - 2,568
-     - 10,756
+     - 1,759
+     - 4,216
+     - 11,252
    * - clock tree
      - 73
-     - 243
-     - 535
+     - 170
+     - 462
    * - taps and end caps
      - 2,276
      - 8,014
      - 17,118
    * - placed cells
-     - 21,588
-     - 60,870
-     - 147,222
+     - 21,327
+     - 35,883
+     - 121,191
    * - fillers
-     - 200,077
-     - 989,841
-     - 1,790,149
+     - 199,502
+     - 1,077,073
+     - 1,875,081
 
-Without taps and end caps the stop holds 130,104 cells. The top's repeaters
-are its largest class, most of them from design repair at placement, and the
-hold buffers of both levels sit mostly behind input ports (the ring and flit
-inputs of the partition, the fill bus of the top). The run record "Hold
-buffers and placed cells" gives the hold buffers by endpoint.
+Without taps and end caps the stop holds 104,073 cells. Release 1.0 placed
+147,222, of which 31,231 were repeaters at the top. Most of those came from
+repair's cures for nets over the partitions, which no limit asks for, and
+the flow now leaves them out (run record ``rp1``). The hold buffers of both
+levels sit mostly behind input ports whose minimum delay is 0 ps (the ring
+inputs of the partition, the fill bus and tile port of the top). The
+integration notes give what a guaranteed minimum would save there.
 
 SLVT cells may make up at most 28% of the cells of the stop, which is its
 leakage budget. The partitions start without them.

@@ -24,8 +24,10 @@ The partition ended ``SIGNOFF OPEN`` on its pending outline goal, as in
    SIGNOFF FAIL azov_rs (not signed off): 27 passed; failed: ir, record; open: levels; not applicable: frozen, antenna, rebuilt, faults
 
 Every other check of the top passed, with setup +38.3 ps and hold +5.9 ps.
-The record figures moved because the layout changed, and the release's
-figures were recorded before its run (``rel5``). Every own check passed:
+The record figures moved because the layout changed. The sign-off command
+takes no ``--record`` in a release run, and a partial run of the top counts
+the partitions' power only where a whole run has judged their GDS, so the
+record is renewed from the release run's build once it is done (``rel5``). Every own check passed:
 flat timing in both modes at every corner (setup +38.2 ps, hold +5.0 ps at
 ``u_fill_north.held[23]``), the fabric skew (31.6 ps across the levels and
 17.4 ps between the partitions, fast corner), the four-state runs, scan shift
