@@ -44,4 +44,10 @@ rp1b,2f662e1,azov_rs,global route,-52.2,-489,7.4,10 gcells,,,trial: signal wire 
 rp1c,2f662e1,azov_rs,routed,28.3,0,8.0,0,0,3583,trial: noise cures off and the long nets' wire values; 6097 repeaters at global route; 35507 placed cells; sign-off electrical failed on the scan enable tree (0.463 ns)
 rp1d,2f662e1,azov_rs,routed,52.9,0,3.4,0,0,3708,trial: noise cures off alone; 7697 repeaters at global route; 37246 placed cells
 rp1e,adc46e3,azov_rs,routed,43.8,0,7.4,0,0,3569,noise cures off; long nets' wire values; scan enable tree repaired; 6101 repeaters; 35324 placed cells; sign-off slack electrical clocks pass (setup +38.3 hold +5.9)
-int1,d67c8fc,azov_rs,routed and ECO,43.8,0,7.4,0,0,3569,rp1e's top with rel4's partition; ECO on it: 188 of 200 instances (173 added 12 removed 3 moved); ECO router setup +14.7 hold +7.4
+int1-eco,d67c8fc,azov_rs,routed and ECO,43.8,0,7.4,0,0,3569,rp1e's top with rel4's partition; ECO on it: 188 of 200 instances (173 added 12 removed 3 moved); ECO router setup +14.7 hold +7.4
+rp2a,2f662e1,rs_ring,clock tree (trials),,,,,,,register-file clock gates: the top's recipe 478 file hold buffers at the tree stage; SLVT gates 466; second-level nets spread registers 26 ps; rel4 flow 494
+rp2b,2f662e1,rs_ring,routed,,,,0,0,,SLVT clock gates: file hold buffers 568 to 535 but flops 1479 to 1630 (2165 in all) after a tree detour; dropped
+rp2c,d7bb771,rs_ring,routed,5.5,0,2.3,0,0,2818,minimum input delays 5 7 18 10 ps on flits selects pops reset; hold buffers 2047 to 1759; sign-off slack clocks electrical sdc pass; lane-change receive path +6.5 ps
+int1,390eb9a,both,make signoff,38.3,0,5.9,0,0,3335,rp1e top with rel4 partition: rs_ring OPEN (goals); azov_rs FAIL ir (VSS 2.549% at the north strip corner) and record (figures moved); own checks and traces pass; last line names failed and open
+int2,ec2fff2,both,routed and ECO,45.1,0,1.9,0,0,3617,new partition and top; top sign-off slack electrical clocks pass; partial drop run VSS 2.467% at the north-east strip corner; ECO 176 of 200
+int3,cff5f9a,both,routed and ECO,41.9,0,5.1,0,0,3611,slacks by the router; strip corners capped at 35% density in global placement; 202 fill-bus registers in the north strip in place of 397; partial drop run VDD 1.815% VSS 1.601%; ECO 174 of 200
