@@ -443,6 +443,11 @@ global_route -start_incremental
 # Sizing may spend area freely on the few paths that the patch made late.
 set eco_area_per_period 30
 repair_settings $eco_area_per_period
+
+# A base net that the patch gives new loads far from its driver can break
+# the slew limit, and sizing for setup does not see it: the net feeding the
+# twelve new grant terms did (0.52 ns at the slow corner, run rel5).
+repair_design
 repair_timing_in_place -setup -setup_margin $eco_patch_setup_margin -skip_buffering -skip_gate_cloning
 
 # Paths still late take the SLVT twins of their cells, which share the
