@@ -222,20 +222,20 @@ guarantee for most of them to go. A ``BUFx2_ASAP7_75t_R`` holds a bit about
      - buffers a chain
      - guaranteed minimum that would remove most of them
    * - ``fill_n_*``
-     - 1,859 (550)
-     - 3.4
+     - 1,806 (552)
+     - 3.3
      - 50 ps
    * - ``rw<lane>_in_*``, ``re<lane>_in_*``
-     - 1,871 (1,419): 183 in the top, 422 in each partition
+     - 2,233 (1,753): 545 in the top, 422 in each partition
      - 1.3
      - 20 ps
    * - ``tile_*`` inputs
-     - 296 (148)
-     - 2.0
-     - 30 ps
+     - 925 (216)
+     - 4.3
+     - 65 ps
    * - ``scan_in``
-     - 117 (57)
-     - 2.1
+     - 120 (60)
+     - 2.0
      - 30 ps
 
 Inside the stop the partition's lane-change, pop and reset inputs are

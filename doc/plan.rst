@@ -315,7 +315,7 @@ the step that made it:
      - 1,875,081
 
 Without taps and end caps the stop holds 104,073 cells. Release 1.0 placed
-147,222, of which 31,231 were repeaters at the top. Most of those came from
+147,298 (run ``rel4``), of which 31,231 were repeaters at the top. Most of those came from
 repair's cures for nets over the partitions, which no limit asks for, and
 the flow now leaves them out (run record ``rp1``). The hold buffers of both
 levels sit mostly behind input ports whose minimum delay is 0 ps (the ring
