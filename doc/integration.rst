@@ -20,8 +20,11 @@ and one for the partition (``rs_ring``), and checks them. The ECO
 revision's come from ``make views REVISION=eco
 TOP_DB=build/eco/azov_rs/final.odb``, and ``make release`` writes both. It
 takes the same partition, since the ECO leaves the partitions untouched.
-The views of release 1.0 are those of run ``rel4`` (commit 3d4cfd2), whose
-view check passed for both levels of both revisions.
+The views of release 1.1 are those of run ``rel5`` (commit b9ea88d), whose
+view check passed for both levels of both revisions. The ECO revision's
+views of that run predate the mend of its one slew miss (commit 4fe14b6),
+so they are written again from the mended layout with ``make views
+REVISION=eco``.
 
 .. list-table::
    :header-rows: 1
@@ -440,19 +443,19 @@ two shares add, because a partition's straps hang off the top's mesh.
    * - partition
      - 0.5%
      - 0.35%
-     - 0.46%
-     - ``route5``, ``rel4``
+     - 0.48%
+     - ``rel5``
    * - top
      - 2.5%
-     - 1.85%
-     - 1.77%
-     - ``rel4``, both revisions
+     - 1.82%
+     - 1.62%
+     - ``rel5``, both revisions
 
 Both levels are within their shares. In the earlier runs ``be8`` and
 ``be9``, before the top's supply grid was rebuilt (``runs/azov_rs_supply.rst``),
-the top read 3.8% and 6.0%. The stop draws 225 mW in
-the sustained workload at the typical corner, of which each partition draws
-39 mW.
+the top read 3.8% and 6.0%. The stop draws 216 mW in
+the sustained workload at the typical corner (226 mW in release 1.0), of
+which each partition draws 39 mW.
 
 Timing model
 ------------
