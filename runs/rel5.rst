@@ -51,8 +51,8 @@ resized 2 cells, 176 of the 200 instances, the frozen except list unchanged,
 and ``signoff run signoff/azov_rs_eco.toml --only
 electrical,slack,frozen,equiv,rtl,routing`` passed every one of them, and a
 second run passed lvs on its GDS (the first had read a GDS that make had
-not rebuilt after the DEF). Its drc check ran out of disk once and had not
-ended when this record was written, so drc of the mended ECO is unchecked. ``make equiv-eco-final`` proved the mended
+not rebuilt after the DEF). Its drc check ran out of disk once, and a third
+run passed it (``--only drc``). ``make equiv-eco-final`` proved the mended
 netlist equal to the patched RTL. The mended ECO has had no release run of
 its own.
 
@@ -383,6 +383,6 @@ Not checked
 -----------
 
 The mended ECO revision has no whole sign-off run (its partial run is
-above), and its drc is unchecked. The top's views were not compared with the partition's views of
+above). The top's views were not compared with the partition's views of
 ``rel4``. Power and drop rest on the register files' typical-only views and
 the fixed 2 and 3 mW of each, so they are estimates.
