@@ -52,3 +52,4 @@ int1,390eb9a,both,make signoff,38.3,0,5.9,0,0,3335,rp1e top with rel4 partition:
 int2,ec2fff2,both,routed and ECO,45.1,0,1.9,0,0,3617,new partition and top; top sign-off slack electrical clocks pass; partial drop run VSS 2.467% at the north-east strip corner; ECO 176 of 200
 int3,cff5f9a,both,routed and ECO,41.9,0,5.1,0,0,3611,slacks by the router; strip corners capped at 35% density in global placement; 202 fill-bus registers in the north strip in place of 397; partial drop run VDD 1.815% VSS 1.601%; ECO 174 of 200
 rel5,b9ea88d,both,make release,38.2,0,11.1,0,0,14881,release 1.1: rs_ring fails its pending outline goal only; azov_rs fails levels and record (figures moved; record renewed after); azov_rs_eco fails electrical (one net 0.52 ns; mended in 4fe14b6) levels and record; ECO setup +11.0 hold +10.9 174 of 200; lock own checks traces equivalence views pass; 7573 s at 4 layout threads
+rel6,564156f,both,make release,38.2,0,11.1,0,0,14881,release 1.1 with the ECO mend: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only; record and ECO electrical pass; base layouts equal rel5; ECO setup +11.0 hold +10.9 176 of 200; lock own checks traces equivalence views pass; 6909 s at 4 layout threads
