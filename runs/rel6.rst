@@ -156,7 +156,10 @@ revision's were renewed from this run's build, so that its record is the
 mended layout's: ``signoff run signoff/azov_rs_eco.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions --record``
 in this run's checkout, after the run (the sign-off command refuses
-``--record`` in a release run).
+``--record`` in a release run). It passed its 8 checks (``SIGNOFF
+PARTIAL``, 15 figures written) and moved three figures: cell area 3,393.71
+to 3,393.86 um2, setup slack 11.010 to 11.008 ps, hold slack 10.892 to
+10.894 ps.
 
 Not checked
 -----------
