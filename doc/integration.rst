@@ -20,11 +20,9 @@ and one for the partition (``rs_ring``), and checks them. The ECO
 revision's come from ``make views REVISION=eco
 TOP_DB=build/eco/azov_rs/final.odb``, and ``make release`` writes both. It
 takes the same partition, since the ECO leaves the partitions untouched.
-The views of release 1.1 are those of run ``rel5`` (commit b9ea88d), whose
-view check passed for both levels of both revisions. The ECO revision's
-views of that run predate the mend of its one slew miss (commit 4fe14b6),
-so they are written again from the mended layout with ``make views
-REVISION=eco``.
+The views of release 1.1 are those of run ``rel6`` (commit 564156f), whose
+view check passed for both levels of both revisions, the ECO revision's
+from the layout with design repair after the patch (commit 4fe14b6).
 
 .. list-table::
    :header-rows: 1
@@ -444,12 +442,12 @@ two shares add, because a partition's straps hang off the top's mesh.
      - 0.5%
      - 0.35%
      - 0.48%
-     - ``rel5``
+     - ``rel5``, ``rel6``
    * - top
      - 2.5%
      - 1.82%
      - 1.62%
-     - ``rel5``, both revisions
+     - ``rel5``, ``rel6``, both revisions
 
 Both levels are within their shares. In the earlier runs ``be8`` and
 ``be9``, before the top's supply grid was rebuilt (``runs/azov_rs_supply.rst``),

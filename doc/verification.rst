@@ -769,7 +769,7 @@ own limit.
 Last results
 ~~~~~~~~~~~~
 
-The last run was the release run ``rel2`` (commit 4649e6b, ``make
+The last run was the release run ``rel6`` (commit 564156f, ``make
 release`` from a clean checkout), on the netlists, DEFs and parasitics that
 its sign-off runs wrote. Every own check passed on both revisions, and each
 probe was seen to fail. Flat timing's worst slacks in ps are below, where
@@ -785,40 +785,41 @@ probe was seen to fail. Flat timing's worst slacks in ps are below, where
      - typical
    * - func
      - setup
-     - 8.9
-     - 200.7
-     - 132.8
+     - 38.5
+     - 210.1
+     - 159.9
    * - func
      - hold
-     - 16.8
-     - 7.7
-     - 12.1
+     - 18.5
+     - 7.5
+     - 12.0
    * - func
      - setup between partitions
-     - 20.7
-     - 444.8
-     - 292.4
+     - 101.2
+     - 479.9
+     - 352.3
    * - func
      - hold between partitions
-     - 172.9
-     - 84.3
-     - 115.7
+     - 140.0
+     - 70.1
+     - 96.2
    * - shift
      - setup
-     - 117.4
-     - 548.8
-     - 396.3
+     - 216.0
+     - 587.7
+     - 463.3
    * - shift
      - hold
-     - 16.8
-     - 7.4
-     - 11.0
+     - 18.5
+     - 7.5
+     - 12.0
 
-The worst setup in functional mode is the fill bus's scan output
-``scan_out[63]``, a path of the top alone. The ECO revision reads the same
-worst setup and +4.7 ps hold (shift mode, fast), and its lane changes
-between partitions lose 9.5 ps to the refusal, at +11.2 ps at slow. The
-probe's slowed ``u_ring0`` read -276.4 ps at slow.
+The worst setup in functional mode is ``u_ring3/u_req_queue.claimed[5]``,
+and the worst hold the scan input of ``u_ring1/u_data_east.slot[23]`` at
+the fast corner. The ECO revision reads +11.3 ps setup at slow on the same
+register, the same worst hold, and its worst lane change between
+partitions +43.4 ps at slow against the base's +101.2. The probe's slowed partition read
+-275.4 ps at slow.
 
 .. list-table::
    :header-rows: 1
@@ -826,13 +827,16 @@ probe's slowed ``u_ring0`` read -276.4 ps at slow.
    * - check
      - result
    * - fabric skew
-     - 32.4 ps at slow, 40.3 ps at fast, 36.4 ps at typical over 15,952
-       registers, and 18.2 to 19.1 ps between the partitions
+     - 25.2 ps at slow, 33.8 ps at fast, 28.7 ps at typical over 15,936
+       registers, and 17.9 to 19.9 ps between the partitions; the ECO
+       revision 64.7, 53.2 and 55.4 ps over 15,952
    * - four-state
      - no unknown control output in 510 cycles, on the RTL and on both
        synthesized netlists, and on the patched RTL and the ECO's netlist
    * - scan shift
-     - the stop's 72 chains hold all 17,020 scan flops of the ECO revision,
-       40 to 250 a chain, every one shifting intact after its traced length
+     - the stop's 72 chains hold all 17,020 scan flops of the ECO revision
+       (17,004 of the base), 40 to 250 a chain, every one shifting intact
+       after its traced length
    * - SLVT share
-     - 15,301 of 130,312 cells of the stop (11.7%) in the ECO revision
+     - 12,932 of 104,073 cells of the stop (12.4%), and 12,949 of 104,228
+       in the ECO revision
