@@ -407,8 +407,13 @@ Supply
 Each rail (``VDD`` and ``VSS``) has its own bumps on a 50 um pitch, in
 columns on the stop's centre line and every 50 um from it, with the two rails
 25 um apart along a column. A bump pad is about 16 um across and lands on the
-stop's M9 straps, which are 1.8 um wide and repeat every 12.5 um for each
-rail. In the stop's coordinates the bump centres are:
+stop's M9 straps. Both mesh layers carry straps 1 um wide, each rail's
+every 4.2 um with the other rail's halfway between, running north to south
+on M9 (56 of ``VDD`` and 55 of ``VSS``) and west to east on M8 (85 and 84).
+The mesh reaches the partitions' M6 straps through 0.544 um M7 straps in the
+drop columns. These figures were read from the routed database of run
+``rel6``'s layout, rebuilt unchanged. In the stop's coordinates the bump
+centres are:
 
 .. list-table::
    :header-rows: 1

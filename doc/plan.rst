@@ -503,12 +503,13 @@ M7 over the inner partitions
 
 The outer partitions' band-side signals reach the band on M7 across the inner
 partitions, and the tile port's signals cross ``u_ring3`` and ``u_ring2``.
-``u_ring2`` is the worst case, with the 1,301 band-side signals of
-``u_ring3`` and the tile's 810 above it, 2,111 in all. A partition 214 um
-wide has 214 / 0.064 = 3,343 M7 tracks. The top's supply drops to the
-partition straps through seven columns 3 um wide, on the partition's centre
-line and at 25, 50 and 75 um either side of it, which take about 330
-tracks. M7 over ``u_ring2`` is then (2,087 + 329) / 3,341 = 72% used by this
+``u_ring2`` is the worst case. It is crossed by the 1,277 band-side signals
+of ``u_ring3`` that reach the band (its 1,305 band-side pins less the 28
+scan bits that leave south) and by the tile's 810, 2,087 in all. A
+partition 213.84 um wide has 213.84 / 0.064 = 3,341 M7 tracks. The top's
+supply drops to the partition straps through seven columns 3 um wide, on
+the partition's centre line and at 25, 50 and 75 um either side of it,
+which take about 330 tracks. M7 over ``u_ring2`` is then (2,087 + 329) / 3,341 = 72% used by this
 count, and the routed top measures 53.3% (run ``top2``, where a signal that
 passes a gcell counts once). We hold
 it under 78%, which leaves about 300 tracks for detours. Over ``u_ring1``
