@@ -623,7 +623,7 @@ centre line, so the centre column puts its ground strap on that line between
 two power straps 0.7 um away, and each crossing of a drop column with a
 partition strap has 28 V6 cuts (four rows of seven). In the band the
 crossings keep six cuts, since wider arrays there crowd the signals' own V6
-vias (run ``int1``). The partition straps stand symmetric about the
+vias (run ``grid1``). The partition straps stand symmetric about the
 partition's centre line, so the mirrored copies meet the same mesh. Sign-off
 is given feed points on the M9 straps under each bump pad, because M9 is thin
 and a point feed would overstate the drop. The routed top drops 1.86% on

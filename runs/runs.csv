@@ -1,55 +1,70 @@
-run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-synth1,f1038e6,rs_ring,synthesis,-17,,,,,3293.9,estimate with wires and port buffers; 11182 cells
-synth1,f1038e6,azov_rs,synthesis,5,,,,,3632.1,partitions timed by their budgets; 10777 cells
-place1,0a2af26,rs_ring,global route,-30,,,0,,11084,placed -24 ps at SS; 213.84 x 51.84 um; utilization 37.0%
-place1,810c77f,azov_rs,global route,-2,,,0,,84888,placed -10 ps at SS; 237.82 x 356.94 um; M7 over u_ring2 51.4%
-place2,aabdddb,rs_ring,placement,-3.6,-12,,,,11085,offer register held inverted; 3491 flops; SLVT 11.2%; trial global route -48 ps on rw_out_data
-route1,5fe4f85,rs_ring,sign-off timing,-17.9,-345,0.2,0,0,11085,flow before its commit; 80 flit inputs late behind three hold buffers each
-route2,a8fb264,rs_ring,sign-off,-4.3,-4,0.0,0,0,11085,port paths held to their budgets; netlist names and scan enable slew failed
-route3,54715a4,rs_ring,routed ECO,-31.6,-1987,0.0,0,0,11085,router's figures; offer launch registers away from their pins
-route4,21e3bce,rs_ring,sign-off timing,2.1,0,-0.3,0,0,11085,launch registers at their port buffers; skew limit 30 ps
-route5,6e0785f,rs_ring,sign-off,0.1,0,1.3,0,0,11085,SIGNOFF PASS; drop 0.35% VDD and 0.46% VSS; cells 2738 um2; SLVT 19.7%; 39.0 mW
-top1,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: ir 25.8% at u_ring3; structure and crossings mended in the configuration; 54130 placed cells
-be1,c45c354,azov_rs,global route,-666,-211831,-39,8574,,84886,views of the placed partition: 1.5 pF clock pin; hold repair stopped at its buffer limit
-be2,c45c354,azov_rs,detailed route,,,,0,1095,84886,violations at the pins of three register files; none once a track meets their outer edge
-be3,c45c354,azov_rs,routed ECO,-143,-1261,7.8,0,0,84886,routed partition views; south partitions' scan ports 293 um from the north strip
-be4,5eda3a9,azov_rs,routed ECO,14.1,0,9.3,0,0,84886,scan bits 28 to 55 on the south edge; M7 over u_ring2 51.1%
-be5,41ca2d7,azov_rs,sign-off,-1408,,4.0,0,0,84886,SIGNOFF FAIL: netlist reader refused trunk names; scan enable slew; shift-mode port bounds
-be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,SIGNOFF FAIL: static drop 22.7% VDD and 25.8% VSS at the partitions' centres
-be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
-be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
-be9,60c8d46,azov_rs,sign-off,14.1,0,7.1,0,0,84886,recorded in runs/signoff.csv; the record check passes and only the drop stays open
-fp1,63c1ae1,rs_ring,placement,-35.4,-127,,4405,,8891,floorplan_variant dense_pins at 4 threads; ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.8%; global route failed with 2178 nets against 1420 tracks past the upright register files
-fp2,63c1ae1,rs_ring,global route,-17.8,-736,0.0,0,,8891,floorplan_variant turned at 4 threads; placed -7.0 ps at SS; register files turned along the far edge and ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.2%; SLVT 23.3%
-fp2r,d99c571,rs_ring,routed ECO,-9.4,-59.6,0.8,0,6823,8891,turned register files at 8 threads (settings of d89e8ba); M5 straps broken at the files' pin rows took pins without access from 297 to 0; every pin's 84 nm M4 landing 12 nm from the next; router stopped repairing
-fp2t,5477a00,azov_rs,floorplan,,,,,,84886,band kept at 112.62 um and stack centred; signed-off partition gives the main branch's floorplan database; a 41.58 um stand-in view puts u_ring0 to u_ring3 at 282.816 234.816 80.556 32.556 um with strips of 32.54 and 32.56 um; not routed
-clean1,7001b8e,both,make signoff,14.1,0,7.1,0,0,84886,clean clone; 79 min; both levels failed lock on a stale copy of the locked limits beside the clone; otherwise partition goal and top drop open; own checks pass
-hold1,9af6548,rs_ring,final database,0.1,0,1.3,0,0,11085,route5 layout counted: 2047 hold buffers (568 at the register files and 1053 at the slot pipes); 21588 placed cells
-hold1,9af6548,azov_rs,sign-off timing,14.1,0,7.1,0,0,84886,be9 layout: 3771 hold buffers (1554 at the register files and 1442 at the fill-bus inputs); 61709 placed cells; flat setup +3.4
-hold2,2491b1e,azov_rs,sign-off timing,12.9,0,7.4,0,0,84886,register file pins on their gates through the tree build: 2568 hold buffers (211 at the files); 60870 placed cells and 147222 in the stop; flat setup -0.3 at scan_out[62]
-ir1,0eeacfb,azov_rs,sign-off,7.4,0,5.3,0,0,84886,drop 1.75% VDD at a register file and 1.68% VSS at the south-west corner; partitions 9.3 and 10.1 mV; ir slack and routing alone; 4 threads
-ir2,0eeacfb,azov_rs,sign-off,-1.1,-1.1,6.0,0,0,84886,uncommitted variant with band columns over four register files; drop 1.33% VDD and 1.65% VSS; setup misses on scan_in[67] in func mode; 4 threads
-eco1,dc0ccc9,azov_rs,ECO sign-off,18.3,0,6.1,0,0,84886,SIGNOFF FAIL: frozen (3 clock gates made SLVT; mended) and the base's drop; 177 added 18 removed 5 moved; setup +10.9 ps by the router after the mend
-int1,8acd94b,azov_rs,routed ECO,,,,0,577,84886,ir1 grid with hold2 clocking and 15 ps SLVT margin; 577 violations after detailed route (M7 shorts and V6 spacing in the band); routed ECO stopped at extraction on 12 shorts
-int2,8acd94b,azov_rs,placement,,,,,,84886,int1 with sparse V6 cuts everywhere; the placement step's trial global route failed with congestion over u_ring2 near (189.2 70.7) um
-top2,5dee819,azov_rs,sign-off,11.0,0,7.6,0,0,84886,wide V6 arrays only over the partitions; 28 checks pass; drop 1.86% VDD at a register file and 1.77% VSS at a corner port buffer; failed only on the stale pending row of the drop (removed); 15 figures recorded
-rel1,99f3c67,both,make release,11.0,0,7.6,0,0,84886,release bars: rs_ring fails its pending outline goal only; azov_rs fails levels only; ECO revision fails setup -92.5 ps and 249 cells added; base flat timing -0.8 ps
-eco2,fc5d672,azov_rs,ECO sign-off,8.5,0,7.0,0,0,84886,patch from two kept modules: 127 cells added 5 removed 72 gate inputs moved; 28 checks pass; failed electrical (SE slew 0.331 ns on chain 64's branch) and levels (partition report with release bars); 15 figures recorded
-eco2b,ba7c8fb,azov_rs,ECO electrical frozen slack,8.4,0,,0,0,84886,three buffers for the new flops' scan enables; 144 of 200 instances changed; electrical frozen and slack pass (--only)
-rel2,4649e6b,both,make release,11.0,0,7.6,0,0,84886,release bars: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only (30 checks pass in the ECO: setup +8.4 hold +7.0; 144 of 200 instances); every own check passes on both revisions; make release wrongly printed PASS (mended after)
-rel3,7381210,both,make release (stopped),11.0,0,7.6,0,0,84886,new machine; rs_ring failed gatesim (model bound on INJ_COUNT one cycle off; mended in 3d4cfd2) and its pending outline goal; azov_rs failed levels only with rel2 figures; stopped during the ECO sign-off; lock N/A (no locked copy beside the clone)
-rel4,3d4cfd2,both,make release,11.0,0,7.6,0,0,84886,release 1.0: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only (ECO setup +8.4 hold +7.0; 144 of 200 instances); lock passes; own checks traces equivalence and views pass on both revisions; make release printed each verdict and FAIL; 8632 s
-rp1a,2f662e1,azov_rs,global route (stopped),-1.2,,,congestion,,,trial: placement keeps no repair; 21192 repeaters at placement; repair at global route added 8524 buffers and global route failed on congestion (GRT-0232)
-rp1b,2f662e1,azov_rs,global route,-52.2,-489,7.4,10 gcells,,,trial: signal wire values of the long nets' layers alone; 29026 repeaters at global route (noise cures added 11066)
-rp1c,2f662e1,azov_rs,routed,28.3,0,8.0,0,0,3583,trial: noise cures off and the long nets' wire values; 6097 repeaters at global route; 35507 placed cells; sign-off electrical failed on the scan enable tree (0.463 ns)
-rp1d,2f662e1,azov_rs,routed,52.9,0,3.4,0,0,3708,trial: noise cures off alone; 7697 repeaters at global route; 37246 placed cells
-rp1e,adc46e3,azov_rs,routed,43.8,0,7.4,0,0,3569,noise cures off; long nets' wire values; scan enable tree repaired; 6101 repeaters; 35324 placed cells; sign-off slack electrical clocks pass (setup +38.3 hold +5.9)
-int1-eco,d67c8fc,azov_rs,routed and ECO,43.8,0,7.4,0,0,3569,rp1e's top with rel4's partition; ECO on it: 188 of 200 instances (173 added 12 removed 3 moved); ECO router setup +14.7 hold +7.4
-rp2a,2f662e1,rs_ring,clock tree (trials),,,,,,,register-file clock gates: the top's recipe 478 file hold buffers at the tree stage; SLVT gates 466; second-level nets spread registers 26 ps; rel4 flow 494
-rp2b,2f662e1,rs_ring,routed,,,,0,0,,SLVT clock gates: file hold buffers 568 to 535 but flops 1479 to 1630 (2165 in all) after a tree detour; dropped
-rp2c,d7bb771,rs_ring,routed,5.5,0,2.3,0,0,2818,minimum input delays 5 7 18 10 ps on flits selects pops reset; hold buffers 2047 to 1759; sign-off slack clocks electrical sdc pass; lane-change receive path +6.5 ps
-int1,390eb9a,both,make signoff,38.3,0,5.9,0,0,3335,rp1e top with rel4 partition: rs_ring OPEN (goals); azov_rs FAIL ir (VSS 2.549% at the north strip corner) and record (figures moved); own checks and traces pass; last line names failed and open
-int2,ec2fff2,both,routed and ECO,45.1,0,1.9,0,0,3617,new partition and top; top sign-off slack electrical clocks pass; partial drop run VSS 2.467% at the north-east strip corner; ECO 176 of 200
-int3,cff5f9a,both,routed and ECO,41.9,0,5.1,0,0,3611,slacks by the router; strip corners capped at 35% density in global placement; 202 fill-bus registers in the north strip in place of 397; partial drop run VDD 1.815% VSS 1.601%; ECO 174 of 200
-rel5,b9ea88d,both,make release,38.2,0,11.1,0,0,14881,release 1.1: rs_ring fails its pending outline goal only; azov_rs fails levels and record (figures moved; record renewed after); azov_rs_eco fails electrical (one net 0.52 ns; mended in 4fe14b6) levels and record; ECO setup +11.0 hold +10.9 174 of 200; lock own checks traces equivalence views pass; 7573 s at 4 layout threads
-rel6,564156f,both,make release,38.2,0,11.1,0,0,14881,release 1.1 with the ECO mend: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only; record and ECO electrical pass; base layouts equal rel5; ECO setup +11.0 hold +10.9 176 of 200; lock own checks traces equivalence views pass; 6909 s at 4 layout threads
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,die_area_um2,placed_cell_area_um2,note
+synth1,f1038e6,rs_ring,synthesis,-17,,,,,,,synthesized cell area 3293.9 um2 with wires and port buffers estimated; 11182 cells
+synth1,f1038e6,azov_rs,synthesis,5,,,,,,,synthesized cell area 3632.1 um2 with wires and port buffers estimated; partitions timed by their budgets; 10777 cells
+place1,0a2af26,rs_ring,global route,-30,,,0,,11084,,placed -24 ps at SS; 213.84 x 51.84 um; utilization 37.0%
+place1,810c77f,azov_rs,global route,-2,,,0,,84888,,placed -10 ps at SS; 237.82 x 356.94 um; M7 over u_ring2 51.4%
+place2,aabdddb,rs_ring,placement,-3.6,-12,,,,11085,,offer register held inverted; 3491 flops; SLVT 11.2%; trial global route -48 ps on rw_out_data
+route1,5fe4f85,rs_ring,sign-off timing,-17.9,-345,0.2,0,0,11085,,flow before its commit; 80 flit inputs late behind three hold buffers each
+route2,a8fb264,rs_ring,sign-off,-4.3,-4,0.0,0,0,11085,,port paths held to their budgets; netlist names and scan enable slew failed
+route3,54715a4,rs_ring,routed ECO,-31.6,-1987,0.0,0,0,11085,,router's figures; offer launch registers away from their pins
+route4,21e3bce,rs_ring,sign-off timing,2.1,0,-0.3,0,0,11085,,launch registers at their port buffers; skew limit 30 ps
+route5,6e0785f,rs_ring,sign-off,0.1,0,1.3,0,0,11085,,SIGNOFF PASS; drop 0.35% VDD and 0.46% VSS; cells 2738 um2; SLVT 19.7%; 39.0 mW
+top1,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,,SIGNOFF FAIL: ir 25.8% at u_ring3; structure and crossings mended in the configuration; 54130 placed cells
+be1,c45c354,azov_rs,global route,-666,-211831,-39,8574,,84886,,views of the placed partition: 1.5 pF clock pin; hold repair stopped at its buffer limit
+be2,c45c354,azov_rs,detailed route,,,,0,1095,84886,,violations at the pins of three register files; none once a track meets their outer edge
+be3,c45c354,azov_rs,routed ECO,-143,-1261,7.8,0,0,84886,,routed partition views; south partitions' scan ports 293 um from the north strip
+be4,5eda3a9,azov_rs,routed ECO,14.1,0,9.3,0,0,84886,,scan bits 28 to 55 on the south edge; M7 over u_ring2 51.1%
+be5,41ca2d7,azov_rs,sign-off,-1408,,4.0,0,0,84886,,SIGNOFF FAIL: netlist reader refused trunk names; scan enable slew; shift-mode port bounds
+be6,b45194b,azov_rs,sign-off,4.8,0,2.1,0,0,84886,,SIGNOFF FAIL: static drop 22.7% VDD and 25.8% VSS at the partitions' centres
+be7,e16f3b9,azov_rs,sign-off,14.1,0,7.1,0,0,84886,,SIGNOFF OPEN: drop 6.1% VDD and 7.1% VSS; 28 checks pass; M7 over u_ring2 51.5%
+be8,587c4f2,azov_rs,sign-off,14.1,0,7.1,0,0,84886,,SIGNOFF OPEN: drop 3.8% VDD and 6.0% VSS with bumps on the centre line; 28 checks pass
+be9,60c8d46,azov_rs,sign-off,14.1,0,7.1,0,0,84886,,recorded in runs/signoff.csv; the record check passes and only the drop stays open
+fp1,63c1ae1,rs_ring,placement,-35.4,-127,,4405,,8891,,floorplan_variant dense_pins at 4 threads; ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.8%; global route failed with 2178 nets against 1420 tracks past the upright register files
+fp2,63c1ae1,rs_ring,global route,-17.8,-736,0.0,0,,8891,,floorplan_variant turned at 4 threads; placed -7.0 ps at SS; register files turned along the far edge and ring pins on every M4 track; 213.84 x 41.58 um; utilization 47.2%; SLVT 23.3%
+fp2r,d99c571,rs_ring,routed ECO,-9.4,-59.6,0.8,0,6823,8891,,turned register files at 8 threads (settings of d89e8ba); M5 straps broken at the files' pin rows took pins without access from 297 to 0; every pin's 84 nm M4 landing 12 nm from the next; router stopped repairing
+fp2t,5477a00,azov_rs,floorplan,,,,,,84886,,band kept at 112.62 um and stack centred; signed-off partition gives the main branch's floorplan database; a 41.58 um stand-in view puts u_ring0 to u_ring3 at 282.816 234.816 80.556 32.556 um with strips of 32.54 and 32.56 um; not routed
+clean1,7001b8e,rs_ring,make signoff,0.1,0,1.3,0,0,11085,,clean clone; 79 min; failed lock on a stale copy of the locked limits beside the clone; otherwise the outline goal open
+clean1,7001b8e,azov_rs,make signoff,14.1,0,7.1,0,0,84886,,clean clone; failed lock as the partition; otherwise the drop open; own checks pass
+hold1,9af6548,rs_ring,final database,0.1,0,1.3,0,0,11085,,route5 layout counted: 2047 hold buffers (568 at the register files and 1053 at the slot pipes); 21588 placed cells
+hold1,9af6548,azov_rs,sign-off timing,14.1,0,7.1,0,0,84886,,be9 layout: 3771 hold buffers (1554 at the register files and 1442 at the fill-bus inputs); 61709 placed cells; flat setup +3.4
+hold2,2491b1e,azov_rs,sign-off timing,12.9,0,7.4,0,0,84886,,register file pins on their gates through the tree build: 2568 hold buffers (211 at the files); 60870 placed cells and 147222 in the stop; flat setup -0.3 at scan_out[62]
+ir1,0eeacfb,azov_rs,sign-off,7.4,0,5.3,0,0,84886,,drop 1.75% VDD at a register file and 1.68% VSS at the south-west corner; partitions 9.3 and 10.1 mV; ir slack and routing alone; 4 threads
+ir2,0eeacfb,azov_rs,sign-off,-1.1,-1.1,6.0,0,0,84886,,uncommitted variant with band columns over four register files; drop 1.33% VDD and 1.65% VSS; setup misses on scan_in[67] in func mode; 4 threads
+eco1,dc0ccc9,azov_rs_eco,ECO sign-off,18.3,0,6.1,0,0,84886,,SIGNOFF FAIL: frozen (3 clock gates made SLVT; mended) and the base's drop; 177 added 18 removed 5 moved; setup +10.9 ps by the router after the mend
+grid1,8acd94b,azov_rs,routed ECO,,,,0,577,84886,,ir1 grid with hold2 clocking and 15 ps SLVT margin; 577 violations after detailed route (M7 shorts and V6 spacing in the band); routed ECO stopped at extraction on 12 shorts
+grid2,8acd94b,azov_rs,placement,,,,,,84886,,grid1 with sparse V6 cuts everywhere; the placement step's trial global route failed with congestion over u_ring2 near (189.2 70.7) um
+top2,5dee819,azov_rs,sign-off,11.0,0,7.6,0,0,84886,,wide V6 arrays only over the partitions; 28 checks pass; drop 1.86% VDD at a register file and 1.77% VSS at a corner port buffer; failed only on the stale pending row of the drop (removed); 15 figures recorded
+rel1,99f3c67,rs_ring,make release,0.1,0,1.3,0,0,11085,,release bars: fails its pending outline goal only
+rel1,99f3c67,azov_rs,make release,11.0,0,7.6,0,0,84886,,release bars: fails levels only; base flat timing -0.8 ps
+rel1,99f3c67,azov_rs_eco,make release,-92.5,,,0,0,84886,,release bars: setup -92.5 ps into u_ring3 and 249 cells added; hold not recorded
+eco2,fc5d672,azov_rs_eco,ECO sign-off,8.5,0,7.0,0,0,84886,,patch from two kept modules: 127 cells added 5 removed 72 gate inputs moved; 28 checks pass; failed electrical (SE slew 0.331 ns on chain 64's branch) and levels (partition report with release bars); 15 figures recorded
+eco2b,ba7c8fb,azov_rs_eco,ECO electrical frozen slack,8.4,0,,0,0,84886,,three buffers for the new flops' scan enables; 144 of 200 instances changed; electrical frozen and slack pass (--only)
+rel2,4649e6b,rs_ring,make release,0.1,0,1.3,0,0,11085,,release bars: fails its pending outline goal only
+rel2,4649e6b,azov_rs,make release,11.0,0,7.6,0,0,84886,,release bars: fails levels only; every own check passes on both revisions; make release wrongly printed PASS (mended after)
+rel2,4649e6b,azov_rs_eco,make release,8.4,0,7.0,0,0,84886,,release bars: fails levels only; 30 checks pass; 144 of 200 instances
+rel3,7381210,rs_ring,make release (stopped),,,,,,11085,,new machine; failed gatesim (model bound on INJ_COUNT one cycle off; mended in 3d4cfd2) and its pending outline goal; lock N/A (no locked copy beside the clone)
+rel3,7381210,azov_rs,make release (stopped),11.0,0,7.6,0,0,84886,,failed levels only with rel2 figures; the ECO revision was stopped during its sign-off
+rel4,3d4cfd2,rs_ring,make release,0.1,0,1.3,0,0,11085,,release 1.0: fails its pending outline goal only; lock passes
+rel4,3d4cfd2,azov_rs,make release,11.0,0,7.6,0,0,84886,,release 1.0: fails levels only; own checks traces equivalence and views pass on both revisions; 8632 s
+rel4,3d4cfd2,azov_rs_eco,make release,8.4,0,7.0,0,0,84886,,release 1.0: fails levels only; 144 of 200 instances
+rp1a,2f662e1,azov_rs,global route (stopped),-1.2,,,congestion,,,,trial: placement keeps no repair; 21192 repeaters at placement; repair at global route added 8524 buffers and global route failed on congestion (GRT-0232)
+rp1b,2f662e1,azov_rs,global route,-52.2,-489,7.4,10 gcells,,,,trial: signal wire values of the long nets' layers alone; 29026 repeaters at global route (noise cures added 11066)
+rp1c,2f662e1,azov_rs,routed,28.3,0,8.0,0,0,,3583,trial: noise cures off and the long nets' wire values; 6097 repeaters at global route; 35507 placed cells; sign-off electrical failed on the scan enable tree (0.463 ns)
+rp1d,2f662e1,azov_rs,routed,52.9,0,3.4,0,0,,3708,trial: noise cures off alone; 7697 repeaters at global route; 37246 placed cells
+rp1e,adc46e3,azov_rs,routed,43.8,0,7.4,0,0,,3569,noise cures off; long nets' wire values; scan enable tree repaired; 6101 repeaters; 35324 placed cells; sign-off slack electrical clocks pass (setup +38.3 hold +5.9)
+int1-eco,d67c8fc,azov_rs,routed and ECO,43.8,0,7.4,0,0,,3569,rp1e's top with rel4's partition; ECO on it: 188 of 200 instances (173 added 12 removed 3 moved); ECO router setup +14.7 hold +7.4
+rp2a,2f662e1,rs_ring,clock tree (trials),,,,,,,,register-file clock gates: the top's recipe 478 file hold buffers at the tree stage; SLVT gates 466; second-level nets spread registers 26 ps; rel4 flow 494
+rp2b,2f662e1,rs_ring,routed,,,,0,0,,,SLVT clock gates: file hold buffers 568 to 535 but flops 1479 to 1630 (2165 in all) after a tree detour; dropped
+rp2c,d7bb771,rs_ring,routed,5.5,0,2.3,0,0,,2818,minimum input delays 5 7 18 10 ps on flits selects pops reset; hold buffers 2047 to 1759; sign-off slack clocks electrical sdc pass; lane-change receive path +6.5 ps
+int1,390eb9a,rs_ring,make signoff,0.1,0,1.3,0,0,11085,,rel4 partition with the rp1e top: SIGNOFF OPEN (goals)
+int1,390eb9a,azov_rs,make signoff,38.3,0,5.9,0,0,84886,,rp1e top with the rel4 partition: FAIL ir (VSS 2.549% at the north strip corner) and record (figures moved; sign-off cell area 3335 um2); own checks and traces pass; last line names failed and open
+int2,ec2fff2,rs_ring,routed and ECO,5.5,0,2.3,0,0,11085,2818,the rp2c partition
+int2,ec2fff2,azov_rs,routed and ECO,45.1,0,1.9,0,0,84886,3617,new top on it: sign-off slack electrical clocks pass; partial drop run VSS 2.467% at the north-east strip corner; ECO 176 of 200
+int3,cff5f9a,rs_ring,routed and ECO,5.5,0,2.3,0,0,11085,2818,the rp2c partition
+int3,cff5f9a,azov_rs,routed and ECO,41.9,0,5.1,0,0,84886,3611,slacks by the router; strip corners capped at 35% density in global placement; 202 fill-bus registers in the north strip in place of 397; partial drop run VDD 1.815% VSS 1.601%; ECO 174 of 200
+rel5,b9ea88d,rs_ring,make release,5.5,0,2.3,0,0,11085,2818,release 1.1: fails its pending outline goal only; 7573 s at 4 layout threads
+rel5,b9ea88d,azov_rs,make release,38.2,0,11.1,0,0,84886,3611,release 1.1: fails levels and record (figures moved; record renewed after); lock own checks traces equivalence views pass
+rel5,b9ea88d,azov_rs_eco,make release,11.0,0,10.9,0,0,84886,,release 1.1: fails electrical (one net 0.52 ns; mended in 4fe14b6) levels and record; 174 of 200
+rel6,564156f,rs_ring,make release,5.5,0,2.3,0,0,11085,2818,release 1.1 with the ECO mend: fails its pending outline goal only; base layouts equal rel5; 6909 s at 4 layout threads
+rel6,564156f,azov_rs,make release,38.2,0,11.1,0,0,84886,3611,fails levels only; record passes; lock own checks traces equivalence views pass
+rel6,564156f,azov_rs_eco,make release,11.0,0,10.9,0,0,84886,,fails levels only; record and electrical pass; 176 of 200

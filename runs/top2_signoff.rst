@@ -1,5 +1,5 @@
-Top on the new supply grid (runs ``int1``, ``int2``, ``top2``)
-=================================================================
+Top on the new supply grid (runs ``grid1``, ``grid2``, ``top2``)
+================================================================
 
 The grid of run ``ir1`` (``azov_rs_supply.rst``) and the register-file
 clocking of run ``hold2`` (``hold_and_cells.rst``) were first built
@@ -7,7 +7,7 @@ together, with the routed ECO's SLVT margin raised from 10 to 15 ps for the
 fill-bus scan outputs that flat timing read at -0.3 ps. All three runs used
 ``LAYOUT_THREADS=8``.
 
-``int1`` left 577 violations after the detailed route, against 258 with the
+``grid1`` left 577 violations after the detailed route, against 258 with the
 old grid, mostly M7 shorts (85) and V6 cut spacing (69) in the band. The
 routed ECO's time-bounded route went from 353 to 550 violations, 521 of them
 M7 shorts, and extraction then refused the layout::
@@ -27,7 +27,7 @@ by side:
      - V6 in the band
      - V6 over the partitions
      - result
-   * - ``int2``
+   * - ``grid2``
      - {0.34 0.08}
      - {0.34 0.08}
      - global route of the placement step failed, congested over
@@ -38,7 +38,7 @@ by side:
      - 376 violations after the detailed route, none after the routed ECO;
        setup +17.7 ps and hold +9.4 ps by the router
 
-``int2`` was not looked into further. Over the partitions the top has no V6
+``grid2`` was not looked into further. Over the partitions the top has no V6
 of its own, and the wide arrays there carry the partitions' current, so
 ``top2`` keeps them there only.
 
