@@ -60,14 +60,19 @@ The RTL for chip-level simulation is ``rtl/``, frozen at commit aabdddb, and
 the ECO revision applies the patch in ``eco/`` to a copy of it.
 
 Each corner's Liberty and SPEF are written in a router session that has only
-that corner loaded. With several corners loaded, the fast view takes the
-slow clock-to-output and hides hold misses at the chip. The Liberty views are
-also written without a driving cell on the inputs, so that no driver delay is
-folded into their arcs. The SDC views keep the ``BUFx2_ASAP7_75t_R`` driver
-and the 4 fF load that the budgets assume. The stop has two modes, so there
-is no scan SDC of its own, and the scan ports' constraints are part of both
-files. Each SDC stands alone: the port delays name the register clock pin
-nearest the mean clock arrival at all three corners, and nothing is sourced.
+that corner loaded. With several corners loaded, the fast view takes the slow
+clock-to-output and hides hold misses at the chip. The Liberty views are also
+written without a driving cell on the inputs, so that no driver delay is
+folded into their arcs. The three SPEF files of a level come from one
+extraction rule set, the only one that the kit has, so they carry the same
+parasitics and the corners differ only in their cell libraries. In the views
+of ``rel6``'s layout, the partition's slow and fast files differ only in the
+sixth digit of 14 values of one net. The SDC views keep the
+``BUFx2_ASAP7_75t_R`` driver and the 4 fF load that the budgets assume. The
+stop has two modes, so there is no scan SDC of its own, and the scan ports'
+constraints are part of both files. Each SDC stands alone: the port delays
+name the register clock pin nearest the mean clock arrival at all three
+corners, and nothing is sourced.
 
 The check (``flow/views/check.tcl``) requires every view to be present, the
 LEF, pin order, netlist and all three Liberty files to hold the same 8,484
