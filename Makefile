@@ -169,6 +169,7 @@ cells: $(foreach level,$(LEVELS),cells-$(level))
 # Layout and the bench's trace, once they exist
 -include flow/flow.mk
 -include tests/trace/trace.mk
+-include tests/throughput/throughput.mk
 
 .PHONY: clean
 clean:

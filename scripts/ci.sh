@@ -42,6 +42,9 @@ run_step formal make formal
 # port trace of the sustained workload against the recorded one
 run_step trace make trace-check
 
+# the workload's payload figure, clean and with a lost or stalled ring slot
+run_step throughput make throughput-probe
+
 # the partition through global placement, its floorplan targets and equivalence
 run_step synth make synth THREADS="$threads"
 run_step place_rs_ring make place-rs_ring THREADS="$threads"
