@@ -470,6 +470,56 @@ limit is eight. Flits that meet at the merge leave one a cycle in round-robin
 order. A flit from the tile is on a ring output six cycles after it arrives
 at the earliest.
 
+Throughput
+----------
+
+At full load every ring data input carries a valid flit in every cycle, and
+the tile sends a data flit whenever it holds a credit and takes one every
+cycle. Each of the eight data slot streams (four lanes, two directions) then
+brings one slot a cycle into the stop, and the stop must move every one of
+them: pass it, eject it or move it to another lane. That is the
+requirement's 256 GB/s, 8 x 32 B at 1 GHz.
+
+The stop's payload throughput is therefore counted on the ring inputs. A
+data flit taken on a ring input counts its 32 payload bytes once, when it
+first leaves the stop on a ring output or on ``tile_tx_data``. A flit still
+in the stop at the end of the run does not count, and neither does a second
+copy of a flit already counted. The figure is the bytes of the flits taken
+in a window, divided by the window's length. At full load it is exactly 256
+GB/s, and a single ring input slot that is lost or stalled in the window
+brings it below that.
+
+Injected flits do not count in it. An injection or a lane change refills a
+slot that ejection freed, so it is the same slot of the same stream a second
+time. Counting the ring outputs and the tile port together would count that
+slot twice whenever it is refilled, would pass 256 GB/s with slots missing,
+and would not show a lost slot.
+
+Two more figures are reported beside it, and neither has a limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - counts
+     - workload (run ``tp1``)
+   * - payload throughput
+     - data flits taken on the eight ring inputs and moved once
+     - 256.0 GB/s (16,000 flits in 2,000 cycles)
+   * - ring-output payload
+     - valid data flits on the eight ring outputs
+     - 233.9 GB/s (14,618 flits)
+   * - tile payload
+     - data flits on ``tile_tx_data``
+     - 32.0 GB/s (2,000 flits)
+
+A slot freed by ejection leaves full only when a lane change or the
+injection head takes it. A channel has one injection head, which is
+injected at most once a cycle and only in its own direction, while ejection
+frees about 1.09 slots a cycle at full load. So the ring outputs are not
+full. In the workload they carried 14,618 of 16,000 slots, a ring-output
+utilization of 91.4% (run ``tp1``).
+
 Register port
 -------------
 

@@ -204,13 +204,42 @@ tile pin. The specification's limit is eight.
 Flits that reach the merge together leave one a cycle in round-robin order,
 so the bound holds only for a lone flit.
 
-At full load every ring input carries a valid data flit in every cycle.
-Passing flits have priority, and a slot freed by ejection is refilled by a
-lane change or an injection, so each of the eight ring outputs (four lanes,
-two directions) sends 32 payload bytes a cycle. At 1 GHz that is 8 x 32 B x
-1 GHz = 256 GB/s. The testbench's sustained workload measures it as the
-figure ``payload_gbytes_per_s``, and the same run gives the activity for power
-analysis.
+At full load every ring input carries a valid data flit in every cycle, and
+the stop passes, ejects or lane-changes each of them, so each of the eight
+data slot streams (four lanes, two directions) moves 32 payload bytes a
+cycle. At 1 GHz that is 8 x 32 B x 1 GHz = 256 GB/s. The testbench's
+sustained workload measures it as the figure ``payload_gbytes_per_s``,
+counted once per flit taken on a ring input, and the same run gives the
+activity for power analysis. The interface specification (section
+Throughput) defines the figure.
+
+A slot freed by ejection is not always refilled. Only a lane change aimed at
+it or the channel's one injection head can take it, and the head is injected
+at most once a cycle and only in its own direction. In the workload (run
+``tp1``) ejection freed 2,170 data slots in 2,000 cycles. Lane changes took
+172 of them, leaving as many slots empty on their own lanes, injection took
+788 and 1,210 left empty, so the ring outputs carried 91.4% of their slots
+(233.9 GB/s) and the tile port took 32.0 GB/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data slots in 2,000 cycles (``tp1``)
+     - count
+   * - freed by ejection
+     - 2,170
+   * - refilled by a lane change
+     - 172
+   * - refilled by injection
+     - 788
+   * - left empty, with the head facing the other way
+     - 1,036
+   * - left empty, with the head injected into another lane
+     - 174
+   * - vacated by a lane change, so empty
+     - 172
+   * - empty on the ring outputs
+     - 1,382 of 16,000
 
 Size
 ----

@@ -140,9 +140,11 @@ Runs
      - 5, 16, 32
      - every ring input slot holds a valid flit every cycle in both
        channels, the tile sends and takes a flit a cycle each way, and the
-       fill bus is busy. Prints ``FIGURE payload_gbytes_per_s`` over 2,000
-       cycles after 400 cycles of warm-up, ``FIGURE cycles``, and with
-       ``+trace`` a digest of all outputs each cycle
+       fill bus is busy. Prints ``FIGURE payload_gbytes_per_s``,
+       ``FIGURE ring_output_payload_gbytes_per_s`` and
+       ``FIGURE tile_payload_gbytes_per_s`` over 2,000 cycles after 400
+       cycles of warm-up (see Throughput figure), ``FIGURE cycles``, and
+       with ``+trace`` a digest of all outputs each cycle
      -
    * - ``+test=random +seed=1``
      - 3, 7, 8
@@ -228,9 +230,12 @@ runs`` on both RTLs). Before
 e6b5739 they passed on ``aabdddb`` with the clocks at one phase. In the
 simulator that sign-off uses they took about 20 s together on a loaded
 machine, and 159 s with the saturation of the ecc run (see Mutants), which
-sign-off notes as over its 40 s aim. The workload figure is 265.9 GB/s
-against the goal of 256 (266.4 before e6b5739), and in the starvation run
-no flit went round more than once before it ejected.
+sign-off notes as over its 40 s aim. The workload's payload throughput is
+256.0 GB/s against the goal of 256, with 233.9 GB/s on the ring outputs
+and 32.0 GB/s to the tile (run ``tp1``). Up to release 1.1 the bench
+reported the sum of the ring outputs and the tile port as the target's
+figure, 265.9 GB/s (266.4 before e6b5739). In the starvation run no flit
+went round more than once before it ejected.
 The runs also pass in the four-state simulator (see ``tools/``).
 
 The release run ``rel3`` (``runs/rel3.rst``) failed the partition's
@@ -268,6 +273,34 @@ fabric reset takes to reach the register domain, which no port can tell.
 Not checked: ``scan_out`` and shift mode (``scan_out`` is tied low in the
 RTL but carries the chains in the netlist), and the exact cycle at which a
 register access is performed in the fabric domain.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The workload's window is cycles 470 to 2470 of the run in the project's
+simulator. Every data flit that a ring input brings in that window is
+noted by its tag, and it counts once, when it first leaves on a ring output
+or to the tile. The figure is
+the payload of those flits over the window, printed to three decimals so
+that one slot in 16,000 shows (the interface specification, section
+Throughput, gives the definition). The ring-output and tile figures count
+valid data flits on those pins in the same window.
+
+``+fault=lost_slot`` drives lane 1's westbound data input empty in the
+window's cycle 1,000, and ``+fault=stalled_slot`` repeats the slot of the
+cycle before there, as a stalled upstream register would. Both runs pass
+the bench, because the stop handles what it is given correctly, but the
+figure falls to 255.984 GB/s in each. ``make throughput-probe`` runs the
+workload clean and with each fault, and fails unless the clean figure is
+at least 256 and both faulted ones are below it. It also holds its own
+check to a wrong bound and to a log with no figure, and fails unless the
+check fails on both.
+
+``make throughput-analysis`` runs the workload with a probe
+(``tests/throughput/``) bound into the top, outside the bench. It follows
+each data slot that ejection frees, the injection head's waits and the
+tile's offers over the same window, and fails unless its ring-output count
+equals the bench's. Its results are in run ``tp1``.
 
 Mutants
 ~~~~~~~
