@@ -1,6 +1,8 @@
 name,figure,value
 azov_rs,bench_cycles,3004
-azov_rs,bench_payload_gbytes_per_s,265.9
+azov_rs,bench_payload_gbytes_per_s,256
+azov_rs,bench_ring_output_payload_gbytes_per_s,233.888
+azov_rs,bench_tile_payload_gbytes_per_s,32
 azov_rs,cell_area_um2,3376.86
 azov_rs,core_area_um2,84244.9
 azov_rs,die_area_um2,84886
