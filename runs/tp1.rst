@@ -57,9 +57,20 @@ the clean and the lost-slot runs.
    FIGURE tile_payload_gbytes_per_s 32.000
    window: cycles 470 to 2470, 16000 data flits moved from the ring inputs, 14618 on the ring outputs, 2000 to the tile
 
-The port trace is unchanged: ``make trace-check`` passed, 2,959 cycles, and
-the ECO's thirteen runs, its run on the base and its workload trace passed
-with the bench patch regenerated at the new line numbers.
+The port trace is unchanged. ``make trace-check``, ``make
+trace-netlist-base`` and ``make trace-netlist-eco`` passed, 2,959 cycles
+each, and the ECO's thirteen runs, its run on the base and its workload
+trace passed with the bench patch regenerated at the new line numbers.
+The sign-off's bench check of the top (``--only bench --record``) passed
+its twelve runs in Verilator with these figures:
+
+::
+
+   PASS  bench        17 of 17 items passed, 368 s
+   figures: bench_payload_gbytes_per_s=256 bench_ring_output_payload_gbytes_per_s=233.89 bench_tile_payload_gbytes_per_s=32 bench_cycles=3004
+
+The record of the top's bench figures was renewed from that run, because
+the payload figure moved on purpose.
 
 Why freed slots leave empty
 ---------------------------
