@@ -19,7 +19,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO: the new registers join the fabric clock tree, the patch removes the cells it left driving nothing, and the legalizer moves one cell aside for new ones"
 except = [
     # moved by the legalizer beside a new or wider cell
-    "rebuffer3831",
+    "u_data_queue._0901_",
     # new register, a new sink of the fabric clock tree
     "u_data_steer.latched_dir$_DFFE_PP_", "u_data_steer.latched_lane[0]$_DFF_P_",
     "u_data_steer.latched_lane[1]$_DFF_P_", "u_data_steer.wait_count[0]$_SDFFE_PP0P_",

@@ -224,15 +224,35 @@ if {[dict size $placed] < [llength $added]} {
 # A new register joins the nearest leaf of its clock's tree and the nearest
 # chain of that domain, right after the chain's flop nearest to it, so the
 # tree keeps its buffers and the chain its ports.
+
+# Only nets that clock flops alone count as leaves, each measured from its
+# nearest flop. The tree builder also names some upper branches as leaves,
+# which feed leaf buffers and the register files' clock gates, and a flop hung
+# there runs a buffer stage ahead of the rest (40 ps at the slow corner for
+# three new flops in run rel6, which then set the fabric skew).
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net [centre [$iterm getInst]]]
-      }
-    }
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
   }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [centre [$iterm getInst]]
+  }
+  if {[llength $sinks] > 0} {
+    lappend leaves [list $net $sinks]
+  }
+}
+
+proc leaf_distance {sinks here} {
+  return [tcl::mathfunc::min {*}[lmap place $sinks {distance $place $here}]]
 }
 
 # The scan input of the next link, found through the buffers that hold
@@ -292,12 +312,13 @@ foreach entry $new_registers {
 
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net place
+    lassign $leaf net sinks
     if {![string match "clknet_leaf_*_${clock}*" [$net getName]]} {
       continue
     }
-    if {$best eq "" || [distance $place $here] < [distance [lindex $best 1] $here]} {
-      set best $leaf
+    set gap [leaf_distance $sinks $here]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $net $gap]
     }
   }
   if {$best eq ""} {
