@@ -59,7 +59,8 @@ $(ECO_TOP)/final.odb: $(ECO_TOP)/layout.stamp
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb
 
 # Count
-# Added, removed and moved instances against the frozen top, at most 200.
+# Added, removed, moved and resized instances against the frozen top, at
+# most 200.
 # The check runs first with a limit of 0, where it must fail.
 ECO_CELL_LIMIT := 200
 eco_count = python3 -B flow/eco/count.py $(ECO_START).def $(ECO_TOP)/final.def

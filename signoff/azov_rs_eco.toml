@@ -35,10 +35,11 @@ except = [
     "u_request_arbiter._114_", "u_request_arbiter._117_",
 ]
 
+# At most 200 instances of the level changed. A resized or swapped cell
+# counts as a change, since it takes another master in the base layers, and a
+# cell both moved and resized falls under two figures, so this sum can only
+# read high against the project's count (flow/eco/count.py).
 [[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_moved"
+figure = "eco_instances"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 200

@@ -34,7 +34,7 @@ def main():
     parser.add_argument("start", help="DEF of the frozen layout")
     parser.add_argument("final", help="DEF after the ECO")
     parser.add_argument("--fill", default="FILLER", help="masters whose names start so are fill")
-    parser.add_argument("--limit", type=int, required=True, help="most instances added, removed or moved")
+    parser.add_argument("--limit", type=int, required=True, help="most instances added, removed, moved or resized")
     parser.add_argument("--list", help="names of every instance counted, written here")
     arguments = parser.parse_args()
 
@@ -62,7 +62,7 @@ def main():
             continue
         if before[1:] != entry[1:]:
             kinds["moved"].append(name)
-        elif before[0] != entry[0]:
+        if before[0] != entry[0]:
             kinds["resized"].append(name)
     for name, entry in start.items():
         if name not in final:
@@ -71,11 +71,16 @@ def main():
             else:
                 kinds["removed"].append(name)
 
-    total = len(kinds["added"]) + len(kinds["removed"]) + len(kinds["moved"])
+    # A cell that takes another master, in place or not, is a changed
+    # instance of the base layers as much as a moved one, so it counts. A cell
+    # both moved and resized counts once here, and once under each figure.
+    both = set(kinds["moved"]) & set(kinds["resized"])
+    total = sum(len(names) for names in kinds.values()) - len(both)
     print(f"cells_added {len(kinds['added'])}")
     print(f"cells_removed {len(kinds['removed'])}")
     print(f"cells_moved {len(kinds['moved'])}")
     print(f"cells_resized {len(kinds['resized'])}")
+    print(f"cells_moved_and_resized {len(both)}")
     print(f"fill_added {fill['added']}")
     print(f"fill_removed {fill['removed']}")
     print(f"fill_replaced {fill['replaced']}")
@@ -86,7 +91,7 @@ def main():
                 for name in sorted(names):
                     listing.write(f"{kind} {name} {final.get(name, start.get(name))[0]}\n")
     verdict = "PASS" if total <= arguments.limit else "FAIL"
-    print(f"{verdict}  instances added, removed or moved: {total} of at most {arguments.limit}")
+    print(f"{verdict}  instances added, removed, moved or resized: {total} of at most {arguments.limit}")
     if verdict == "FAIL":
         sys.exit(1)
 
