@@ -107,6 +107,9 @@ def main():
         judge(len(counts) == 1, "copies", corner,
               f"{' '.join(str(len(groups[name])) for name in arguments.partitions)} registers in the copies")
 
+        earliest = min(pins, key=pins.get)
+        latest = max(pins, key=pins.get)
+        print(f"      {corner} earliest {earliest} at {pins[earliest]:.1f} ps, latest {latest} at {pins[latest]:.1f} ps")
         everything = list(pins.values())
         judge(spread(everything) <= arguments.fabric_limit, "fabric", corner,
               f"{spread(everything):.1f} ps over {len(everything)} registers (at most {arguments.fabric_limit:g})")
