@@ -607,6 +607,62 @@ top keeps the skew, clock OCV, ECO reserve and margin. A flat timing run over
 both levels checks the whole path and the 40 ps between partitions. The
 launch segment needs the offer register close to its pins.
 
+On the routed stop the worst lane change between partitions is a take
+path in the ECO revision. It runs from the free bit of ``u_ring0``'s
+westbound data slot (``u_data_west.slot_free``) through the refusal, the
+arbiter and the injection steering to an output register of ``u_ring3``
+(``u_data_east.slot_out[76]``). Flat timing at the slow corner splits it as
+below (run ``eco3``, router's parasitics), beside the same path in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment of the take path
+     - budget (ps)
+     - base (ps)
+     - ECO revision (ps)
+   * - launch
+     - 110
+     - 85.6
+     - 109.3
+   * - top
+     - 420
+     - 415.2
+     - 506.2
+   * - receive, with the register's setup time
+     - 310
+     - 279.2
+     - 279.1
+   * - setup uncertainty
+     - 27
+     - 27.0
+     - 27.0
+   * - clock skew and clock-path OCV, less the common path's credit
+     - 66
+     - 34.7
+     - 34.7
+   * - reserve for the ECO's refusal term
+     - 30
+     - none
+     - none
+   * - margin (slack)
+     - 37
+     - 158.3
+     - 43.7
+
+The refusal costs this path 114.6 ps, nearly four times its reserve. Of
+that, 23.7 ps is in the partition, because the free bit's output buffer now
+drives the refusal's gates as well as the arbiter, and 91.0 ps is in the
+top, where three refusal gates stand in front of the arbiter in place of
+one arbiter gate. The path still meets because the base left it 158 ps,
+and skew with clock-path OCV takes only 35 of the 66 ps given to them. The
+flit's worst path does not pass the refusal and reads +100.4 ps in
+the base and +91.6 ps in the ECO revision. Over all lane changes, flat
+timing on sign-off's parasitics reads +101.2 ps in the base (``rel6``) and
++47.1 ps in the ECO revision (``eco3``). A later change on the take path of
+the ECO revision can therefore count on about 45 ps, not on the 67 ps of
+reserve and margin in the budget.
+
 Power
 -----
 
@@ -854,20 +910,41 @@ thousands of cells in units that the ECO does not touch, and renames some,
 so the layout stage must not take that netlist over. It keeps the routed
 gates and adds only what the new function needs (``runs/azov_rs_eco.rst``):
 127 cells with the 16 registers, 5 removed, and 72 gate inputs moved onto
-the new nets of the two small modules. Three buffers feed the new flops'
-scan enables, and repair adds or widens a few cells, so the layout adds 137
-instances, removes 5 and moves 2, which is 144 of the 200 allowed. The new
-flops join the existing ``fab_clk`` leaves and scan chain 64. The partitions
-are not touched.
+the new nets of the two small modules. On the routed top of release 1.1
+the patch adds 138 cells and removes 10, two buffers feed the new flops'
+scan enables, and repair after the patch adds, widens or swaps a few
+cells. The layout then adds 158 instances, removes 10, moves 1 and resizes
+4, one of which is also the moved one, so 172 of the 200 allowed instances
+change (run ``eco3``). The partitions are not touched.
+
+Every added, removed, moved or resized instance counts against the 200. A
+resized cell counts because it takes another master in the base layers,
+even where it keeps its place, and a cell that is both moved and resized
+counts once. The sign-off configuration bounds the sum of the sign-off
+command's four figures, which counts such a cell twice (173 in ``eco3``), so
+it can only read higher than the stage's own count.
+
+The new flops join existing ``fab_clk`` leaves and scan chain 64. A leaf
+here is a net that clocks flops alone, and each new flop takes the leaf
+whose nearest flop is closest to it. Some nets that the tree builder names
+as leaves are upper branches, which feed leaf buffers and the register
+files' clock gates, and a flop on one of them runs a buffer stage early. In
+``rel6`` three new flops hung there arrived about 40 ps ahead of every
+other register and set the ECO revision's fabric skew at 64.7 ps at slow,
+against the base's 25.2 ps. On true leaves the skew is 24.5 ps at slow and
+33.6 ps at fast (``eco3``), the base's within a picosecond.
 
 The refusal adds two gates to the free slots' path into the arbiter (a
 select of the latched direction's free bit with an AND, and the mask of the
 lane's free bits), and none to the offers' path. After the patch the routed
 top misses setup by 40.6 ps on the request lane-change path, and sizing at
 a 10 ps margin, with no new buffer, brings it to +9.3 ps in the layout tool
-(run ``eco2``). With the release bars (runs ``rel2`` and ``rel4``) sign-off read +8.4 ps
-setup and +7.0 ps hold, against +11.0 ps and +7.6 ps for the base, and flat
-timing +11.2 ps on the lane changes between partitions, against +20.7 ps.
+(run ``eco2``). On the routed top of release 1.1, sign-off reads +15.2 ps
+setup and +11.1 ps hold in the ECO revision (``eco3``), against +38.2 ps
+and +11.1 ps for the base (``rel6``). Flat timing reads +47.1 ps on the
+worst lane change between partitions, against +101.2 ps for the base. The
+refusal takes 114.6 ps of its take path, where 30 ps was reserved (section
+Lane-change timing).
 
 Limits
 ~~~~~~
