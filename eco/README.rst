@@ -13,3 +13,8 @@ head.
 A patch is made with ``diff -u`` against the frozen file, with one line of
 context for ``tb.patch``, so that runs added to the bench elsewhere in the
 file do not stop it from applying.
+
+The layout stage that takes the patch onto the routed top is in
+``flow/eco``. How it picks clock leaves and scan chains for the new flops,
+and how it counts the changed instances against the 200 allowed, is in the
+plan, section Functional ECO, under Size and timing.
