@@ -296,6 +296,33 @@ inputs is 128 ps before the next edge at the pin (see Timing model), so the
 stop's own margin on that port is 1000 - 128 - 766 = 106 ps before the chip's
 uncertainty and the driver's delay.
 
+The ECO revision keeps the base's clock trees and hangs its 16 new
+registers on existing leaves of ``fab_clk``, each on a leaf that clocks
+flops alone, so its fabric clock lands where the base's does. Its figures
+from flat timing of both levels, beside the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fab_clk``
+     - base (run ``rel6``)
+     - ECO revision (run ``eco3``)
+   * - registers of the stop
+     - 15,936
+     - 15,952
+   * - skew over the stop's registers, slow / fast / typical (ps)
+     - 25.2 / 33.8 / 28.7
+     - 24.5 / 33.6 / 28.2
+   * - skew between the partitions' registers, slow / fast / typical (ps)
+     - 19.9 / 18.0 / 17.9
+     - 19.9 / 18.0 / 17.9
+
+In the ECO revision, sign-off's mean ``fab_clk`` arrival at the top's own
+registers is 170 / 206 / 269 ps at the fast, typical and slow corners
+(``eco3``). The timing model of the ECO revision was not written again for
+``eco3``, so the pin and tree path figures of the table above are the
+base's.
+
 Resets
 ------
 
