@@ -55,9 +55,10 @@ or clock gates and are no longer candidates. The three registers went to
    eco: u_data_steer.wait_count\[4\]$_SDFFE_PP0P_ on clknet_leaf_21_fab_clk_root_out, chain 64 ...
    eco: u_request_steer.wait_count\[4\]$_SDFFE_PP0P_ on clknet_leaf_23_fab_clk_root_out, chain 64 ...
 
-Later clocks took away the time that the early flops had given the
-refusal's paths, and the router read -48.6 ps of setup after the patch.
-Repair after the patch sized 10 cells and added or widened 23, and the
+The later clock took away the time that the early launch had given the
+paths from these registers. After the patch the router read -48.6 ps of
+setup, and the ten worst paths all start at ``u_data_steer.latched_dir``
+(into the data queue's read side and ``u_ring1``). Repair after the patch sized 10 cells and added or widened 23, and the
 router read +17.0 ps at the end. The legalizer now moves
 ``u_data_queue._0901_`` in place of ``rebuffer3831``, and the frozen except
 list follows it.
