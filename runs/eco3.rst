@@ -122,7 +122,16 @@ frozen (16 clock-tree and 11 placement changes allowed by the except list),
 clocks, slack and electrical. Its goals check read ``eco_instances`` = 173
 within 200, but stopped on the two goals of the locked limits whose figures
 come from checks that ``--only`` left out (``bench_payload_gbytes_per_s``
-and ``die_area_um2``).
+and ``die_area_um2``). A second run with ``--only
+frozen,goals,bench,placement,slack,record`` (out folder
+``build/so_eco_rec``) passed all five and the goals (3 of 3), and failed
+record on the new figure alone:
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       8 of 9 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_instances
 
 The worst lane change did not come back with the skew, because it does not
 pass the new registers. It is a take path from ``u_ring0``'s free bit
