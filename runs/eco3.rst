@@ -156,3 +156,9 @@ were not run, and neither were the hand-off views of the ECO revision.
 it. The locked files are unchanged from ``rel6``'s checkout. The base was
 not rebuilt, and its figures here are ``rel6``'s. The split of the take
 path comes from the router's parasitics, not from sign-off's.
+
+``runs/signoff.csv`` was not renewed, so the record check of the ECO
+revision fails until ``signoff run signoff/azov_rs_eco.toml --only
+frozen,goals,bench,placement,record --record`` writes ``eco_instances``
+(173). The run was queued behind other sign-off runs and did not start.
+The ECO revision's other recorded figures stayed within their bars.
