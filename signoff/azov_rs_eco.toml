@@ -19,7 +19,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO: the new registers join the fabric clock tree, the patch removes the cells it left driving nothing, and the legalizer moves one cell aside for new ones"
 except = [
     # moved by the legalizer beside a new or wider cell
-    "rebuffer3831",
+    "u_data_queue._0901_",
     # new register, a new sink of the fabric clock tree
     "u_data_steer.latched_dir$_DFFE_PP_", "u_data_steer.latched_lane[0]$_DFF_P_",
     "u_data_steer.latched_lane[1]$_DFF_P_", "u_data_steer.wait_count[0]$_SDFFE_PP0P_",
@@ -35,10 +35,11 @@ except = [
     "u_request_arbiter._114_", "u_request_arbiter._117_",
 ]
 
+# At most 200 instances of the level changed. A resized or swapped cell
+# counts as a change, since it takes another master in the base layers, and a
+# cell both moved and resized falls under two figures, so this sum can only
+# read high against the project's count (flow/eco/count.py).
 [[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_moved"
+figure = "eco_instances"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 200
