@@ -16,6 +16,14 @@ if {[llength $register_files]} {
     set_timing_derate -late 1.10 -cell_delay $register_files
 }
 
+# The partition's delivered views already carry these derates on every arc,
+# so the top takes its arcs at 1.0 rather than derating them a second time.
+set partition_views [get_lib_cells -quiet {rs_ring_slow/rs_ring rs_ring_typical/rs_ring rs_ring_fast/rs_ring}]
+if {[llength $partition_views]} {
+    set_timing_derate -early 1.0 -cell_delay $partition_views
+    set_timing_derate -late 1.0 -cell_delay $partition_views
+}
+
 # Timing views of a partition are written with SDC_IDEAL_DRIVERS set, because a
 # driving cell on the clock port would be counted into every arc of the view.
 if {![info exists ::env(SDC_IDEAL_DRIVERS)]} {

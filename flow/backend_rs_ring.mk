@@ -40,15 +40,16 @@ $(RING)/final.gds: $(RING)/gds.stamp
 # corners loaded every view takes the slow clock-to-output. The SDC leaves out
 # the driving cell, which would be counted into every arc.
 $(RING)/views.stamp: FORCE $(RING)/11_finish.odb
-	@$(STAMP) $@ -s "$(PNR_VERSION)" $(RING)/final.odb flow/rs_ring/abstract.tcl $(BACKEND_FLOW) \
-		flow/settings/rs_ring.tcl $(SDC_rs_ring)
+	@$(STAMP) $@ -s "$(PNR_VERSION) $(VIEW_DERATES) $(VIEW_SDC_rs_ring)" $(RING)/final.odb flow/rs_ring/abstract.tcl \
+		$(VIEW_SCRIPTS) $(BACKEND_FLOW) flow/settings/rs_ring.tcl $(SDC_rs_ring) $(VIEW_SDC_rs_ring)
 
 define view_rules
 $(VIEWS)/rs_ring_$(1).lib: private THREADS = 4
 $(VIEWS)/rs_ring_$(1).lib: $(RING)/views.stamp
 	@mkdir -p $$(@D)
 	@echo "partition view, $(1) corner, log in $(RING)/abstract_$(1).log"
-	@$$(call layout_env,rs_ring) VIEW_DIR=$(VIEWS) CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
+	@$$(call layout_env,rs_ring) SDC_FILE=$(VIEW_SDC_rs_ring) VIEW_DIR=$(VIEWS) NOMINAL_DIR=$(RING)/views_nominal \
+		VIEW_DERATES="$(VIEW_DERATES)" CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/rs_ring/abstract.tcl > $(RING)/abstract_$(1).log 2>&1 \
 		|| { tail -n 20 $(RING)/abstract_$(1).log; exit 1; }
 endef

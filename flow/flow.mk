@@ -18,6 +18,15 @@ LAYOUT_INPUTS_rs_ring :=
 VIEWS := $(BUILD)/rs_ring/views
 LAYOUT_INPUTS_azov_rs := $(VIEWS)/rs_ring.lef $(foreach corner,$(CORNERS),$(VIEWS)/rs_ring_$(corner).lib)
 
+# Timing views
+# Every arc of a view carries the derates of the constraints on cells and
+# nets (late, then early), and none carries clock uncertainty. The SDC that
+# each level's views read is a setting of its own.
+VIEW_DERATES ?= 1.05 0.95
+VIEW_SDC_rs_ring ?= constraints/rs_ring_func.sdc
+VIEW_SDC_azov_rs ?= constraints/azov_rs_func.sdc
+VIEW_SCRIPTS := flow/views/model_derates.tcl
+
 layout_env = THREADS=$(THREADS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1)_func.sdc
 
 # Stage $(2) of level $(1), after stage $(3). Each stage reads the database

@@ -40,21 +40,28 @@ $(HANDOFF_WORK)/azov_rs_db.stamp: FORCE | $(if $(wildcard $(TOP_DB)),,$(TOP_DB))
 # the fast view takes the slow clock-to-output. The SDC leaves out the
 # driving cell, which would be counted into every arc. The slow session also
 # writes the abstract, the pin order and the netlist.
-RING_VIEW_SCRIPTS := flow/rs_ring/abstract.tcl flow/common/corners.tcl $(PNR_HOOKS) flow/settings/rs_ring.tcl
+# Each model is written nominal into HANDOFF_NOMINAL and scaled by the
+# derates from there (flow/views/model_derates.tcl). The stop's sessions time
+# the partitions by their nominal models, so that the stop's arcs are
+# nominal too before they are scaled.
+HANDOFF_NOMINAL := $(HANDOFF_WORK)/nominal
+RING_VIEW_SCRIPTS := flow/rs_ring/abstract.tcl flow/common/corners.tcl $(PNR_HOOKS) flow/settings/rs_ring.tcl $(VIEW_SCRIPTS)
 
 $(HANDOFF_WORK)/rs_ring_timing.stamp: FORCE $(HANDOFF_WORK)/rs_ring_db.stamp
-	@$(STAMP) $@ -s "$(PNR_VERSION)" $(HANDOFF_WORK)/rs_ring_db.stamp $(RING_VIEW_SCRIPTS) $(SDC_rs_ring)
+	@$(STAMP) $@ -s "$(PNR_VERSION) $(VIEW_DERATES) $(VIEW_SDC_rs_ring)" $(HANDOFF_WORK)/rs_ring_db.stamp \
+		$(RING_VIEW_SCRIPTS) $(SDC_rs_ring) $(VIEW_SDC_rs_ring)
 
 define ring_corner_rules
 $(RING_OUT)/rs_ring_$(1).lib: $(HANDOFF_WORK)/rs_ring_timing.stamp
 	@mkdir -p $$(@D)
 	@echo "view of rs_ring, $(1) corner, log in $(HANDOFF_WORK)/rs_ring_$(1).log"
-	@THREADS=$$(THREADS) LEVEL=rs_ring BUILD_DIR=$(dir $(RING_DB)) SDC_FILE=constraints/rs_ring_func.sdc \
-		VIEW_DIR=$(RING_OUT) CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
+	@THREADS=$$(THREADS) LEVEL=rs_ring BUILD_DIR=$(dir $(RING_DB)) SDC_FILE=$(VIEW_SDC_rs_ring) \
+		VIEW_DIR=$(RING_OUT) NOMINAL_DIR=$(HANDOFF_NOMINAL) VIEW_DERATES="$(VIEW_DERATES)" \
+		CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/rs_ring/abstract.tcl > $(HANDOFF_WORK)/rs_ring_$(1).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/rs_ring_$(1).log; exit 1; }
 
-$(RING_OUT)/rs_ring_$(1).spef: $(RING_OUT)/rs_ring_$(1).lib
+$(RING_OUT)/rs_ring_$(1).spef $(HANDOFF_NOMINAL)/rs_ring_$(1).lib: $(RING_OUT)/rs_ring_$(1).lib
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call ring_corner_rules,$(corner))))
 
@@ -63,18 +70,19 @@ $(RING_OUT)/rs_ring.lef $(RING_OUT)/rs_ring.pins $(RING_OUT)/rs_ring.v: $(RING_O
 # Top timing views
 # One session a corner as for the partition, with the partition timed by
 # its own view of that corner.
-TOP_TIMING_SCRIPTS := flow/views/top_timing.tcl flow/views/session.tcl
+TOP_TIMING_SCRIPTS := flow/views/top_timing.tcl flow/views/session.tcl $(VIEW_SCRIPTS)
 
 define top_corner_rules
-$(HANDOFF_WORK)/azov_rs_timing_$(1).stamp: FORCE $(HANDOFF_WORK)/azov_rs_db.stamp $(RING_OUT)/rs_ring_$(1).lib
-	@$(STAMP) $$@ -s "$(PNR_VERSION)" $(HANDOFF_WORK)/azov_rs_db.stamp $(TOP_TIMING_SCRIPTS) $(SDC_azov_rs) \
-		$(RING_OUT)/rs_ring_$(1).lib
+$(HANDOFF_WORK)/azov_rs_timing_$(1).stamp: FORCE $(HANDOFF_WORK)/azov_rs_db.stamp $(HANDOFF_NOMINAL)/rs_ring_$(1).lib
+	@$(STAMP) $$@ -s "$(PNR_VERSION) $(VIEW_DERATES) $(VIEW_SDC_azov_rs)" $(HANDOFF_WORK)/azov_rs_db.stamp \
+		$(TOP_TIMING_SCRIPTS) $(SDC_azov_rs) $(VIEW_SDC_azov_rs) $(HANDOFF_NOMINAL)/rs_ring_$(1).lib
 
 $(TOP_OUT)/azov_rs_$(1).lib: $(HANDOFF_WORK)/azov_rs_timing_$(1).stamp
 	@mkdir -p $$(@D)
 	@echo "view of azov_rs, $(1) corner, log in $(HANDOFF_WORK)/azov_rs_$(1).log"
-	@THREADS=$$(THREADS) LEVEL=azov_rs DATABASE=$(TOP_DB) RING_VIEWS=$(RING_OUT) VIEW_DIR=$(TOP_OUT) \
-		VIEW_CORNERS=$(1) SDC_FILE=constraints/azov_rs_func.sdc SDC_IDEAL_DRIVERS=1 \
+	@THREADS=$$(THREADS) LEVEL=azov_rs DATABASE=$(TOP_DB) RING_VIEWS=$(HANDOFF_NOMINAL) VIEW_DIR=$(TOP_OUT) \
+		NOMINAL_DIR=$(HANDOFF_NOMINAL) VIEW_DERATES="$(VIEW_DERATES)" \
+		VIEW_CORNERS=$(1) SDC_FILE=$(VIEW_SDC_azov_rs) SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/views/top_timing.tcl > $(HANDOFF_WORK)/azov_rs_$(1).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/azov_rs_$(1).log; exit 1; }
 

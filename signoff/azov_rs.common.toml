@@ -291,6 +291,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# The partitions' views carry the partition's own 5% derates (10% on its
+# register files) on every arc, clock-to-output included, so the top's
+# constraints time the partition cells at 1.0 rather than derate them twice
+[timing]
+depth_derates = "the partitions' timing views already carry the partition's own 5% early and late derates (10% on its register files) on every arc, so the top takes their arcs at 1.0; flat timing of the stop times the same paths with 5% on every cell and net"
+
 # Ports that the specification gives no budget: scan is timed in shift mode,
 # straps are static, and clocks and resets only take the driver and load
 [[timing.port]]

@@ -13,7 +13,17 @@ read_spef $view_dir/${level}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+# Model rule
+# Every arc carries the level's derates and none carries clock uncertainty,
+# which belongs to whoever times the block. The router leaves the derates out
+# of the clock-to-output arcs, so the model is written as it comes to
+# NOMINAL_DIR and scaled from there.
+source flow/views/model_derates.tcl
+set_clock_uncertainty 0 [all_clocks]
+set nominal $::env(NOMINAL_DIR)/${level}_$corner.lib
+file mkdir [file dirname $nominal]
+write_timing_model -library_name ${level}_${corner}_nominal -cell_name $level $nominal
+derate_model_delays $nominal $view_dir/${level}_$corner.lib ${level}_$corner {*}$::env(VIEW_DERATES)
 
 if {$corner eq "slow"} {
 # Every layer that the partition uses is closed over its whole area, so the

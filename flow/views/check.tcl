@@ -203,9 +203,10 @@ compare_pins "netlist against LEF" $netlist_pins $lef_pins
 
 # Liberty
 # A table's figure is taken at the fastest edge, and for delays at the
-# budget's 4 fF load.
+# budget's 4 fF load plus the pin's own capacitance, which a timer adds to
+# the load since it stands for the level's wire to the pin.
 set load 4.0
-proc table_figure {template rows} {
+proc table_figure {template rows {pin_capacitance 0.0}} {
   global templates load
   set rows [lmap row $rows {split $row ,}]
   set variables [expr {[dict exists $templates $template] ? [dict keys [dict get $templates $template]] : {}}]
@@ -219,12 +220,13 @@ proc table_figure {template rows} {
   } else {
     set curve [lindex $rows 0]
   }
-  set column [expr {max(0, min([llength $axis] - 2, [lsearch -real -sorted -bisect $axis $load]))}]
+  set total [expr {$load + $pin_capacitance}]
+  set column [expr {max(0, min([llength $axis] - 2, [lsearch -real -sorted -bisect $axis $total]))}]
   set x0 [lindex $axis $column]
   set x1 [lindex $axis $column+1]
   set y0 [lindex $curve $column]
   set y1 [lindex $curve $column+1]
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+  return [expr {$y0 + ($y1 - $y0) * ($total - $x0) / ($x1 - $x0)}]
 }
 
 # Pins with their directions, and the figures of each pin's arcs keyed by
@@ -254,7 +256,9 @@ proc read_liberty_view {path} {
             dict set figures $key [lindex [split [lindex $rows 0] ,] 0]
           }
         } else {
-          set figure [table_figure $table $rows]
+          set capacitance_key [list $pin capacitance {} late]
+          set figure [table_figure $table $rows \
+            [expr {[dict exists $figures $capacitance_key] ? [dict get $figures $capacitance_key] : 0.0}]]
           if {[dict exists $figures $key]} {
             set figure [expr {max($figure, [dict get $figures $key])}]
           }
