@@ -6,7 +6,7 @@
 # partition copies. Before the real runs the check is given the partition's
 # nominal slow model, written under the old rule without the derates on its
 # clock-to-output arcs, and must fail on it.
-MODEL_CHECK_DIR := $(CHECKS)/model_check
+MODEL_CHECK_DIR := $(CHECKS)/model_check/$(REVISION)
 MODEL_CHECK_CORNERS := slow fast
 MODEL_TOLERANCE ?= 2.0
 
