@@ -1,11 +1,15 @@
 # Delay arcs of a written timing model, scaled by the level's derates
 
 # The router writes setup, hold, pulse-width and period arcs with the
-# derates of the session, but clock-to-output and clock tree arcs without
-# them. This copies the model with every delay table of those arcs scaled
-# (late arcs by the late derate, early arcs, which carry an sdf_cond, and the
-# shortest tree path by the early one), so that every arc follows one rule.
-# Slew tables stay as written, since derates leave slews alone.
+# derates of the session, but clock-to-output arcs without them. This copies
+# the model with the delay tables of those arcs scaled (late arcs by the late
+# derate, early arcs, which carry an sdf_cond, by the early one), so that
+# every timing arc follows one rule. Slew tables stay as written, since
+# derates leave slews alone.
+#
+# The shortest and longest clock tree paths stay nominal. They are no timing
+# arc, but tell the top's tree builder where the block's registers sit, and
+# derated they widen the spread it balances against by 10% of the tree.
 proc derate_model_delays {nominal delivered library late early} {
   set input [open $nominal]
   set output [open $delivered w]
@@ -26,11 +30,8 @@ proc derate_model_delays {nominal delivered library late early} {
         rising_edge - falling_edge - combinational - "" {
           set factor [expr {$early_arc ? $early : $late}]
         }
-        min_clock_tree_path {
-          set factor $early
-        }
-        max_clock_tree_path {
-          set factor $late
+        min_clock_tree_path - max_clock_tree_path {
+          set factor ""
         }
         default {
           error "derate_model_delays: a delay table under timing type $type"
