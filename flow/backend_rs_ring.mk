@@ -48,10 +48,12 @@ $(VIEWS)/rs_ring_$(1).lib: private THREADS = 4
 $(VIEWS)/rs_ring_$(1).lib: $(RING)/views.stamp
 	@mkdir -p $$(@D)
 	@echo "partition view, $(1) corner, log in $(RING)/abstract_$(1).log"
-	@$$(call layout_env,rs_ring) SDC_FILE=$(VIEW_SDC_rs_ring) VIEW_DIR=$(VIEWS) NOMINAL_DIR=$(RING)/views_nominal \
+	@$$(call layout_env,rs_ring) SDC_FILE=$(VIEW_SDC_rs_ring) VIEW_DIR=$(VIEWS) NOMINAL_DIR=$(VIEWS_NOMINAL) \
 		VIEW_DERATES="$(VIEW_DERATES)" CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/rs_ring/abstract.tcl > $(RING)/abstract_$(1).log 2>&1 \
 		|| { tail -n 20 $(RING)/abstract_$(1).log; exit 1; }
+
+$(VIEWS_NOMINAL)/rs_ring_$(1).lib: $(VIEWS)/rs_ring_$(1).lib
 endef
 $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
 

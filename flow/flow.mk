@@ -16,7 +16,8 @@ stage_scripts_6_place_detail = flow/common/place_detail.tcl flow/common/crossing
 # What each level reads beside its netlist
 LAYOUT_INPUTS_rs_ring :=
 VIEWS := $(BUILD)/rs_ring/views
-LAYOUT_INPUTS_azov_rs := $(VIEWS)/rs_ring.lef $(foreach corner,$(CORNERS),$(VIEWS)/rs_ring_$(corner).lib)
+VIEWS_NOMINAL := $(BUILD)/rs_ring/views_nominal
+LAYOUT_INPUTS_azov_rs := $(VIEWS)/rs_ring.lef $(foreach corner,$(CORNERS),$(VIEWS_NOMINAL)/rs_ring_$(corner).lib)
 
 # Timing views
 # Every arc of a view carries the derates of the constraints on cells and

@@ -3,9 +3,13 @@
 # views
 set partition_master rs_ring
 set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef [file dirname $build_dir]/rs_ring/views/rs_ring.lef]
+# The layout times the partitions by their nominal models under the top's
+# own derates. That gives the delays of the delivered models to within
+# 0.2 ps, but the rounding of the scaled tables alone was enough to send
+# repair down another path and move the ECO over its instance limit.
 set macro_libs [dict create]
 foreach c {slow fast typical} {
-  dict set macro_libs $c [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib [file dirname $build_dir]/rs_ring/views/rs_ring_$c.lib]
+  dict set macro_libs $c [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib [file dirname $build_dir]/rs_ring/views_nominal/rs_ring_$c.lib]
 }
 
 # floorplan

@@ -40,7 +40,7 @@ proc derate_model_delays {nominal delivered library late early} {
     } elseif {$factor ne "" && [regexp {^\s*values\s*\(|^\s*"} $line]} {
       set scaled {}
       foreach {whole row} [regexp -all -inline {"([^"]*)"} $line] {
-        lappend scaled "\"[join [lmap value [split $row ,] {format %.2f [expr {$value * $factor}]}] ,]\""
+        lappend scaled "\"[join [lmap value [split $row ,] {format %.4f [expr {$value * $factor}]}] ,]\""
       }
       regsub {"[^(]*"} $line [join $scaled ,] line
     }
