@@ -478,22 +478,62 @@ It leaves out the following, which sign-off covers on the routed stop:
 
 Nor does it model crosstalk or power.
 
-The setup and hold figures include the stop's 5% derates on cells and nets
-(10% on the register files), but the clock-to-output arcs carry no derate,
-and no figure includes clock uncertainty. We found this by writing the slow
-model again without the derates. The setup and hold tables of a tile input
-moved by 18 ps, and the clock-to-output tables did not move at all. The chip should therefore
-derate the model's clock-to-output arcs by 5% itself (about 30 ps on the ring
-outputs at the slow corner), and add its own uncertainty. The partition's
-model behaves the same way.
+Every arc of both levels' models, at every corner, follows one rule. It
+carries the stop's own derates of 5% on cells and nets, early and late, and
+10% on the register files, and it carries no clock uncertainty. That holds
+for the setup and hold arcs, the clock-to-output arcs (the late arc derated
+up and the early one down), the pulse widths and the least period. The
+shortest and longest tree paths are no timing arc. They tell a tree builder
+where the stop's registers sit, so they stay nominal. The chip must
+therefore not derate the model's arcs again, and adds its own uncertainty on
+its clocks as it does for every other path. A timer that derates every cell
+by default needs a derate of 1.0 on the model's cell, which is how the
+stop's sign-off takes the partition's model::
+
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells azov_rs_slow/azov_rs]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells azov_rs_slow/azov_rs]
+
+The derates have to be applied where the model is written because a setup
+or hold figure is a data delay less a clock delay, and only the stop knows
+the two parts. A derate that the chip puts on a setup figure scales the
+difference, which understates the margin the stop needs. A chip that leaves
+out the exemption derates the clock-to-output arcs twice. That errs on the
+safe side for setup and for hold alike, at a cost of 10 to 22 ps on the
+partition's outputs at the slow corner (run ``tm1``).
+
+Release 1.1 (``rel6``) wrote its models under two rules. The setup, hold,
+pulse-width and period arcs carried the derates, the clock-to-output arcs and
+tree paths did not, and the least period alone included the 27 ps setup
+uncertainty. The stop's own sign-off derated every cell delay by 5% but no
+timing check, so at the top the partitions' clock-to-output arcs were
+derated exactly once. On the routed top of ``rel6`` the new partition models
+with the exemption give the same slack to within 0.2 ps on every path that
+leaves a partition (offers, ejection heads, status and ring outputs, setup
+and hold at the slow and fast corners), so the old models neither cost nor
+gave the top any slack (run ``tm1``). The chip, which was told to derate only
+the clock-to-output arcs, must now derate none.
 
 The setup arcs of the resets and straps stand for their 1 ns bounds inside
-the stop. The chip can treat the resets as asynchronous and the straps as
+the stop, which count no clock latency. They are no timing check of their
+own, and the chip should treat the resets as asynchronous and the straps as
 static, as the sections above say.
 
-The figures below are read from the model's tables at an ideal clock edge and
-input slew and, for outputs, at the 4 fF load. Times are in ps from the edge
-at the clock pin, the worst of each group.
+``make check-models`` compares every port group of both levels' slow and
+fast models with flat timing of the routed netlists and parasitics in the
+same hand-off folder, the stop with its four partitions linked in. Each
+group is timed from or to an ideal edge at its clock pin, with the derates
+and no uncertainty, and the model is read as a timer reads it, at the 4 fF
+load plus the output pin's own capacitance (the level's wire to the pin).
+In ``tm1`` every compared figure agreed within 2 ps at both corners, most
+within 0.5 ps, apart from the resets' and straps' bounded setup arcs, which
+are listed and not compared. The check must first fail on the partition's
+model written under the old rule, which misses by up to 21 ps.
+
+The figures below are read from the model's tables at an ideal clock edge
+and input slew and, for outputs, at the 4 fF load with the pin's own
+capacitance. Times are in ps from the edge at the clock pin, the worst of
+each group, from the base revision's views of run ``tm1``, whose layout is
+that of ``rel6``.
 
 .. list-table::
    :header-rows: 1
@@ -504,35 +544,35 @@ at the clock pin, the worst of each group.
      - latest output, slow
      - earliest output, fast
    * - ``rw<lane>_*``
-     - 121 / 57
-     - 192 / 138
-     - 604
-     - 245
+     - 146 / 69
+     - 184 / 133
+     - 624
+     - 227
    * - ``re<lane>_*``
-     - 128 / 59
-     - 183 / 130
-     - 634
-     - 247
+     - 151 / 69
+     - 182 / 133
+     - 617
+     - 237
    * - ``tile_*``
-     - 296 / 139
-     - 198 / 137
-     - 781
-     - 209
+     - 239 / 137
+     - 213 / 137
+     - 669
+     - 200
    * - ``fill_n_*``, ``fill_s_*``
-     - -37 / -53
-     - 183 / 131
-     - 709
-     - 291
+     - 10 / -37
+     - 169 / 118
+     - 679
+     - 262
    * - ``reg_*``
-     - -85 / -75
-     - 237 / 160
-     - 501
-     - 219
+     - -66 / -64
+     - 229 / 158
+     - 569
+     - 211
    * - ``scan_*``
-     - 167 / 85
-     - 181 / 119
-     - 677
-     - 253
+     - 73 / 33
+     - 204 / 130
+     - 585
+     - 237
 
 The hold figures look large because they count from the edge at the pin, which
 reaches the registers 160 to 270 ps later. Against the registers' mean edge,
@@ -547,8 +587,13 @@ for a chip flow that times or checks the stop flat. ``u_ring0`` and
 about the x axis (MX), so that every band side faces the band. The partition
 has its ring pins on the west and east edges (500 on M4 and 300 on M6 each)
 and the other 1,305 on the band side, which is its south edge as drawn, on
-M5. Its model covers the functional mode, with the same scope as the stop's.
-Its ``fab_clk`` tree takes 113 to 140 ps at the slow corner.
+M5. Its model covers the functional mode, with the same scope as the stop's,
+and follows the same rule for derates and uncertainty. A flow that times the
+stop with the partition's model must give its cell a derate of 1.0, as the
+stop's sign-off does. The stop's own layout reads the partition's nominal
+model under the stop's derates, which gives the same delays to within
+0.2 ps and kept the layout of ``rel6`` bit for bit (run ``tm1``). Its ``fab_clk`` tree takes 113 to 140 ps at the slow
+corner.
 
 Estimates
 ---------
