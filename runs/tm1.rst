@@ -41,10 +41,10 @@ What the top made of it
 
 ``signoff help timing`` says that the top's sign-off reads the committed
 SDC, and the router's help for ``set_timing_derate`` says that a derate
-without a kind scales cell and wire delays and never a timing check. The
-common constraints derate every cell delay by 5%, so at the top the
-partitions' clock-to-output arcs were derated once by the top and their
-checks once inside the model. ``make partition-launch-slack`` times
+without a kind scales cell and wire delays, and that only ``-cell_check``
+scales the timing checks of cells. The common constraints derate every
+cell delay by 5%, so at the top the partitions' clock-to-output arcs were
+derated once by the top and their checks once inside the model. ``make partition-launch-slack`` times
 ``rel6``'s routed top on the paths through each group of partition
 outputs, setup at the slow corner and hold at the fast one:
 
@@ -77,9 +77,9 @@ outputs, setup at the slow corner and hold at the fast one:
      - +38.3 / +10.9
 
 The old models cost the top nothing and gave it nothing, to within 0.2 ps.
-Only a chip that took the integration notes' advice and also derated the
-checks would have lost margin, and the advice itself (derate only the
-clock-to-output arcs) is what the top did anyway.
+A chip that followed the integration notes and derated only the
+clock-to-output arcs got what the top got. The last column shows what a
+chip loses if it derates the new models again.
 
 Fix
 ---
@@ -109,8 +109,8 @@ Two parts of the first attempt were taken back:
   now reads the nominal models under the top's own derates, which time every
   partition arc as the delivered ones do, and the top's routed DEF is
   ``rel6``'s again (``fb0420a0...``, and ``caafa300...`` for the partition,
-  which never moved). The ECO again changes 176 instances, 27 of them on
-  the frozen except list as in ``rel6``.
+  which never moved). The ECO again changes 176 instances, and its frozen
+  except list needs the same 27 names as in ``rel6``.
 
 Models against flat timing
 --------------------------
