@@ -207,10 +207,12 @@ on the layout of ``rel6`` with the new partition models:
 
    PASS  slack        36 of 36 items passed, 219 s
    PASS  electrical   13 of 13 items passed, 219 s
+   PASS  sdc          22 of 22 items passed, 955 s
 
 Its worst setup at the slow corner is +38.241 ps and its worst hold at the
 fast corner +11.149 ps, the figures of ``runs/signoff.csv`` to the last
-digit, so the record was not renewed. Both routed netlists were proved
+digit, so the record was not renewed. The SDC check passes with the
+partitions' derate of 1.0 now that the configuration gives its reason. Both routed netlists were proved
 equal to their RTL again, and the ECO revision's routed netlists gave the
 reference workload trace (2,959 cycles). Both revisions' views pass their
 own check, and flat timing of both passes every mode and corner, with its
