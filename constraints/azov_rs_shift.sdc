@@ -4,9 +4,6 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 create_clock -name fill_clk -period 10000 [get_ports fill_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
-# Shift mode: the scan multiplexers select SI
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 set fab [at_mean_arrival fab_clk]
@@ -39,6 +36,15 @@ set_output_delay {*}$reg -min 0 $reg_out
 
 set scan_delay 2000
 source [file join [file dirname [info script]] azov_rs_scan.sdc]
+
+# The enable is left free in this mode. It reaches scan flops and clock
+# gates of every clock, so beside fab_clk it takes the same delay from
+# fill_clk and reg_clk.
+foreach clock {fill_clk reg_clk} {
+    set edge [at_mean_arrival $clock]
+    set_input_delay {*}$edge -max $scan_delay -add_delay [get_ports scan_en]
+    set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_en]
+}
 
 # Register port crossing
 # Functional paths between reg_clk and fab_clk still exist while shifting,

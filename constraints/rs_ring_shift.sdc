@@ -2,15 +2,14 @@
 
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 
-# Shift mode: the scan multiplexers select SI
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 set fab [at_mean_arrival fab_clk]
 
 # Ports
-# The tester drives and samples every port 2000 from the edge. Inside the
+# The tester drives and samples every port 2000 from the edge, scan_en
+# included. The enable is left free here, so its tree and the scan flops'
+# enable checks are timed at the shift clock in this mode. Inside the
 # stop the top's registers drive the lane-change, pop and reset inputs while
 # they shift, through the same paths as in functional mode, and the scan
 # flops keep their D hold checks, so those inputs take the minimum delays of
