@@ -59,8 +59,9 @@ PARAMETERS_rs_ring :=
 PARAMETERS_azov_rs := $(if $(LC_PATHS),LC_PATHS $(LC_PATHS))
 
 # Constraints of each level, with the files they source
-SDC_rs_ring := constraints/rs_ring_func.sdc constraints/rs_ring_shift.sdc constraints/common.sdc
-SDC_azov_rs := constraints/azov_rs_func.sdc constraints/azov_rs_shift.sdc constraints/azov_rs_scan.sdc constraints/common.sdc
+SDC_rs_ring := constraints/rs_ring_func.sdc constraints/rs_ring_shift.sdc constraints/rs_ring_views.sdc constraints/common.sdc
+SDC_azov_rs := constraints/azov_rs_func.sdc constraints/azov_rs_shift.sdc constraints/azov_rs_scan.sdc \
+	constraints/azov_rs_views.sdc constraints/common.sdc
 
 include tools/tools.mk
 

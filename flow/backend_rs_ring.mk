@@ -48,7 +48,7 @@ $(VIEWS)/rs_ring_$(1).lib: private THREADS = 4
 $(VIEWS)/rs_ring_$(1).lib: $(RING)/views.stamp
 	@mkdir -p $$(@D)
 	@echo "partition view, $(1) corner, log in $(RING)/abstract_$(1).log"
-	@$$(call layout_env,rs_ring) VIEW_DIR=$(VIEWS) CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
+	@$$(call layout_env,rs_ring) SDC_FILE=constraints/rs_ring_views.sdc VIEW_DIR=$(VIEWS) CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/rs_ring/abstract.tcl > $(RING)/abstract_$(1).log 2>&1 \
 		|| { tail -n 20 $(RING)/abstract_$(1).log; exit 1; }
 endef

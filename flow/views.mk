@@ -49,7 +49,7 @@ define ring_corner_rules
 $(RING_OUT)/rs_ring_$(1).lib: $(HANDOFF_WORK)/rs_ring_timing.stamp
 	@mkdir -p $$(@D)
 	@echo "view of rs_ring, $(1) corner, log in $(HANDOFF_WORK)/rs_ring_$(1).log"
-	@THREADS=$$(THREADS) LEVEL=rs_ring BUILD_DIR=$(dir $(RING_DB)) SDC_FILE=constraints/rs_ring_func.sdc \
+	@THREADS=$$(THREADS) LEVEL=rs_ring BUILD_DIR=$(dir $(RING_DB)) SDC_FILE=constraints/rs_ring_views.sdc \
 		VIEW_DIR=$(RING_OUT) CORNER=$(1) TIMING_CORNERS=$(1) SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/rs_ring/abstract.tcl > $(HANDOFF_WORK)/rs_ring_$(1).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/rs_ring_$(1).log; exit 1; }
@@ -74,7 +74,7 @@ $(TOP_OUT)/azov_rs_$(1).lib: $(HANDOFF_WORK)/azov_rs_timing_$(1).stamp
 	@mkdir -p $$(@D)
 	@echo "view of azov_rs, $(1) corner, log in $(HANDOFF_WORK)/azov_rs_$(1).log"
 	@THREADS=$$(THREADS) LEVEL=azov_rs DATABASE=$(TOP_DB) RING_VIEWS=$(RING_OUT) VIEW_DIR=$(TOP_OUT) \
-		VIEW_CORNERS=$(1) SDC_FILE=constraints/azov_rs_func.sdc SDC_IDEAL_DRIVERS=1 \
+		VIEW_CORNERS=$(1) SDC_FILE=constraints/azov_rs_views.sdc SDC_IDEAL_DRIVERS=1 \
 		$$(PNR_CMD) flow/views/top_timing.tcl > $(HANDOFF_WORK)/azov_rs_$(1).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/azov_rs_$(1).log; exit 1; }
 
@@ -164,8 +164,8 @@ $(TOP_OUT)/azov_rs.gds: $(HANDOFF_WORK)/azov_rs_gds.stamp
 # Checks
 # Each level's views must hold the same pins, on their edges, with corners
 # in order (flow/views/check.tcl). The check first runs on a copy with the
-# slow Liberty standing in for the fast one and one pin moved to another
-# edge, and must fail there on both.
+# slow Liberty standing in for the fast one, one pin moved to another edge
+# and the functional SDC in place of the shift one, and must fail on all three.
 define check_rules
 $(HANDOFF_WORK)/$(1)_check.stamp: FORCE $(call handoff_files,$(1))
 	@$(STAMP) $$@ $(call handoff_files,$(1)) flow/views/check.tcl
@@ -175,12 +175,14 @@ $(HANDOFF_WORK)/$(1)_check.txt: $(HANDOFF_WORK)/$(1)_check.stamp
 	@mkdir -p $(HANDOFF_WORK)/$(1)_probe
 	@ln -s $(abspath $(call handoff_files,$(1))) $(HANDOFF_WORK)/$(1)_probe/
 	@ln -sf $(abspath $(HANDOFF)/$(1)/$(1)_slow.lib) $(HANDOFF_WORK)/$(1)_probe/$(1)_fast.lib
+	@ln -sf $(abspath $(HANDOFF)/$(1)/$(1)_func.sdc) $(HANDOFF_WORK)/$(1)_probe/$(1)_shift.sdc
 	@rm $(HANDOFF_WORK)/$(1)_probe/$(1).pins
 	@awk 'NR > 1 && !moved && $$$$1 == "W" { $$$$1 = "E"; moved = 1 } { print }' $(HANDOFF)/$(1)/$(1).pins \
 		> $(HANDOFF_WORK)/$(1)_probe/$(1).pins
 	@tclsh flow/views/check.tcl $(1) $(HANDOFF_WORK)/$(1)_probe > $(HANDOFF_WORK)/$(1)_probe.txt || true
 	@grep -q "^FAIL  corner order" $(HANDOFF_WORK)/$(1)_probe.txt && grep -q "^FAIL  pin sides" $(HANDOFF_WORK)/$(1)_probe.txt \
-		|| { echo "views: the check passed a fast view with slow delays or a moved pin, see $(HANDOFF_WORK)/$(1)_probe.txt"; exit 1; }
+		&& grep -q "^FAIL  shift SDC" $(HANDOFF_WORK)/$(1)_probe.txt \
+		|| { echo "views: the check passed a fast view with slow delays, a moved pin or a held scan_en, see $(HANDOFF_WORK)/$(1)_probe.txt"; exit 1; }
 	@tclsh flow/views/check.tcl $(1) $(HANDOFF)/$(1) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@tail -n 1 $$@

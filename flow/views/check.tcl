@@ -339,15 +339,16 @@ foreach corner $corners {
 }
 
 # SDC
-# Each mode's file stands alone, with its clocks and scan_en held for the
-# mode, and without the helper that the project's constraints source.
+# Each mode's file stands alone, with its clocks, and without the helper that
+# the project's constraints source. The functional mode holds scan_en at 0,
+# and the shift mode leaves it free with a delay from the tester's edge.
 foreach mode $modes {
   set text [join [lines_of $view_dir/${level}_$mode.sdc] \n]
   set absent [lmap clock $clocks($level) {expr {[regexp "create_clock -name $clock " $text] ? [continue] : $clock}}]
   set sourced [regexp -line {^\s*source\s} $text]
   set delays [regexp -all -line {^set_(input|output)_delay} $text]
-  set scan_enable [expr {$mode eq "shift" ? 1 : 0}]
-  set held [expr {[string first "set_case_analysis $scan_enable \[get_ports {scan_en}\]" $text] >= 0}]
+  set scan_case [regexp -line -inline {^set_case_analysis (\S+) \[get_ports \{scan_en\}\]} $text]
+  set scan_delays [regexp -all -line {^set_input_delay .*\[get_ports \{scan_en\}\]} $text]
   set detail "[llength $clocks($level)] clocks, $delays port delays"
   if {[llength $absent]} {
     append detail ", no clock [join $absent {, }]"
@@ -355,10 +356,21 @@ foreach mode $modes {
   if {$sourced} {
     append detail ", sources another file"
   }
-  if {!$held} {
-    append detail ", scan_en not held at $scan_enable"
+  if {$mode eq "shift"} {
+    set scan_ok [expr {[llength $scan_case] == 0 && $scan_delays > 0}]
+    if {[llength $scan_case]} {
+      append detail ", scan_en held at [lindex $scan_case 1]"
+    }
+    if {$scan_delays == 0} {
+      append detail ", no input delay on scan_en"
+    }
+  } else {
+    set scan_ok [expr {[lindex $scan_case 1] eq "0"}]
+    if {!$scan_ok} {
+      append detail ", scan_en not held at 0"
+    }
   }
-  result [expr {[llength $absent] == 0 && !$sourced && $delays > 0 && $held}] "$mode SDC" $detail
+  result [expr {[llength $absent] == 0 && !$sourced && $delays > 0 && $scan_ok}] "$mode SDC" $detail
 }
 
 # Port groups
