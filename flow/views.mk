@@ -164,8 +164,9 @@ $(TOP_OUT)/azov_rs.gds: $(HANDOFF_WORK)/azov_rs_gds.stamp
 # Checks
 # Each level's views must hold the same pins, on their edges, with corners
 # in order (flow/views/check.tcl). The check first runs on a copy with the
-# slow Liberty standing in for the fast one, one pin moved to another edge
-# and the functional SDC in place of the shift one, and must fail on all three.
+# slow Liberty standing in for the fast one, a typical Liberty without the
+# scan_en pin, one pin moved to another edge and the functional SDC in place
+# of the shift one, and must fail on all four.
 define check_rules
 $(HANDOFF_WORK)/$(1)_check.stamp: FORCE $(call handoff_files,$(1))
 	@$(STAMP) $$@ $(call handoff_files,$(1)) flow/views/check.tcl
@@ -176,13 +177,15 @@ $(HANDOFF_WORK)/$(1)_check.txt: $(HANDOFF_WORK)/$(1)_check.stamp
 	@ln -s $(abspath $(call handoff_files,$(1))) $(HANDOFF_WORK)/$(1)_probe/
 	@ln -sf $(abspath $(HANDOFF)/$(1)/$(1)_slow.lib) $(HANDOFF_WORK)/$(1)_probe/$(1)_fast.lib
 	@ln -sf $(abspath $(HANDOFF)/$(1)/$(1)_func.sdc) $(HANDOFF_WORK)/$(1)_probe/$(1)_shift.sdc
+	@rm $(HANDOFF_WORK)/$(1)_probe/$(1)_typical.lib
+	@sed 's/pin("scan_en")/pin("scan_en_probe")/' $(HANDOFF)/$(1)/$(1)_typical.lib > $(HANDOFF_WORK)/$(1)_probe/$(1)_typical.lib
 	@rm $(HANDOFF_WORK)/$(1)_probe/$(1).pins
 	@awk 'NR > 1 && !moved && $$$$1 == "W" { $$$$1 = "E"; moved = 1 } { print }' $(HANDOFF)/$(1)/$(1).pins \
 		> $(HANDOFF_WORK)/$(1)_probe/$(1).pins
 	@tclsh flow/views/check.tcl $(1) $(HANDOFF_WORK)/$(1)_probe > $(HANDOFF_WORK)/$(1)_probe.txt || true
 	@grep -q "^FAIL  corner order" $(HANDOFF_WORK)/$(1)_probe.txt && grep -q "^FAIL  pin sides" $(HANDOFF_WORK)/$(1)_probe.txt \
-		&& grep -q "^FAIL  shift SDC" $(HANDOFF_WORK)/$(1)_probe.txt \
-		|| { echo "views: the check passed a fast view with slow delays, a moved pin or a held scan_en, see $(HANDOFF_WORK)/$(1)_probe.txt"; exit 1; }
+		&& grep -q "^FAIL  shift SDC" $(HANDOFF_WORK)/$(1)_probe.txt && grep -q "^FAIL  typical scan_en" $(HANDOFF_WORK)/$(1)_probe.txt \
+		|| { echo "views: the check passed a fast view with slow delays, a moved pin, a held scan_en or a view without it, see $(HANDOFF_WORK)/$(1)_probe.txt"; exit 1; }
 	@tclsh flow/views/check.tcl $(1) $(HANDOFF)/$(1) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@tail -n 1 $$@

@@ -323,6 +323,21 @@ set means [lmap corner $corners {mean_output_delay $liberty($corner)}]
 lassign $means fast typical slow
 result [expr {$fast > 0 && $fast < $typical && $typical < $slow}] "corner order" [format "mean clock-to-output %.1f ps fast, %.1f typical, %.1f slow" $fast $typical $slow]
 
+# Scan enable
+# The level above times scan_en through these views in its shift mode, so
+# every corner needs its setup and hold arcs.
+foreach corner $corners {
+  set kinds {}
+  dict for {key figure} $liberty($corner) {
+    lassign $key pin type related side
+    if {$pin eq "scan_en" && [regexp {^(setup|hold)_} $type -> kind]} {
+      lappend kinds $kind
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  result [expr {$kinds eq {hold setup}}] "$corner scan_en" "arcs: [expr {[llength $kinds] ? [join $kinds {, }] : {none}}]"
+}
+
 # SPEF
 foreach corner $corners {
   set design ""
