@@ -14,6 +14,7 @@ set out_dir $::env(FLAT_OUT)
 set top_timing_dir $::env(FLAT_TOP_TIMING)
 set pending_file $::env(FLAT_PENDING)
 set skew_clock fab_clk
+set clocks_of_stop {fab_clk fill_clk reg_clk}
 file mkdir $out_dir
 file delete $out_dir/summary.tsv $out_dir/arrivals_$skew_clock.tsv $out_dir/port_references.tsv
 
@@ -180,6 +181,26 @@ proc worst_end {report} {
   return $worst
 }
 
+# Worst endpoint and slack of each path group of a report in end format
+proc group_ends {report} {
+  set groups [dict create]
+  set group ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (.+)$} [string trim $line] -> group]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+\(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> endpoint slack]} {
+      if {$group eq ""} {
+        error "flat_timing: a path before any group heading:\n$report"
+      }
+      if {![dict exists $groups $group] || $slack < [lindex [dict get $groups $group] 1]} {
+        dict set groups $group [list $endpoint $slack]
+      }
+    }
+  }
+  return $groups
+}
+
 proc block_cells {names} {
   set cells {}
   foreach name $names {
@@ -211,6 +232,38 @@ foreach mode $modes {
       }
       lappend rows [list $check $mode $corner {*}[lreverse [worst_end $ends]]]
     }
+  }
+
+  # scan enable
+  # Shift mode times the enable from its port to every scan flop and clock
+  # gate of both levels. Setup has a row for each capture clock, whose slack
+  # gives the settle time, and one for the paths under the register port's
+  # bound. A report without a path fails, as it does once the enable is
+  # held, which the probe shows at the first corner.
+  if {$mode eq "shift"} {
+    foreach corner $corners {
+      with_output_to_variable ends {
+        report_checks -path_delay max -scenes $corner -from [get_ports scan_en] -format end -digits 1
+      }
+      set groups [group_ends $ends]
+      foreach group [concat $clocks_of_stop [list {path delay}]] {
+        if {![dict exists $groups $group]} {
+          error "flat_timing: no setup path from scan_en in group $group at $corner"
+        }
+        set name [expr {$group eq "path delay" ? "bounded" : $group}]
+        lappend rows [list scan_enable_setup_$name $mode $corner {*}[lreverse [dict get $groups $group]]]
+      }
+      with_output_to_variable ends {
+        report_checks -path_delay min -scenes $corner -from [get_ports scan_en] -format end -digits 1
+      }
+      lappend rows [list scan_enable_hold $mode $corner {*}[lreverse [worst_end $ends]]]
+    }
+    set_case_analysis 1 [get_ports scan_en]
+    with_output_to_variable ends {
+      report_checks -path_delay max -scenes [lindex $corners 0] -from [get_ports scan_en] -format end -digits 1
+    }
+    set enable_probe [expr {[catch {worst_end $ends}] ? "unseen" : "timed"}]
+    unset_case_analysis [get_ports scan_en]
   }
 
   # paths between partitions
@@ -325,6 +378,16 @@ foreach key [dict keys $keys_used] {
   if {![dict exists $keys_failing $key]} {
     puts "STALE  $key: listed in $pending_file, and nothing under it fails"
     incr failures
+  }
+}
+
+# A held enable must leave the scan enable rows without a path.
+if {[lsearch -exact $modes shift] >= 0} {
+  if {![info exists enable_probe] || $enable_probe ne "unseen"} {
+    puts "FAIL  probe: scan_en held at 1 still times paths from it"
+    incr failures
+  } else {
+    puts "PASS  probe: scan_en held at 1 leaves the scan enable rows without a path"
   }
 }
 
