@@ -315,6 +315,15 @@ from = ["fab_rst_n", "fill_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each through a two-flop synchronizer in its own domain"
 
+# Shift mode leaves scan_en free, so the reset pins reach the first stages
+# of their synchronizers through the scan flops' D inputs there too.
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "fill_rst_n", "reg_rst_n"]
+to = ["u_fab_reset_sync.stage1", "u_fab_reset_reg_sync.stage1", "u_fill_reset_sync.stage1", "u_reg_reset_sync.stage1"]
+modes = ["shift"]
+reason = "outside reset pins in shift mode, each through the same two-flop synchronizers as in functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_file.ack"]
