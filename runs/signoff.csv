@@ -16,19 +16,19 @@ azov_rs,timed_endpoints,31558
 azov_rs,wire_length_um,1.0948e+06
 azov_rs_eco,bench_cycles,3004
 azov_rs_eco,bench_payload_gbytes_per_s,265.9
-azov_rs_eco,cell_area_um2,3393.86
+azov_rs_eco,cell_area_um2,3310.39
 azov_rs_eco,core_area_um2,84244.9
 azov_rs_eco,die_area_um2,84886
-azov_rs_eco,excepted_endpoints,756
-azov_rs_eco,exceptions,18
-azov_rs_eco,hold_slack_ns,0.010894
+azov_rs_eco,excepted_endpoints,4776
+azov_rs_eco,exceptions,17
+azov_rs_eco,hold_slack_ns,0.00527
 azov_rs_eco,max_delays_ns,6
 azov_rs_eco,period_ns,1
 azov_rs_eco,power_mw,215.869
-azov_rs_eco,setup_slack_ns,0.011008
+azov_rs_eco,setup_slack_ns,0.03538
 azov_rs_eco,synth_cells,10884
-azov_rs_eco,timed_endpoints,31622
-azov_rs_eco,wire_length_um,1.09787e+06
+azov_rs_eco,timed_endpoints,34700
+azov_rs_eco,wire_length_um,1.09499e+06
 rs_ring,bench_cycles,3004
 rs_ring,bench_payload_gbytes_per_s,265.9
 rs_ring,cell_area_um2,2751.26
