@@ -401,6 +401,50 @@ its wires included, returns its data inverted, and the pattern generator must
 take the chain's polarity from the netlist. Clock gates take ``scan_en`` on
 their test pin, so the register files' clocks run while shifting.
 
+``scan_en`` reaches the enable pin of every scan flop and clock gate, 17,004
+flops in all, through a buffer tree at the top and one in each partition.
+In shift mode both levels time it at the shift clock like any other input,
+with the tester's delay of up to 2 ns after the edge. The tester may change
+``scan_en`` right at a clock edge, because the enable's hold is met with no
+delay outside the stop. After a change it must hold ``scan_en`` steady for
+the settle time before the next capture or shift edge. Like the port
+budgets, both are counted from the mean clock arrival at the stop's
+registers.
+
+The settle time is the enable's latest arrival at an enable pin, plus that
+pin's setup time and the 27 ps setup uncertainty, less the clock's arrival
+at the same pin, both counted from the mean arrival. With the 10 ns shift period and the 2 ns input delay it is
+8,000 ps less the setup slack. The figures below are from the routed
+layouts of run ``se1`` at the slow corner, where the enable is slowest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timed
+     - worst enable pin
+     - setup slack (ps)
+     - settle time (ps)
+   * - the partition alone, from its own ``scan_en`` pin
+     - a register file's clock gate
+     - 7,464.5
+     - 536
+   * - the stop, base revision, both levels flat
+     - a register file's clock gate in ``u_ring2``
+     - 6,974.4
+     - 1,026
+   * - the stop, ECO revision, both levels flat
+     - a register file's clock gate in ``u_ring2``
+     - 6,974.3
+     - 1,026
+
+The partition's register file clock gates are the latest pins, because
+their setup time (95 ps) is the longest of the enable's loads and the
+partitions hang at the end of the top's tree. The enable pins of the
+top's ``fill_clk`` and ``reg_clk`` registers settle within 819 and 728 ps.
+The tester must therefore allow at least 1.1 ns between a change of
+``scan_en`` and the next edge of any clock. The enable's hold is met by
+145.8 ps at the fast corner (147.8 ps in the ECO revision).
+
 Supply
 ------
 
