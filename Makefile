@@ -184,3 +184,4 @@ formal:
 # own include
 include $(wildcard flow/views.mk eco/eco.mk flow/counts.mk)
 include $(wildcard flow/eco.mk)
+include flow/crosstalk.mk
