@@ -58,20 +58,3 @@ crosstalk-probe: $(CROSSTALK_SCRIPTS)
 		|| { echo "crosstalk probe: the raised net $$net went unseen"; exit 1; }; \
 	echo "crosstalk probe: the raised net $$net failed the bound, as it must"
 
-# Nets to space
-# The partition's list names the nets of its bound that lie on paths within
-# 2 ps of zero and couple 0.5 fF or more. Its stages before global route do
-# not change with the list, so the names hold. The top's stages follow the
-# partition's views, and its list names the ends of such paths instead, from
-# which global route follows the buffers back to the last register.
-CROSSTALK_SOURCE ?= the routed level of this build
-CROSSTALK_MARGIN_PS ?= 2
-
-.PHONY: crosstalk-nets-rs_ring crosstalk-ends-azov_rs
-crosstalk-nets-rs_ring:
-	python3 -B scripts/crosstalk_nets.py $(CROSSTALK)/rs_ring/setup/nets.tsv $(CROSSTALK)/rs_ring/hold/nets.tsv \
-		--below-ps $(CROSSTALK_MARGIN_PS) --out flow/rs_ring/spaced_nets.tcl --source "the crosstalk bound of $(CROSSTALK_SOURCE)"
-
-crosstalk-ends-azov_rs:
-	python3 -B scripts/crosstalk_nets.py --ends $(CROSSTALK)/azov_rs/setup/paths.tsv $(CROSSTALK)/azov_rs/hold/paths.tsv \
-		--below-ps $(CROSSTALK_MARGIN_PS) --out flow/azov_rs/spaced_ends.tcl --source "the crosstalk bound of $(CROSSTALK_SOURCE)"
