@@ -53,3 +53,10 @@ int2,ec2fff2,both,routed and ECO,45.1,0,1.9,0,0,3617,new partition and top; top 
 int3,cff5f9a,both,routed and ECO,41.9,0,5.1,0,0,3611,slacks by the router; strip corners capped at 35% density in global placement; 202 fill-bus registers in the north strip in place of 397; partial drop run VDD 1.815% VSS 1.601%; ECO 174 of 200
 rel5,b9ea88d,both,make release,38.2,0,11.1,0,0,14881,release 1.1: rs_ring fails its pending outline goal only; azov_rs fails levels and record (figures moved; record renewed after); azov_rs_eco fails electrical (one net 0.52 ns; mended in 4fe14b6) levels and record; ECO setup +11.0 hold +10.9 174 of 200; lock own checks traces equivalence views pass; 7573 s at 4 layout threads
 rel6,564156f,both,make release,38.2,0,11.1,0,0,14881,release 1.1 with the ECO mend: rs_ring fails its pending outline goal only; azov_rs and azov_rs_eco fail levels only; record and ECO electrical pass; base layouts equal rel5; ECO setup +11.0 hold +10.9 176 of 200; lock own checks traces equivalence views pass; 6909 s at 4 layout threads
+xt1,564156f,rs_ring,crosstalk bound,-27.3,,-4.3,,,,bounded slack of the 200 worst paths on rel6's partition: coupling x2 for setup at slow and x0 for hold at fast; 21 setup and 6 hold paths below zero; nominal +5.4 and +2.3
+xt1,564156f,azov_rs,crosstalk bound,-26.1,,3.2,,,,bounded slack of the 200 worst paths on rel6's top; south fill bus 124 to 140 ps slower; 10 setup paths below zero
+xt1,564156f,azov_rs_eco,crosstalk bound,-112.0,,2.7,,,,bounded slack of the 200 worst paths on rel6's ECO top; lane-change data buses up to 169 ps slower; 164 setup paths below zero
+xt1a,564156f,rs_ring,crosstalk bound,-28.5,,-4.2,,,,78 partition nets at twice the spacing; cured nets' coupling share 62-66% to 40-51%; misses moved to other nets (69 setup 20 hold paths below zero); not kept
+xt1b,564156f,rs_ring,crosstalk bound,-30.3,,-4.5,,,,175 partition nets at twice the spacing; 48 setup 4 hold paths below zero; not kept
+xt1c,564156f,azov_rs,routed ECO,,,,0,135424,,1815 top nets (south fill bus and 190 path ends) at twice the spacing; detailed route left 122 violations and the routed ECO diverged; stopped; not kept
+xt1d,564156f,azov_rs,crosstalk bound,-79.8,,3.2,,,,bounded slack of the top's 1000 worst paths; tile port inputs 210 ps slower; 24 setup paths below zero
