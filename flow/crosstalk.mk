@@ -39,8 +39,9 @@ crosstalk:
 
 # Probe
 # The partition's setup bound runs on a copy of its couplings in which the
-# largest coupled net of its 200th path has fifty times its coupling. That
-# path, which the real bound keeps the furthest from zero, must go below it.
+# largest coupled net of its 200th path, the one with the most nominal slack,
+# has fifty times its coupling. A path through that net must go below zero
+# where the real bound kept every such path above it.
 PROBE_DIR := $(CROSSTALK)/probe
 PROBE_FACTOR := 50
 
@@ -49,6 +50,8 @@ crosstalk-probe: $(CROSSTALK_SCRIPTS)
 	@test -s $(CROSSTALK)/rs_ring/setup/paths.tsv || { echo "crosstalk: no setup bound of rs_ring to take the probe's net from"; exit 1; }
 	@mkdir -p $(PROBE_DIR)
 	@net=$$(tail -n 1 $(CROSSTALK)/rs_ring/setup/paths.tsv | cut -f 7); \
+	awk -F '\t' -v net="$$net" '$$1 == net && $$6 >= 0 {found = 1} END {exit !found}' $(CROSSTALK)/rs_ring/setup/nets.tsv \
+		|| { echo "crosstalk probe: $$net already fails the real bound, so the probe would show nothing"; exit 1; }; \
 	echo "crosstalk probe: coupling of $$net times $(PROBE_FACTOR), reports in $(PROBE_DIR)"; \
 	python3 -B scripts/crosstalk_spef.py raise $(CROSSTALK)/rs_ring/coupled.spef --net "$$net" \
 		--factor $(PROBE_FACTOR) --out $(PROBE_DIR)/raised.spef > $(PROBE_DIR)/raise.log || { cat $(PROBE_DIR)/raise.log; exit 1; }; \
