@@ -23,17 +23,18 @@ hold, and each path is timed again through the same pins. A path whose
 bounded slack is below zero fails the level. Each net's coupling share is
 its coupling over its wire capacitance, pins left out.
 
-The nominal reading matches sign-off's: the partition's worst setup is
+The nominal reading matches sign-off's. The partition's worst setup is
 +5.41 ps against sign-off's +5.49 ps, and its hold +2.3 ps in both. We found
 two things on the way. The timer's own coupling factor took no effect above 1
 (a net with 4.7 fF of coupling kept 6.35 fF at a factor of 2), so the script
 scales the couplings in the file. And the router's own timer read the
 partition's worst setup at -3.5 ps, so the bound runs in OpenROAD
-(``tools/README.rst``).
+(the tools notes, section Steps).
 
 The probe (``make crosstalk-probe``) raises the coupling of the largest
 coupled net on the partition's 200th setup path fifty times and must see
-that net's path fail:
+that net's path fail. The net (``net2546``, 3.5 of its 8.8 fF coupled)
+passes the real bound at +4.1 ps.
 
 ::
 
