@@ -60,3 +60,8 @@ xt1a,564156f,rs_ring,crosstalk bound,-28.5,,-4.2,,,,78 partition nets at twice t
 xt1b,564156f,rs_ring,crosstalk bound,-30.3,,-4.5,,,,175 partition nets at twice the spacing; 48 setup 4 hold paths below zero; not kept
 xt1c,564156f,azov_rs,routed ECO,,,,0,135424,,1815 top nets (south fill bus and 190 path ends) at twice the spacing; detailed route left 122 violations and the routed ECO diverged; stopped; not kept
 xt1d,564156f,azov_rs,crosstalk bound,-79.8,,3.2,,,,bounded slack of the top's 1000 worst paths; tile port inputs 210 ps slower; 24 setup paths below zero
+xt2a,afacfad,azov_rs,crosstalk bound,-70.0,,0.4,,,,noise cures on the nets of 53 path ends from xt1d (286 nets; 332 buffers in 216); 1000 worst paths; 25 setup paths below zero; not kept
+xt2b,afacfad,azov_rs,crosstalk bound,-35.1,,0.3,,0,49976,noise cures on the nets of 131 path ends from xt1d and xt2a (565 nets; 614 buffers in 387); 1000 worst paths; 12 setup paths below zero (200 worst -13.3 in 6); router +41.4 setup +5.2 hold; 639 cells more than rel6; kept
+xt2c,afacfad,azov_rs,crosstalk bound,-99.6,,4.4,,,,noise cures on 162 path ends (664 nets); misses moved to the register file's reads; not kept
+xt2d,afacfad,azov_rs,crosstalk bound,-133.6,,4.8,,,,noise cures on 183 path ends (748 nets); register file reads worse; not kept
+xt2b,afacfad,azov_rs_eco,crosstalk bound,-117.9,,7.9,,0,,ECO revision laid out on the xt2b top; 200 worst paths; 144 setup paths below zero (its own steering paths into lc_req_in and lc_data_in); 176 of 200 instances; router +10.5 setup +7.3 hold
