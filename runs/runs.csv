@@ -65,3 +65,4 @@ xt2b,afacfad,azov_rs,crosstalk bound,-35.1,,0.3,,0,49976,noise cures on the nets
 xt2c,afacfad,azov_rs,crosstalk bound,-99.6,,4.4,,,,noise cures on 162 path ends (664 nets); misses moved to the register file's reads; not kept
 xt2d,afacfad,azov_rs,crosstalk bound,-133.6,,4.8,,,,noise cures on 183 path ends (748 nets); register file reads worse; not kept
 xt2b,afacfad,azov_rs_eco,crosstalk bound,-117.9,,7.9,,0,,ECO revision laid out on the xt2b top; 200 worst paths; 144 setup paths below zero (its own steering paths into lc_req_in and lc_data_in); 176 of 200 instances; router +10.5 setup +7.3 hold
+xt2p,23b79e3,rs_ring,crosstalk bound,-37.4,,-4.9,,,,port_hold_margin 13 ps (above the hold bound's 12.4 ps change) in a build of its own; 1048 cells more; port paths still at 2 to 4 ps nominal hold; 46 setup and 14 hold paths below zero; not kept

@@ -145,8 +145,8 @@ passes. The router reads +10.5 ps setup and +7.3 ps hold.
      - hold bound before, after
    * - ``rs_ring``
      - -27.3 ps, 21 paths
-     - not rebuilt
-     - -4.3, not rebuilt
+     - not cured (``xt2p``: -37.4 ps, 46 paths)
+     - -4.3, not cured (``xt2p``: -4.9 ps)
    * - ``azov_rs``
      - -26.1 ps, 10 paths
      - -13.3 ps, 6 paths
@@ -169,16 +169,28 @@ limit of 200.
 Partition
 ---------
 
-The partition was not rebuilt. Its flow leaves the cures at the aim's
+The partition's build is still ``rel6``'s. Its flow leaves the cures at the aim's
 default, and its logs hold no ``RSZ-9972``: its ring input cones do not run
 into or over a block, so the router's cure has nothing to act on there.
 The setup misses need about 30 ps more on paths of 11 to 16 nets that have
 5 to 11 ps of nominal margin, and spacing moved them (``xt1a``, ``xt1b``).
 The hold misses are port paths of three nets from ``lc_data_in`` and
 ``lc_req_in`` into ``slot_out``, repaired to ``port_hold_margin`` (0 ps).
-Raising it to 13 ps would cover the largest change (12.4 ps), but it would
-add hold buffers to every such port path and slow the ring inputs whose setup
-already fails the bound, so it was not tried here.
+
+Run ``xt2p`` raised ``port_hold_margin`` to 13 ps, above the largest change
+of the hold bound (12.4 ps), and built the partition in a build folder of its
+own, at 4 threads. It put 1,048 more cells into the partition (20,106 against
+19,058, fill and taps aside) but left the same port paths at 2 to 4 ps of
+nominal hold, and the ring inputs lost setup:
+
+::
+
+   FAIL  setup at the slow corner, coupling x2.0 on 200 paths: worst -37.4 ps (nominal 2.3 ps) at data_offer_inverted[284]$_DFF_P_/D, largest change 42.5 ps, 46 paths below zero
+   FAIL  hold at the fast corner, coupling x0.0 on 200 paths: worst -4.9 ps (nominal 5.2 ps) at u_data_west.slot_out[300]$_SDFF_PP0_/D, largest change 10.1 ps, 14 paths below zero
+
+Both bounds got worse than ``xt1``'s (-27.3 ps and -4.3 ps), so the setting
+was put back and the partition of ``rel6`` stays in the build. Why repair
+stopped short of the 13 ps on those ports was not looked into.
 
 What was not checked
 --------------------
