@@ -170,8 +170,8 @@ Partition
 ---------
 
 The partition's build is still ``rel6``'s. Its flow leaves the cures at the aim's
-default, and its logs hold no ``RSZ-9972``: its ring input cones do not run
-into or over a block, so the router's cure has nothing to act on there.
+default, and its logs hold no ``RSZ-9972``, so the router's cure found no
+net to act on there.
 The setup misses need about 30 ps more on paths of 11 to 16 nets that have
 5 to 11 ps of nominal margin, and spacing moved them (``xt1a``, ``xt1b``).
 The hold misses are port paths of three nets from ``lc_data_in`` and
