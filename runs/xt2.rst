@@ -98,6 +98,17 @@ and decaps against ``rel6``'s 27,880 (+639), and 49,976 um2 of design area
 against 49,919. That is 2% of the 31,000 repeaters that the cures put in
 on all nets.
 
+Sign-off's slack and electrical checks of the ``xt2b`` top alone
+(``signoff run signoff/azov_rs.toml --only slack,electrical``) pass, with
+setup and hold slack of 37.9 and 11.2 ps against 38.2 and 11.1 ps in
+``rel6``:
+
+::
+
+   PASS  slack        36 of 36 items passed, 205 s
+   PASS  electrical   13 of 13 items passed, 205 s
+   figures: period_ns=1 setup_slack_ns=0.037873 hold_slack_ns=0.011168
+
 Of the 24 paths that ``xt1d`` failed, 23 pass in ``xt2b`` or left its
 1,000 worst, and of its 131 listed ends only ``scan_in[41]`` into
 ``u_ring2/scan_in[13]`` still misses (-3.7 to -1.7 ps). For example
@@ -195,8 +206,6 @@ stopped short of the 13 ps on those ports was not looked into.
 What was not checked
 --------------------
 
-* Sign-off slack and electrical of the ``xt2b`` top were queued behind the
-  shared lock and had not run when this record was written.
 * Paths beyond the 1,000 worst of the top are not bounded. The 1,000th has
   156 ps of nominal slack, and changes reach 178 ps, so misses can lie beyond.
 * No GDS, sign-off record or flat timing was made of the new layouts, and
