@@ -208,5 +208,10 @@ What was not checked
 
 * Paths beyond the 1,000 worst of the top are not bounded. The 1,000th has
   156 ps of nominal slack, and changes reach 178 ps, so misses can lie beyond.
+* The router's detailed route and ECO stages of the ``xt2b`` top ended
+  with 0 violations, but sign-off's routing, drc and clocks checks were not
+  run on it.
 * No GDS, sign-off record or flat timing was made of the new layouts, and
   the ECO revision was bounded over 200 paths only.
+* The stop that ``noise_cures.tcl`` makes when a listed pair has no path
+  between them was not probed.
