@@ -187,3 +187,4 @@ formal:
 include $(wildcard flow/views.mk eco/eco.mk flow/counts.mk)
 include $(wildcard flow/eco.mk)
 include flow/model_check.mk
+include flow/crosstalk.mk

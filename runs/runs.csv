@@ -68,3 +68,16 @@ rel5,b9ea88d,azov_rs_eco,make release,11.0,0,10.9,0,0,84886,,release 1.1: fails 
 rel6,564156f,rs_ring,make release,5.5,0,2.3,0,0,11085,2818,release 1.1 with the ECO mend: fails its pending outline goal only; base layouts equal rel5; 6909 s at 4 layout threads
 rel6,564156f,azov_rs,make release,38.2,0,11.1,0,0,84886,3611,fails levels only; record passes; lock own checks traces equivalence views pass
 rel6,564156f,azov_rs_eco,make release,11.0,0,10.9,0,0,84886,,fails levels only; record and electrical pass; 176 of 200
+xt1,564156f,rs_ring,crosstalk bound,-27.3,,-4.3,,,,,bounded slack of the 200 worst paths on rel6's partition: coupling x2 for setup at slow and x0 for hold at fast; 21 setup and 6 hold paths below zero; nominal +5.4 and +2.3
+xt1,564156f,azov_rs,crosstalk bound,-26.1,,3.2,,,,,bounded slack of the 200 worst paths on rel6's top; south fill bus 124 to 140 ps slower; 10 setup paths below zero
+xt1,564156f,azov_rs_eco,crosstalk bound,-112.0,,2.7,,,,,bounded slack of the 200 worst paths on rel6's ECO top; lane-change data buses up to 169 ps slower; 164 setup paths below zero
+xt1a,564156f,rs_ring,crosstalk bound,-28.5,,-4.2,,,,,78 partition nets at twice the spacing; cured nets' coupling share 62-66% to 40-51%; misses moved to other nets (69 setup 20 hold paths below zero); not kept
+xt1b,564156f,rs_ring,crosstalk bound,-30.3,,-4.5,,,,,175 partition nets at twice the spacing; 48 setup 4 hold paths below zero; not kept
+xt1c,564156f,azov_rs,routed ECO,,,,0,135424,,,1815 top nets (south fill bus and 190 path ends) at twice the spacing; detailed route left 122 violations and the routed ECO diverged; stopped; not kept
+xt1d,564156f,azov_rs,crosstalk bound,-79.8,,3.2,,,,,bounded slack of the top's 1000 worst paths; tile port inputs 210 ps slower; 24 setup paths below zero
+xt2a,afacfad,azov_rs,crosstalk bound,-70.0,,0.4,,,,,noise cures on the nets of 53 path ends from xt1d (286 nets; 332 buffers in 216); 1000 worst paths; 25 setup paths below zero; not kept
+xt2b,afacfad,azov_rs,crosstalk bound,-35.1,,0.3,,0,,,noise cures on the nets of 131 path ends from xt1d and xt2a (565 nets; 614 buffers in 387); 1000 worst paths; 12 setup paths below zero (200 worst -13.3 in 6); router +41.4 setup +5.2 hold; 639 cells more than rel6; kept; the router's design area 49976 um2 (rel6 49919)
+xt2c,afacfad,azov_rs,crosstalk bound,-99.6,,4.4,,,,,noise cures on 162 path ends (664 nets); misses moved to the register file's reads; not kept
+xt2d,afacfad,azov_rs,crosstalk bound,-133.6,,4.8,,,,,noise cures on 183 path ends (748 nets); register file reads worse; not kept
+xt2b,afacfad,azov_rs_eco,crosstalk bound,-117.9,,7.9,,0,,,ECO revision laid out on the xt2b top; 200 worst paths; 144 setup paths below zero (its own steering paths into lc_req_in and lc_data_in); 176 of 200 instances; router +10.5 setup +7.3 hold
+xt2p,23b79e3,rs_ring,crosstalk bound,-37.4,,-4.9,,,,,port_hold_margin 13 ps (above the hold bound's 12.4 ps change) in a build of its own; 1048 cells more; port paths still at 2 to 4 ps nominal hold; 46 setup and 14 hold paths below zero; not kept
