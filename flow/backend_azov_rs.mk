@@ -46,9 +46,15 @@ TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,azov_rs) $(VIEWS)/rs_ring
 TOP_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/rs_ring/final.gds
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BUILD)/rs_ring/final.gds flow/azov_rs/merge_gds.py
+# The DEF is written by the final stage beside its database, so its date
+# is read before that stage runs. A content stamp sees the new DEF.
+$(TOP_DIR)/gds.stamp: FORCE $(TOP_DIR)/final.def $(BUILD)/rs_ring/final.gds
+	@$(STAMP) $@ -s "$(TOP_LEFS) $(TOP_GDS) $(GDS_ALLOW_EMPTY)" $(TOP_DIR)/final.def $(BUILD)/rs_ring/final.gds \
+		flow/azov_rs/merge_gds.py
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	@echo "GDS of azov_rs, log in $(TOP_DIR)/gds.log"
-	@klayout -zz -r flow/azov_rs/merge_gds.py -rd def_file=$(abspath $<) -rd gds_out=$(abspath $@) \
+	@klayout -zz -r flow/azov_rs/merge_gds.py -rd def_file=$(abspath $(TOP_DIR)/final.def) -rd gds_out=$(abspath $@) \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TOP_LEFS))" \
 		-rd gds_files="$(abspath $(TOP_GDS))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(TOP_DIR)/gds.log 2>&1 \
 		|| { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }

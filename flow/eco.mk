@@ -70,7 +70,12 @@ eco_count = python3 -B flow/eco/count.py $(ECO_START).def $(ECO_TOP)/final.def
 # runs first on a copy without the line that names the first removed or moved
 # cell, where it must fail.
 ECO_CONFIG := signoff/azov_rs_eco.toml
-$(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def flow/eco/count.py flow/eco/frozen_except.py $(ECO_CONFIG)
+# The layout stage writes the DEF beside its database, so the count and the
+# GDS follow the DEF's content, not its date.
+$(ECO_TOP)/count.stamp: FORCE $(ECO_TOP)/final.def
+	@$(STAMP) $@ $(ECO_START).def $(ECO_TOP)/final.def flow/eco/count.py flow/eco/frozen_except.py $(ECO_CONFIG)
+
+$(ECO_TOP)/counts.txt: $(ECO_TOP)/count.stamp
 	@$(eco_count) --limit 0 > $(ECO_TOP)/count_probe.log || true
 	@grep -q "^FAIL  instances" $(ECO_TOP)/count_probe.log \
 		|| { echo "count: a changed layout went unseen, see $(ECO_TOP)/count_probe.log"; exit 1; }
@@ -89,9 +94,13 @@ $(ECO_TOP)/counts.txt: $(ECO_TOP)/final.def flow/eco/count.py flow/eco/frozen_ex
 	@cat $@
 
 # GDS
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/azov_rs/merge_gds.py
+$(ECO_TOP)/gds.stamp: FORCE $(ECO_TOP)/final.def $(BUILD)/rs_ring/final.gds
+	@$(STAMP) $@ -s "$(TOP_LEFS) $(TOP_GDS) $(GDS_ALLOW_EMPTY)" $(ECO_TOP)/final.def $(BUILD)/rs_ring/final.gds \
+		flow/azov_rs/merge_gds.py
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
 	@echo "GDS of the ECO, log in $(ECO_TOP)/gds.log"
-	@klayout -zz -r flow/azov_rs/merge_gds.py -rd def_file=$(abspath $<) -rd gds_out=$(abspath $@) \
+	@klayout -zz -r flow/azov_rs/merge_gds.py -rd def_file=$(abspath $(ECO_TOP)/final.def) -rd gds_out=$(abspath $@) \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TOP_LEFS))" \
 		-rd gds_files="$(abspath $(TOP_GDS))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(ECO_TOP)/gds.log 2>&1 \
 		|| { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
