@@ -5,7 +5,7 @@ TOP_BACKEND := flow/azov_rs/corners.tcl flow/azov_rs/clock_balance.tcl flow/sett
 
 top_scripts_7_cts := flow/azov_rs/cts.tcl
 top_scripts_8_repair := flow/azov_rs/repair.tcl
-top_scripts_9_global_route := flow/azov_rs/global_route.tcl flow/common/crossing_report.tcl flow/azov_rs/noise_cures.tcl flow/azov_rs/noise_ends.tsv
+top_scripts_9_global_route := flow/azov_rs/global_route.tcl flow/common/crossing_report.tcl
 top_scripts_10_detail_route := flow/azov_rs/detail_route.tcl
 top_scripts_11_eco := flow/azov_rs/eco.tcl
 top_scripts_final := flow/azov_rs/finish.tcl

@@ -61,24 +61,3 @@ crosstalk-probe: $(CROSSTALK_SCRIPTS)
 		|| { echo "crosstalk probe: the raised net $$net went unseen"; exit 1; }; \
 	echo "crosstalk probe: the raised net $$net failed the bound, as it must"
 
-
-# Noise cure list of the top
-# The ends of the top's paths that the setup bound leaves below 20 ps are
-# added to the list that global route cures. The probe hands the generator a
-# table without its bound column, which it must refuse.
-NOISE_ENDS := flow/azov_rs/noise_ends.tsv
-NOISE_SOURCE ?= the latest bound of the top
-
-.PHONY: noise-ends noise-ends-probe
-noise-ends: scripts/noise_ends.py
-	@test -s $(CROSSTALK)/azov_rs/setup/paths.tsv || { echo "noise ends: no setup bound of azov_rs"; exit 1; }
-	python3 -B scripts/noise_ends.py $(CROSSTALK)/azov_rs/setup/paths.tsv --keep $(NOISE_ENDS) \
-		--source "$(NOISE_SOURCE)" -o $(NOISE_ENDS)
-
-noise-ends-probe: scripts/noise_ends.py
-	@mkdir -p $(CROSSTALK)
-	@if python3 -B scripts/noise_ends.py tests/cases/noise_ends_unbounded.tsv --source probe \
-		-o $(CROSSTALK)/noise_ends_probe.tsv > $(CROSSTALK)/noise_ends_probe.log 2>&1; then \
-		echo "noise ends probe: a table without bounds went unseen"; exit 1; fi
-	@cat $(CROSSTALK)/noise_ends_probe.log
-	@echo "noise ends probe: the table without bounds was refused, as it must be"

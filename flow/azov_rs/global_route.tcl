@@ -16,7 +16,6 @@ report_worst_slack -min
 # Repair on the routes, rerouting only what it touched
 global_route -start_incremental
 repair_design
-source flow/azov_rs/noise_cures.tcl
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -95,8 +95,6 @@ set place_density 0.50
 # sharper edges, which no limit asks for: 6,782 buffers at global route and
 # most of the 27,000 of placement (run rp1).
 set noise_cures 0
-# The cures come back at global route for the nets of these path ends alone.
-set noise_cure_ends flow/azov_rs/noise_ends.tsv
 # Signal wires are estimated from the layers that the top's long nets take
 # (scripts/long_net_layers.tcl on rel4's global route: 77% of their vertical
 # length on M7, 10% on M5 and 14% on M3, and M2, M4 and M6 about alike
