@@ -215,3 +215,30 @@ What was not checked
   the ECO revision was bounded over 200 paths only.
 * The stop that ``noise_cures.tcl`` makes when a listed pair has no path
   between them was not probed.
+
+Taken out again (``xt3``, ``xt3n``)
+------------------------------------
+
+The list of ``xt2b`` was found on ``rel6``'s top. The top of release 1.2 is
+rebuilt on the partition views that carry the scan enable's arcs
+(``runs/se1.rst``), and from the first repair of the enable tree on it goes
+its own way, so the listed ends no longer name its worst paths. On that top
+the bound over the 200 worst paths read, with and without the list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top of release 1.2
+     - setup bound
+     - hold bound
+   * - with the ``xt2b`` list (``xt3``)
+     - -100.0 ps at ``fill_s_data[438]``, 7 paths below zero
+     - -7.4 ps at ``u_fill_north.held[361]``, 27 paths
+   * - without it (``xt3n``)
+     - -76.2 ps at ``fill_s_data[438]``, 4 paths
+     - -5.4 ps at ``u_fill_north.held[332]``, 24 paths
+
+A list of path ends fits only the layout it was found on, and a longer list
+did not converge on ``rel6``'s top either (``xt2c``, ``xt2d``), so the cure
+was taken out of the flow (commit 7aaacb6) and the
+release's top routes without it. The cure stays open.
