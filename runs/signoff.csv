@@ -3,45 +3,50 @@ azov_rs,bench_cycles,3004
 azov_rs,bench_payload_gbytes_per_s,256
 azov_rs,bench_ring_output_payload_gbytes_per_s,233.888
 azov_rs,bench_tile_payload_gbytes_per_s,32
-azov_rs,cell_area_um2,3376.86
+azov_rs,cell_area_um2,3294.67
 azov_rs,core_area_um2,84244.9
 azov_rs,die_area_um2,84886
-azov_rs,excepted_endpoints,756
-azov_rs,exceptions,18
-azov_rs,hold_slack_ns,0.011149
+azov_rs,excepted_endpoints,4744
+azov_rs,exceptions,17
+azov_rs,hold_slack_ns,0.005276
 azov_rs,max_delays_ns,6
 azov_rs,period_ns,1
 azov_rs,power_mw,215.809
-azov_rs,setup_slack_ns,0.038241
+azov_rs,setup_slack_ns,0.044107
 azov_rs,synth_cells,10766
-azov_rs,timed_endpoints,31558
-azov_rs,wire_length_um,1.0948e+06
+azov_rs,timed_endpoints,34620
+azov_rs,wire_length_um,1.09235e+06
 azov_rs_eco,bench_cycles,3004
-azov_rs_eco,bench_payload_gbytes_per_s,265.9
-azov_rs_eco,cell_area_um2,3310.39
+azov_rs_eco,bench_payload_gbytes_per_s,256
+azov_rs_eco,bench_ring_output_payload_gbytes_per_s,233.888
+azov_rs_eco,bench_tile_payload_gbytes_per_s,32
+azov_rs_eco,cell_area_um2,3310.26
 azov_rs_eco,core_area_um2,84244.9
 azov_rs_eco,die_area_um2,84886
+azov_rs_eco,eco_instances,165
 azov_rs_eco,excepted_endpoints,4776
 azov_rs_eco,exceptions,17
 azov_rs_eco,hold_slack_ns,0.00527
 azov_rs_eco,max_delays_ns,6
 azov_rs_eco,period_ns,1
 azov_rs_eco,power_mw,215.869
-azov_rs_eco,setup_slack_ns,0.03538
+azov_rs_eco,setup_slack_ns,0.019254
 azov_rs_eco,synth_cells,10884
 azov_rs_eco,timed_endpoints,34700
 azov_rs_eco,wire_length_um,1.09499e+06
 rs_ring,bench_cycles,3004
-rs_ring,bench_payload_gbytes_per_s,265.9
+rs_ring,bench_payload_gbytes_per_s,256
+rs_ring,bench_ring_output_payload_gbytes_per_s,233.888
+rs_ring,bench_tile_payload_gbytes_per_s,32
 rs_ring,cell_area_um2,2751.26
 rs_ring,core_area_um2,10799.7
 rs_ring,die_area_um2,11085.5
 rs_ring,excepted_endpoints,0
-rs_ring,exceptions,2
+rs_ring,exceptions,1
 rs_ring,hold_slack_ns,0.002296
 rs_ring,period_ns,1
 rs_ring,power_mw,39.0874
 rs_ring,setup_slack_ns,0.005491
 rs_ring,synth_cells,11589
-rs_ring,timed_endpoints,18310
+rs_ring,timed_endpoints,21815
 rs_ring,wire_length_um,323724
