@@ -468,3 +468,141 @@ rows, because the turned files' M4 pins stand 96 nm apart and each pin's
 84 nm landing comes within 12 nm of the next. No setting of the flow gets
 round that, so the partition keeps its upright files, F6 and F8 were not
 taken further, and the utilization and outline misses stay pending.
+
+Hand-off reading of release 1.1
+-------------------------------
+
+Release 1.1 (run ``rel6``) was read as chip integration would read it: the
+README, the plan, the interface and integration notes, the constraints, the
+sign-off configurations, the flow scripts, the run records and the record
+of figures. Rows H1 to H10 are what that reading found, each with the run
+that now shows it. They are implementation findings, like rows I1 to I5,
+and have had no review round of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - H1
+     - The workload's payload figure added the eight ring data outputs and
+       the tile data output. It read 265.9 GB/s while the ring outputs were
+       91.4% full, so a slot refilled by injection counted on top of the
+       flit that ejection took from it, and the figure would have stayed
+       above 256 with a ring input slot lost.
+     - high
+     - The figure counts each data flit taken on a ring input once, when it
+       first leaves the stop (the interface specification, section
+       Throughput). The ring-output and tile payloads are figures of their
+       own.
+     - ``make throughput-probe``: 256.000 on the workload, 255.984 with one
+       slot lost or stalled (run ``tp1``)
+   * - H2
+     - The plan said that every slot freed by ejection is refilled. Of
+       2,170 data slots freed in the workload's window, lane changes took
+       172 and injection 788, and 1,210 left the stop empty, 1,036 of them
+       while the channel's one injection head faced the other direction.
+     - medium
+     - None in this release. The RTL follows the interface specification,
+       which gives each channel one head that goes in once a cycle and
+       only in its own direction. A head per direction would refill more
+       slots and change the injections and so the port trace. The plan now
+       says what is refilled.
+     - ``make throughput-analysis`` (run ``tp1``), open
+   * - H3
+     - The timing models derated their setup and hold arcs but not their
+       clock-to-output arcs, and the least period alone held the 27 ps
+       uncertainty, while the integration notes asked the chip to derate
+       the clock-to-output arcs itself. A chip that derated the cell as a
+       whole would have derated the checks twice.
+     - medium
+     - One rule at both levels: every timing arc carries the 5% derates
+       (10% on the register files) and none carries clock uncertainty. The
+       chip gives the cell a derate of 1.0 and adds its own uncertainty.
+       The old models gave or cost the top nothing, within 0.2 ps.
+     - ``make check-models``: every port group within 2 ps of flat timing
+       at slow and fast in both revisions, and models of the old rule fail
+       it by up to 32 ps (run ``tm1``)
+   * - H4
+     - Both levels held ``scan_en`` by case analysis in both modes, so the
+       enable tree and the enable pins of 17,004 scan flops and of the
+       register files' clock gates were timed in no mode, and the
+       partition's views had no arc at ``scan_en``.
+     - medium
+     - Shift mode leaves the enable free at both levels with the tester's
+       2 ns input delay, and the views carry its arcs. It met at the first
+       try, so no layout step changed. The tester allows 1.1 ns between an
+       enable change and the next clock edge (the integration notes,
+       section Scan).
+     - sign-off of every level and revision in shift mode, flat timing rows
+       of the enable, the view check (run ``se1``)
+   * - H5
+     - Sign-off times without crosstalk, and the top's long buses have run
+       side by side on M7 over the partitions since their repeaters went
+       (run ``rp1``). With the data nets' coupling counted twice, the top's
+       1,000 worst setup paths fell to -79.8 ps (tile port inputs and the
+       south fill bus), and the ECO revision's lane-change steering paths
+       to -112 ps.
+     - high
+     - Partly cured. Repair's noise cures act on the nets of the 131 path
+       ends that the bound failed (614 buffers), which took the top's
+       bound to -35.1 ps. Longer lists moved the misses to other nets. The
+       ECO revision's own steering paths are not cured.
+     - ``make crosstalk-azov_rs`` and ``make crosstalk-eco`` (runs
+       ``xt1``, ``xt2``), open
+   * - H6
+     - In the partition the ring input cones lose up to 38.5 ps of setup
+       with their coupling doubled, against 5 to 11 ps of margin, and the
+       short ring and lane-change input paths lose up to 12.4 ps of hold
+       with it left out.
+     - medium
+     - None found. Twice the spacing on 78 and then 175 nets cut their
+       coupling share from about 65% to 40 to 51% but moved the misses to
+       other nets of the same cones, and a larger hold margin at the ports
+       left them where they were.
+     - ``make crosstalk-rs_ring`` (runs ``xt1``, ``xt2p``), open
+   * - H7
+     - Three of the ECO's new registers hung on a net that the tree
+       builder names as a leaf but that drives two leaf buffers and three
+       clock gates. They skipped a buffer stage, arrived 40 ps ahead of
+       every other register and set the ECO revision's fabric skew at
+       64.7 ps at slow, against the base's 25.2 ps.
+     - low
+     - The ECO's layout stage takes as a leaf only a net that clocks flops
+       alone, and judges it by its nearest flop.
+     - ``make checks-eco`` (the skew check names its earliest and latest
+       register), run ``eco3``
+   * - H8
+     - The ECO's refusal term costs the lane-change take path 114.6 ps,
+       where the plan reserved 30 ps: three refusal gates ahead of the
+       arbiter (91.0 ps) and more load on the partition's free-bit output
+       (23.7 ps). The path had 158.3 ps of slack in the base.
+     - medium
+     - None needed in this revision, which meets. The plan's lane-change
+       table now gives the measured split.
+     - flat timing of both revisions (run ``eco3``)
+   * - H9
+     - The ECO revision's configuration bounded ``cells_added`` and
+       ``cells_moved`` apart at 200 each, so 400 changed instances would
+       have passed, and resized cells counted nowhere.
+     - medium
+     - One goal bounds the sum of added, removed, moved and resized cells
+       at 200. A cell that takes another master counts once in the
+       project's count, and the sign-off's sum counts a cell both moved and
+       resized twice, so it reads one higher.
+     - ``make count-eco`` and the ECO revision's ``goals`` (run ``eco3``)
+   * - H10
+     - The integration notes gave M9 straps of 1.8 um every 12.5 um where
+       the routed top has 1 um every 4.2 um, and still listed the ECO views
+       and a 6% drop as open. The run table put the top's slack on rows of
+       both levels, gave its area column two meanings and used ``int1``
+       and ``int2`` for two runs each. The plan mixed 2,111 and 2,087
+       crossing signals, and row DR9 cited +46.3 ps from an earlier layout.
+     - low
+     - Each corrected from the routed databases and the run records, and
+       the run table has one row per level.
+     - the integration notes, the plan and ``runs/runs.csv``

@@ -291,8 +291,8 @@ around the stop against it.
 
 The mean insertion is sign-off's mean clock arrival at the top's own
 registers. The tree paths are the model's shortest and longest clock paths
-from the pin. The least period is the model's too, and it includes the 27 ps
-setup uncertainty of the stop's constraints.
+from the pin. The least period is the model's too, and like every figure of
+the model it leaves out clock uncertainty (see Timing model).
 
 As an example, take a ring input at the slow corner. Its budget lets it
 arrive 500 ps after the registers' mean edge, which is 266 + 500 = 766 ps

@@ -71,6 +71,8 @@ Sign-off with ``--only sdc,constrained,exceptions,slack,electrical,clocks,crossi
    rs_ring:     7 passed; setup_slack_ns=0.005491 hold_slack_ns=0.002296 timed_endpoints=21815 exceptions=1
    azov_rs:     6 passed, failed: crossings (above); setup_slack_ns=0.044107 hold_slack_ns=0.005276
                 timed_endpoints=34620 exceptions=17 excepted_endpoints=4744
+   azov_rs:     again with the entry, and placement and routing: 7 passed, crossings 10 of 10;
+                cell_area_um2=3294.7 wire_length_um=1.0923e+06
    azov_rs_eco: 9 passed, with the shift-mode reset entry; setup_slack_ns=0.03538 hold_slack_ns=0.00527
                 cell_area_um2=3310.4 timed_endpoints=34700 exceptions=17 excepted_endpoints=4776
 
@@ -124,9 +126,9 @@ its 5 ns bound and give no settle time.
    * - flat setup and hold, ECO revision (ps)
      - +11.3, +7.5
      - +28.8, +5.0
-   * - placed cells of the top
-     - 35,883
-     - 34,913
+   * - placed cells of the top, cell area by sign-off (um2)
+     - 35,883, 3,376.9
+     - 34,913, 3,294.7
    * - hold buffers and repeaters of the top
      - 4,216 and 5,445
      - 3,176 and 5,509
@@ -146,4 +148,6 @@ Not run here: drc, lvs, antenna, grid, ir, power, bench, gatesim, equiv and
 the rest of sign-off, the workload traces of the routed netlists, their
 equivalence with the RTL, and the early constraint checks of
 ``scripts/ci.sh``. The record of ``runs/signoff.csv`` was renewed only for the
-checks listed above and for placement and routing.
+checks listed above and for placement and routing, at each level. Power
+was not run again, so the recorded power of both tops is still that of
+``rel5`` and ``rel6``, and the record check itself was not run.
