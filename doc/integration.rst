@@ -275,31 +275,33 @@ around the stop against it.
      - least period in the model, slow (ps)
    * - ``fab_clk``
      - 2.32
-     - 168 / 203 / 266
-     - 229 to 336
-     - 989
+     - 179 / 217 / 285
+     - 250 to 295
+     - 873
    * - ``fill_clk``
-     - 2.39
-     - 165 / 199 / 259
-     - 232 to 250
-     - 727
+     - 5.27
+     - 167 / 204 / 269
+     - 229 to 252
+     - 520
    * - ``reg_clk``
-     - 2.96
-     - 163 / 204 / 274
-     - 244 to 259
-     - 786
+     - 1.18
+     - 170 / 213 / 285
+     - 264 to 279
+     - 585
 
 The mean insertion is sign-off's mean clock arrival at the top's own
-registers. The tree paths are the model's shortest and longest clock paths
-from the pin. The least period is the model's too, and like every figure of
-the model it leaves out clock uncertainty (see Timing model).
+registers (the record runs on the layouts of ``rel7``). The tree paths are
+the model's shortest and longest clock paths from the pin at an ideal edge,
+and the pin and least period are the model's too, all from the slow views
+of ``rel7``'s layouts. Like every figure of the model, the least period
+leaves out clock uncertainty (see Timing model).
 
 As an example, take a ring input at the slow corner. Its budget lets it
-arrive 500 ps after the registers' mean edge, which is 266 + 500 = 766 ps
+arrive 500 ps after the registers' mean edge, which is 285 + 500 = 785 ps
 after the edge at the ``fab_clk`` pin. The model's worst setup on the ring
-inputs is 128 ps before the next edge at the pin (see Timing model), so the
-stop's own margin on that port is 1000 - 128 - 766 = 106 ps before the chip's
-uncertainty and the driver's delay.
+inputs is 128 ps before the next edge at the pin (``make check-models``),
+so the stop's own margin on that port is 1000 - 128 - 785 = 87 ps before
+the chip's uncertainty and the driver's delay.
 
 The ECO revision keeps the base's clock trees and hangs its 16 new
 registers on existing leaves of ``fab_clk``, each on a leaf that clocks
@@ -480,16 +482,15 @@ The tester must therefore allow at least 1.1 ns between a change of
 Supply
 ------
 
-Each rail (``VDD`` and ``VSS``) has its own bumps on a 50 um pitch, in
-columns on the stop's centre line and every 50 um from it, with the two rails
-25 um apart along a column. A bump pad is about 16 um across and lands on the
-stop's M9 straps. Both mesh layers carry straps 1 um wide, each rail's
-every 4.2 um with the other rail's halfway between, running north to south
-on M9 (56 of ``VDD`` and 55 of ``VSS``) and west to east on M8 (85 and 84).
-The mesh reaches the partitions' M6 straps through 0.544 um M7 straps in the
-drop columns. These figures were read from the routed database of run
-``rel6``'s layout, rebuilt unchanged. In the stop's coordinates the bump
-centres are:
+Each rail (``VDD`` and ``VSS``) has its own bumps on a 50 um pitch, in columns
+on the stop's centre line and every 50 um from it, with the two rails 25 um
+apart along a column. A bump pad is about 16 um across and lands on the stop's
+M9 straps. Both mesh layers carry straps 1 um wide, each rail's every 4.2 um
+with the other rail's halfway between, running north to south on M9 (56 of
+``VDD`` and 55 of ``VSS``) and west to east on M8 (85 and 84). The mesh
+reaches the partitions' M6 straps through 0.544 um M7 straps in the drop
+columns. These figures were read from the routed database of run ``rel7``. In
+the stop's coordinates the bump centres are:
 
 .. list-table::
    :header-rows: 1
@@ -558,6 +559,37 @@ It leaves out the following, which sign-off covers on the routed stop:
   it may be a little tighter than the stop's own timing
 
 Nor does it model crosstalk or power.
+
+Crosstalk is not in any figure of the models or of sign-off. ``make
+crosstalk`` bounds it on each routed level's 200 worst paths by timing them
+again with their data nets' coupling counted twice for setup at the slow
+corner and left out for hold at the fast one (``runs/xt1.rst``). On the
+layouts of release 1.2 (run ``xt4``) the bound fails at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup bound (ps)
+     - hold bound (ps)
+     - where
+   * - partition
+     - -27.3
+     - -4.3
+     - the ring input cones into the offer register and the queues' room,
+       and short ring and lane-change input paths
+   * - top, base
+     - -76.2
+     - -5.4
+     - ``fill_s_data`` outputs and the north fill stage's inputs
+   * - top, ECO revision
+     - -134.3
+     - -5.4
+     - the steering paths into the partitions' ``lc_req_in`` and
+       ``lc_data_in``
+
+A chip that times the stop with a crosstalk-aware tool should expect misses
+on those ports, whose wires couple 60 to 82% of their capacitance.
 
 Every arc of both levels' models, at every corner, follows one rule. It
 carries the stop's own derates of 5% on cells and nets, early and late, and
@@ -693,6 +725,8 @@ only and no layout. So these figures are estimates:
 Open items
 ----------
 
-* The ECO revision's views, which follow its routed top.
-* The top's static drop (3.8% on VDD and 6.0% on VSS against its 2.5%), which
-  takes the stop over its 3% per rail.
+* The partition's outline and utilization goals (11,085 um2 and 38.1%
+  against 9,600 um2 and 47%), which the README lists with their cause.
+* Crosstalk. Neither the views nor sign-off count it, and the bound on each
+  level's 200 worst paths (see Timing model) fails at both levels and in
+  both revisions.

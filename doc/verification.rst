@@ -656,9 +656,25 @@ good for trying a script before the layouts are routed. The results go to
      - ``scripts/slvt_share.py``
      - SLVT cells among the logic cells of the stop
      - 28%
+   * - ``crosstalk``
+     - ``scripts/crosstalk.tcl``, ``crosstalk_spef.py``
+     - each routed level's 200 worst setup and hold paths, timed again with
+       their data nets' coupling counted twice at the slow corner and left
+       out at the fast one (``runs/xt1.rst``)
+     - no negative slack (open)
+   * - ``check-models``
+     - ``scripts/model_check.tcl``
+     - each port group of both levels' slow and fast models against flat
+       timing of the routed netlists in the same hand-off folder
+     - 2 ps
 
-``make checks`` runs the five targets alone, on whatever sign-off left
-last.
+``make checks`` runs the first five targets alone, on whatever sign-off
+left last. The last two read the routed databases and the hand-off views
+themselves, and neither ``make signoff`` nor ``make release`` runs them.
+Each has a probe of its own (``make crosstalk-probe`` raises one net's
+coupling, and ``check-models`` first reads a model written under release
+1.1's rule), and both were run on the layouts of ``rel7`` (runs ``xt4``
+and ``tm2``).
 
 Every target also runs its script once on a bad input, which must fail,
 and the target fails if the bad input goes unseen. A script that cannot run

@@ -81,3 +81,18 @@ xt2c,afacfad,azov_rs,crosstalk bound,-99.6,,4.4,,,,,noise cures on 162 path ends
 xt2d,afacfad,azov_rs,crosstalk bound,-133.6,,4.8,,,,,noise cures on 183 path ends (748 nets); register file reads worse; not kept
 xt2b,afacfad,azov_rs_eco,crosstalk bound,-117.9,,7.9,,0,,,ECO revision laid out on the xt2b top; 200 worst paths; 144 setup paths below zero (its own steering paths into lc_req_in and lc_data_in); 176 of 200 instances; router +10.5 setup +7.3 hold
 xt2p,23b79e3,rs_ring,crosstalk bound,-37.4,,-4.9,,,,,port_hold_margin 13 ps (above the hold bound's 12.4 ps change) in a build of its own; 1048 cells more; port paths still at 2 to 4 ps nominal hold; 46 setup and 14 hold paths below zero; not kept
+tp1,67b4788,azov_rs,bench workload,,,,,,,,payload figure counted once per ring input flit: 256.000 GB/s (rel6's sum 265.9); ring outputs 233.888 tile 32.000; 14618 of 16000 output slots (91.4%); one slot lost or stalled gives 255.984; freed 2170 slots: 172 by lane change 788 by injection 1210 empty (1036 with the head facing the other way); trace unchanged
+tm1,515a7e0,azov_rs,views and models,38.2,0,11.1,0,0,84886,,models under one rule: every timing arc derated 5% and no uncertainty; top exempts the partition views (depth_derates); old models cost the top nothing (within 0.2 ps on offers ejection status ring); layouts equal rel6; models within 2 ps of flat timing at slow and fast in both revisions; trial rebuilds tm1a (derated tree paths: partition window 47.2 ps of 40) tm1b (ECO 333) tm1c dropped
+se1,e6473b8,rs_ring,sign-off subset,5.5,0,2.3,0,,11085,,scan_en free in shift mode and in the partition's views; layout bit-identical to rel6; sdc constrained exceptions slack electrical clocks pass
+se1,e6473b8,azov_rs,routed and sign-off subset,44.1,0,5.3,0,,84886,,top rebuilt on the new partition views (34913 placed cells); sign-off sdc constrained exceptions slack electrical clocks crossings pass after a shift-mode reset crossing entry; flat setup +44.1 hold +3.3; enable settle 1026 ps
+se1,e6473b8,azov_rs_eco,sign-off subset,35.4,0,5.3,0,,84886,,ECO on the se1 top: 154 of 200; traces and equivalence pass
+eco3,1bee1c1,azov_rs_eco,ECO layout and sign-off subset,15.2,0,11.1,0,0,84886,,on rel6's top: new registers on leaves that clock flops alone; fabric skew 24.5 ps slow 33.6 fast (rel6 64.7 53.2); 158 added 10 removed 1 moved 4 resized (172 of 200; sign-off sum 173); flat setup +15.5 and lane change +47.1 (refusal 114.6 ps on the take path against 30 reserved)
+xt3,1ab6de9,azov_rs,crosstalk bound,-100.0,,-7.4,,,,,merged top with the xt2b noise cure list: 200 worst paths; 7 setup and 27 hold paths below zero; cure taken out (7aaacb6)
+xt3n,e6473b8,azov_rs,crosstalk bound,-76.2,,-5.4,,,,,the same top without the list (se1's top and the release's): 4 setup and 24 hold paths below zero
+xt4,0f3834c,rs_ring,crosstalk bound,-27.3,,-4.3,,,,,release layouts (partition equal to rel6's): 21 setup and 6 hold paths below zero; probe passes
+xt4,0f3834c,azov_rs,crosstalk bound,-76.2,,-5.4,,,,,release layouts: fill_s_data outputs and the north fill stage's inputs; 4 setup and 24 hold paths below zero
+xt4,0f3834c,azov_rs_eco,crosstalk bound,-134.3,,-5.4,,,,,release layouts: steering paths into u_ring0 lc_req_in and lane-change data; 173 setup and 26 hold paths below zero
+rec7,6f8ea0b,rs_ring,sign-off subset with --record,5.5,0,2.3,,,11085,,bench sdc constrained exceptions slack placement pass; 13 figures recorded
+rec7,6f8ea0b,azov_rs,sign-off subset with --record,44.1,0,5.3,,,84886,,bench sdc constrained exceptions slack crossings placement routing power electrical clocks pass; 16 figures recorded (power kept at the whole stop's 215.809 since a --only run counts only the top's own 59.3 mW)
+rec7,6f8ea0b,azov_rs_eco,sign-off subset with --record,19.3,0,5.3,,,84886,,the same with frozen and goals; 163 of 200 by the project's count (165 by the sign-off sum); 17 figures recorded
+tm2,0f3834c,azov_rs,views and models,,,,,,84886,,the base views of the release layouts (DEF equal to rel7's): every port group of both levels' slow and fast models within 2 ps of flat timing (largest 1.9 ps, the partition's cfg_ setup at slow); probe on the old rule fails 12 of 26
