@@ -127,9 +127,9 @@ Results).
      - Budget lines of 40 ps for skew between the partitions' registers and
        26 ps for clock-path OCV, with the 40 ps checked by flat timing.
      - ``make check-flat-timing`` and ``make check-clock-skew`` on the routed
-       levels: worst lane change +46.3 ps at the slow corner, partitions
-       17.6 to 19.1 ps apart (the verification notes, section Own sign-
-       off scripts)
+       levels: worst lane change +115.6 ps at the slow corner, partitions
+       15.6 to 17.2 ps apart (run ``rel7``; the verification notes, section
+       Own sign-off scripts)
    * - DR10
      - M7 over ``u_ring2`` was full. About 2,900 crossing signals and the
        supply needed 93% of its 3,343 tracks.
@@ -582,9 +582,11 @@ and have had no review round of their own.
        arbiter (91.0 ps) and more load on the partition's free-bit output
        (23.7 ps). The path had 158.3 ps of slack in the base.
      - medium
-     - None needed in this revision, which meets. The plan's lane-change
-       table now gives the measured split.
-     - flat timing of both revisions (run ``eco3``)
+     - None needed in this revision, which meets, but with little to
+       spare: on the top of release 1.2 the worst lane change reads
+       +14.7 ps in the ECO revision against +115.6 ps in the base. The
+       plan's lane-change table now gives the measured split.
+     - flat timing of both revisions (runs ``eco3``, ``rel7``), open
    * - H9
      - The ECO revision's configuration bounded ``cells_added`` and
        ``cells_moved`` apart at 200 each, so 400 changed instances would

@@ -312,23 +312,25 @@ from flat timing of both levels, beside the base's:
    :header-rows: 1
 
    * - ``fab_clk``
-     - base (run ``rel6``)
-     - ECO revision (run ``eco3``)
+     - base (run ``rel7``)
+     - ECO revision (run ``rel7``)
    * - registers of the stop
      - 15,936
      - 15,952
    * - skew over the stop's registers, slow / fast / typical (ps)
-     - 25.2 / 33.8 / 28.7
-     - 24.5 / 33.6 / 28.2
+     - 40.0 / 38.0 / 35.5
+     - 38.1 / 36.0 / 33.6
    * - skew between the partitions' registers, slow / fast / typical (ps)
-     - 19.9 / 18.0 / 17.9
-     - 19.9 / 18.0 / 17.9
+     - 16.0 / 17.2 / 16.3
+     - 15.6 / 16.9 / 16.0
 
-In the ECO revision, sign-off's mean ``fab_clk`` arrival at the top's own
-registers is 170 / 206 / 269 ps at the fast, typical and slow corners
-(``eco3``). The timing model of the ECO revision was not written again for
-``eco3``, so the pin and tree path figures of the table above are the
-base's.
+In release 1.1 the ECO revision read 64.7 ps at slow against the base's
+25.2 ps, because three new registers hung on upper branches of the tree
+(``runs/eco3.rst``). In the ECO revision, sign-off's mean ``fab_clk``
+arrival at the top's own registers is 179 / 217 / 285 ps at the fast,
+typical and slow corners, as in the base (the record runs on ``rel7``'s
+layouts). The ECO revision's model was not read for the table above, whose
+pin and tree path figures are the base's.
 
 Resets
 ------

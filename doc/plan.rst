@@ -689,9 +689,10 @@ and skew with clock-path OCV takes only 35 of the 66 ps given to them. The
 flit's worst path does not pass the refusal and reads +100.4 ps in
 the base and +91.6 ps in the ECO revision. Over all lane changes, flat
 timing on sign-off's parasitics reads +101.2 ps in the base (``rel6``) and
-+47.1 ps in the ECO revision (``eco3``). A later change on the take path of
-the ECO revision can therefore count on about 45 ps, not on the 67 ps of
-reserve and margin in the budget.
++47.1 ps in the ECO revision (``eco3``). On the top of release 1.2 the two
+read +115.6 ps and +14.7 ps (``rel7``), so a later change on the take path
+of the ECO revision can count on about 15 ps, not on the 67 ps of reserve
+and margin in the budget.
 
 Power
 -----
@@ -952,7 +953,10 @@ resized cell counts because it takes another master in the base layers,
 even where it keeps its place, and a cell that is both moved and resized
 counts once. The sign-off configuration bounds the sum of the sign-off
 command's four figures, which counts such a cell twice (173 in ``eco3``), so
-it can only read higher than the stage's own count.
+it can only read higher than the stage's own count. On the top of release
+1.2 the layout adds 142 instances, removes 10, moves 2 and resizes 11, two
+of which are the moved ones: 163 by the stage's count and 165 by the
+sign-off sum (``rel7``).
 
 The new flops join existing ``fab_clk`` leaves and scan chain 64. A leaf
 here is a net that clocks flops alone, and each new flop takes the leaf
@@ -962,7 +966,8 @@ files' clock gates, and a flop on one of them runs a buffer stage early. In
 ``rel6`` three new flops hung there arrived about 40 ps ahead of every
 other register and set the ECO revision's fabric skew at 64.7 ps at slow,
 against the base's 25.2 ps. On true leaves the skew is 24.5 ps at slow and
-33.6 ps at fast (``eco3``), the base's within a picosecond.
+33.6 ps at fast (``eco3``), the base's within a picosecond, and on the
+top of release 1.2 38.1 ps at slow against the base's 40.0 ps (``rel7``).
 
 The refusal adds two gates to the free slots' path into the arbiter (a
 select of the latched direction's free bit with an AND, and the mask of the
@@ -974,7 +979,9 @@ setup and +11.1 ps hold in the ECO revision (``eco3``), against +38.2 ps
 and +11.1 ps for the base (``rel6``). Flat timing reads +47.1 ps on the
 worst lane change between partitions, against +101.2 ps for the base. The
 refusal takes 114.6 ps of its take path, where 30 ps was reserved (section
-Lane-change timing).
+Lane-change timing). On the top of release 1.2 sign-off reads +19.3 ps
+setup and +5.3 ps hold in the ECO revision against +44.1 ps and +5.3 ps
+in the base (``rel7``).
 
 Limits
 ~~~~~~

@@ -818,7 +818,7 @@ own limit.
 Last results
 ~~~~~~~~~~~~
 
-The last run was the release run ``rel6`` (commit 564156f, ``make
+The last run was the release run ``rel7`` (commit 0f3834c, ``make
 release`` from a clean checkout), on the netlists, DEFs and parasitics that
 its sign-off runs wrote. Every own check passed on both revisions, and each
 probe was seen to fail. Flat timing's worst slacks in ps are below, where
@@ -834,41 +834,52 @@ probe was seen to fail. Flat timing's worst slacks in ps are below, where
      - typical
    * - func
      - setup
-     - 38.5
-     - 210.1
-     - 159.9
+     - 44.1
+     - 213.3
+     - 160.1
    * - func
      - hold
      - 18.5
-     - 7.5
+     - 3.3
      - 12.0
    * - func
      - setup between partitions
-     - 101.2
-     - 479.9
-     - 352.3
+     - 115.6
+     - 488.6
+     - 357.0
    * - func
      - hold between partitions
-     - 140.0
-     - 70.1
-     - 96.2
+     - 148.3
+     - 74.6
+     - 101.9
    * - shift
      - setup
-     - 216.0
-     - 587.7
-     - 463.3
+     - 162.2
+     - 567.1
+     - 421.9
    * - shift
      - hold
      - 18.5
-     - 7.5
+     - 3.3
      - 12.0
+   * - shift
+     - ``scan_en`` setup into ``fab_clk``
+     - 6,974.4
+     - 7,419.2
+     - 7,270.6
+   * - shift
+     - ``scan_en`` hold
+     - 261.0
+     - 145.8
+     - 189.2
 
-The worst setup in functional mode is ``u_ring3/u_req_queue.claimed[5]``,
-and the worst hold the scan input of ``u_ring1/u_data_east.slot[23]`` at
-the fast corner. The ECO revision reads +11.3 ps setup at slow on the same
-register, the same worst hold, and its worst lane change between
-partitions +43.4 ps at slow against the base's +101.2. The probe's slowed partition read
--275.4 ps at slow.
+The worst setup in functional mode is the scan input of
+``u_reg_port.u_ack_sync.stage1``, and the worst hold ``u_fill_north.held[437]``
+at the fast corner. The ECO revision reads +14.7 ps setup at slow on a
+lane change into ``u_ring0/u_req_east.slot_out[24]``, and +5.0 ps hold at
+``u_ring3/data_offer_inverted[56]``. The probe's slowed partition read
+-275.3 ps at slow, and the probe that holds ``scan_en`` at 1 left the enable
+rows without a path.
 
 .. list-table::
    :header-rows: 1
@@ -876,16 +887,15 @@ partitions +43.4 ps at slow against the base's +101.2. The probe's slowed partit
    * - check
      - result
    * - fabric skew
-     - 25.2 ps at slow, 33.8 ps at fast, 28.7 ps at typical over 15,936
-       registers, and 17.9 to 19.9 ps between the partitions; the ECO
-       revision 64.7, 53.2 and 55.4 ps over 15,952
+     - 40.0 ps at slow, 38.0 ps at fast, 35.5 ps at typical over 15,936
+       registers, and 16.0 to 17.2 ps between the partitions; the ECO
+       revision 38.1, 36.0 and 33.6 ps over 15,952
    * - four-state
      - no unknown control output in 510 cycles, on the RTL and on both
        synthesized netlists, and on the patched RTL and the ECO's netlist
    * - scan shift
-     - the stop's 72 chains hold all 17,020 scan flops of the ECO revision
-       (17,004 of the base), 40 to 250 a chain, every one shifting intact
-       after its traced length
+     - the stop's 72 chains, 40 to 250 flops a chain, every one shifting
+       intact after its traced length, in both revisions
    * - SLVT share
-     - 12,932 of 104,073 cells of the stop (12.4%), and 12,949 of 104,228
+     - 12,930 of 103,103 cells of the stop (12.5%), and 12,945 of 103,235
        in the ECO revision

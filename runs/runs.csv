@@ -96,3 +96,6 @@ rec7,6f8ea0b,rs_ring,sign-off subset with --record,5.5,0,2.3,,,11085,,bench sdc 
 rec7,6f8ea0b,azov_rs,sign-off subset with --record,44.1,0,5.3,,,84886,,bench sdc constrained exceptions slack crossings placement routing power electrical clocks pass; 16 figures recorded (power kept at the whole stop's 215.809 since a --only run counts only the top's own 59.3 mW)
 rec7,6f8ea0b,azov_rs_eco,sign-off subset with --record,19.3,0,5.3,,,84886,,the same with frozen and goals; 163 of 200 by the project's count (165 by the sign-off sum); 17 figures recorded
 tm2,0f3834c,azov_rs,views and models,,,,,,84886,,the base views of the release layouts (DEF equal to rel7's): every port group of both levels' slow and fast models within 2 ps of flat timing (largest 1.9 ps, the partition's cfg_ setup at slow); probe on the old rule fails 12 of 26
+rel7,0f3834c,rs_ring,make release,5.5,0,2.3,0,0,11085,2818,release 1.2: fails its pending outline goal only; lock and record pass; layout equal to rel6's; drop 0.35% VDD 0.48% VSS; 6411 s at 4 layout threads
+rel7,0f3834c,azov_rs,make release,44.1,0,5.3,0,0,84886,,release 1.2: fails levels only; record passes; top rebuilt on the views with the scan enable's arcs (34913 placed cells); flat +44.1/+3.3 and lane change +115.6; skew 40.0 ps; drop 1.82% VDD 1.62% VSS; 215.6 mW; own checks traces equivalence views pass
+rel7,0f3834c,azov_rs_eco,make release,19.3,0,5.3,0,0,84886,,release 1.2: fails levels only; record and goals pass; 163 of 200 (sign-off sum 165); flat +14.7/+5.0; skew 38.1 ps; 215.7 mW; own checks traces equivalence eco runs views pass

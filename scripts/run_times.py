@@ -30,15 +30,14 @@ def main(path):
                 end = int(match.group(2))
     if not steps:
         sys.exit(f"run_times: no step found in {path}")
+    # Times of day count from the first step, past midnight too
     first = steps[0][0]
-    last_time = first + end if end is not None else None
+    starts = [(time - first) % 86400 for time, _ in steps]
     print("step,start_s,wall_s")
-    for index, (time, name) in enumerate(steps):
-        following = steps[index + 1][0] if index + 1 < len(steps) else last_time
-        if following is not None and following < time:
-            following += 86400
-        wall = "" if following is None else str(following - time)
-        print(f"{name},{time - first if time >= first else time + 86400 - first},{wall}")
+    for index, (start, (_, name)) in enumerate(zip(starts, steps)):
+        following = starts[index + 1] if index + 1 < len(steps) else end
+        wall = "" if following is None else str(following - start)
+        print(f"{name},{start},{wall}")
     for verdict in verdicts:
         print(f"# {verdict}")
     if end is None:
