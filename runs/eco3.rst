@@ -1,5 +1,5 @@
 ECO revision's clock leaves and instance count (``eco3``)
-========================================================
+=========================================================
 
 In ``rel6`` the ECO revision's fabric skew in flat timing was 64.7 ps at
 slow and 53.2 ps at fast, against the base's 25.2 and 33.8 ps, although the
