@@ -96,6 +96,8 @@ While ``fill_rst_n`` is in effect, ``fill_s_valid`` is low and
 While ``reg_rst_n`` is in effect, ``reg_ack`` is low, ``reg_rdata`` is zero
 and ``reg_req`` is ignored. A register access that was accepted in the fabric
 domain before ``reg_rst_n`` fell completes there, and its acknowledge is lost.
+A ``reg_req`` that is still high when ``reg_rst_n`` ends is a new request, so
+that access can be performed twice.
 
 Straps
 ------
@@ -334,9 +336,10 @@ and then grants none (`Starved injection head`_).
 Each channel has one injection queue. Its head flit carries ``dir`` from the
 tile. Its own lane is the lane with the lowest occupancy in direction
 ``dir`` for that channel (the lowest lane number on a tie), where the
-occupancy is the registered count of valid input slots over the last 16
-cycles. The head is injected into the first available lane in the order: own
-lane, then the others in increasing lane number. A lane is available when its
+occupancy is the registered count of valid input slots of the 16 cycles
+t − 17 to t − 2, for a head that takes the slot of input cycle t (on the
+ring output in t + 2). The head is injected into the first available lane in
+the order: own lane, then the others in increasing lane number. A lane is available when its
 slot in direction ``dir`` is free and it takes no lane change in either
 direction in that channel in that cycle. The injected flit is re-decoded for
 the lane it enters. With no available lane the head waits. In the ECO
@@ -434,18 +437,21 @@ sender may send a flit only while it holds a credit of that channel, and
 spends one per flit. A receiver returns one credit per cycle at most on each
 channel, as a one-cycle pulse.
 
-A sender holds no credits while the other side's link-ready is low, and
-starts from zero when it rises. A receiver never grants credits for entries
-that are in use: at link-up it returns one credit for each free entry, a
-pulse a cycle, and afterwards one for each entry freed. So a link can come up
-again after either side alone is reset, and no flit held by the side that was
-not reset is lost.
+A sender holds no credits from the cycle after the other side's link-ready
+falls until it rises, and starts from zero when it rises. A receiver never
+grants credits for entries that are in use: at link-up it returns one credit
+for each free entry, a pulse a cycle, and afterwards one for each entry
+freed. So a link can come up again after either side alone is reset, and no
+flit held by the side that was not reset is lost.
 
 Stop to tile: the stop's credit count for each channel starts at zero and
 never exceeds ``strap_tile_depth``; a credit that would pass it is dropped and
 sets ``LINK_STATUS.credit_error``. The stop sends while ``tile_rx_ready`` is
 high and it holds a credit, and keeps any flit that it could not send. It
-drops its credits in the cycle after ``tile_rx_ready`` falls.
+drops its credits in the cycle after ``tile_rx_ready`` falls. The tile takes
+a flit that the stop sends in the cycle in which ``tile_rx_ready`` falls. A
+credit that the stop returns in that cycle is void, and the stop grants that
+entry again once the link is back.
 
 Tile to stop: the injection queues hold 128 flits each. ``tile_tx_ready``
 rises when the fabric reset ends (within five fabric cycles after
@@ -460,7 +466,9 @@ cycle. For each channel it takes the head of one of the four ejection queues
 in round-robin order of lane over the non-empty queues: it scans from a
 pointer, takes the first non-empty queue, and moves the pointer to the lane
 after it. The pointer is 0 after reset. A flit sent in a cycle comes from
-the queue chosen two cycles earlier.
+the queue chosen two cycles earlier. The merge can take from the same queue
+in consecutive cycles, and a credit that the tile returns in cycle c can be
+spent by a pick in cycle c + 1.
 
 Latency: a data or request flit that ejects into an empty queue, and meets no
 other flit in its queue or at the merge while the stop holds a tile credit,
@@ -624,7 +632,8 @@ The queue counts and credit counts move every cycle under traffic, and a read
 samples them at a fabric cycle that the crossing does not fix. They are exact
 only while the stop is idle. A queue count includes a flit from the cycle
 after it is written into its queue (three cycles after its eject decision)
-until the merge takes it.
+until the cycle after the merge takes it, so a flit taken in cycle x still
+counts in the room of the eject decision of cycle x.
 
 Fill bus
 --------
