@@ -451,7 +451,11 @@ high and it holds a credit, and keeps any flit that it could not send. It
 drops its credits in the cycle after ``tile_rx_ready`` falls. The tile takes
 a flit that the stop sends in the cycle in which ``tile_rx_ready`` falls. A
 credit that the stop returns in that cycle is void, and the stop grants that
-entry again once the link is back.
+entry again once the link is back. After that cycle the stop sends no flit
+until the link is back and it holds a credit of the new link. Up to two flits
+of each channel that the merge took before the fall and could not send leave
+first then, each on a credit of the new link and each lane's in order;
+meanwhile they are in no queue count.
 
 Tile to stop: the injection queues hold 128 flits each. ``tile_tx_ready``
 rises when the fabric reset ends (within five fabric cycles after
