@@ -9,11 +9,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The register files have a typical view only, so their own delays and checks
-# take 10% each way in place of the 5% above.
+# take 10% each way in place of the 5% above. Delays through them are scaled
+# by -cell_delay; their setup (-late) and hold (-early) checks by -cell_check,
+# both made 10% larger.
 set register_files [get_lib_cells -quiet */fakeregfile_*]
 if {[llength $register_files]} {
     set_timing_derate -early 0.90 -cell_delay $register_files
     set_timing_derate -late 1.10 -cell_delay $register_files
+    set_timing_derate -early 1.10 -cell_check $register_files
+    set_timing_derate -late 1.10 -cell_check $register_files
 }
 
 # The partition's delivered views already carry these derates on every arc,
