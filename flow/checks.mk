@@ -171,104 +171,83 @@ OWN_CHECKS := check-flat-timing check-clock-skew check-four-state check-scan-shi
 .PHONY: checks
 checks: $(OWN_CHECKS)
 
-# Sign-off
-# Every level is built to GDS, the partition's views first, and then signed
-# off, the partition before the top, whose levels check reads the
-# partition's run. One whole sign-off runs on the machine at a time, under
-# the lock that the levels' own sign-off targets take. The own checks
-# follow, all of them even after a failure, then the workload traces of the
-# RTL and the routed netlist against the reference, and the target fails if any
-# step failed. A level that ends SIGNOFF OPEN, or an own check whose misses
-# are all pending, is not a failure but is not signed off either: the last
-# line says PASS only when every level gave SIGNOFF PASS and no own check
-# left a pending miss, and otherwise names what is open or failed.
-# The sign-off runs stand in a line of their own without a sub-make, so
-# that make -n only prints them.
+# Sign-off and release
+# Both revisions of the stop are built to GDS, the partition's views first,
+# the ECO revision on the base's layout with its instance count, and each
+# level and revision is then judged by the sign-off command: make release
+# with the release bars (--release), make signoff without them. The
+# partition's run goes alongside the tops' layouts. The two tops' runs start
+# once the partition's report exists, because each top's levels check reads
+# it, and the machine's lock lets them run one after the other, since two
+# at once ran out of memory. The ECO revision takes the base partition.
+# Every own check follows on both revisions, all of them even after a
+# failure, then the workload traces of the RTL, the patched RTL and both
+# routed netlists against the reference, the equivalence of both routed
+# netlists with their RTL, the ECO's bench runs and the hand-off views of
+# both revisions, and the target fails if any step failed.
+# make release passes only when every level gave SIGNOFF PASS and every step
+# passed, pending misses of the own checks included. For make signoff a level that ends SIGNOFF OPEN, or an own check
+# whose misses are all pending, is not a failure but is not signed off
+# either: its last line says PASS only when every level gave SIGNOFF PASS
+# and no own check left a pending miss, and otherwise names what is open or
+# failed. The recipes run under 'bash -e', so the sign-off command's failing
+# exit must not end the subshell before its verdict is read and listed. The
+# record check compares each run with runs/signoff.csv, and the sign-off
+# command takes no --record in a release run (SIGNOFF ERROR), so the figures
+# are recorded beforehand on a build of the same commit and settings.
 LEVEL_SIGNOFF_JOBS ?= 8
 LEVEL_SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
-SIGNOFF_FAILED := $(CHECKS)/signoff_failed.txt
-SIGNOFF_OPEN := $(CHECKS)/signoff_open.txt
-OWN_CHECKS_LOG := $(CHECKS)/own_checks.log
+RELEASE_SIGNOFF_ARGS ?=
+STOP_SIGNOFF_ARGS_signoff :=
+STOP_SIGNOFF_ARGS_release = --release $(RELEASE_SIGNOFF_ARGS)
+stop_failed = $(CHECKS)/$@_failed.txt
+stop_open = $(CHECKS)/$@_open.txt
 
-.PHONY: signoff
-signoff:
-	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
-	$(MAKE) gds-azov_rs
+# Sign-off command on $(1) (a level or revision) with configuration $(2) into
+# folder $(3), its verdict printed and listed as failed or open
+level_signoff = status=0; flock $(LEVEL_SIGNOFF_LOCK) -c 'signoff run $(2) $(STOP_SIGNOFF_ARGS_$@) -j $(LEVEL_SIGNOFF_JOBS) \
+	--out $(3) > $(CHECKS)/$@_$(1).log 2>&1' || status=$$?; verdict=$$(tail -n 1 $(CHECKS)/$@_$(1).log); echo "$$verdict"; \
+	case "$$status $$verdict" in \
+		"0 SIGNOFF PASS"*) ;; \
+		"0 SIGNOFF OPEN"*) $(if $(filter release,$@),echo "$@ sign-off of $(1)" >> $(stop_failed),echo "$(1) (SIGNOFF OPEN)" >> $(stop_open));; \
+		*) echo "$@ sign-off of $(1)" >> $(stop_failed);; \
+	esac
+
+.PHONY: signoff release
+signoff release:
 	@mkdir -p $(CHECKS)
-	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_OPEN)
-	@for level in $(PARTITION) azov_rs; do \
-		echo "sign-off of $$level, log in $(CHECKS)/signoff_$$level.log"; \
-		status=0; \
-		flock $(LEVEL_SIGNOFF_LOCK) signoff run signoff/$$level.toml -j $(LEVEL_SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
-			> $(CHECKS)/signoff_$$level.log 2>&1 || status=$$?; \
-		verdict=$$(tail -n 1 $(CHECKS)/signoff_$$level.log); \
-		echo "$$verdict"; \
-		case "$$status $$verdict" in \
-			"0 SIGNOFF PASS"*) ;; \
-			"0 SIGNOFF OPEN"*) echo "$$level (SIGNOFF OPEN)" >> $(SIGNOFF_OPEN);; \
-			*) echo "sign-off of $$level" >> $(SIGNOFF_FAILED);; \
-		esac; \
-	done
-	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) 2>&1 | tee $(OWN_CHECKS_LOG) || echo "own checks" >> $(SIGNOFF_FAILED)
-	@pending=$$(grep -c "^OPEN  " $(OWN_CHECKS_LOG) || true); \
-		if [ "$$pending" -gt 0 ]; then echo "own checks ($$pending pending misses)" >> $(SIGNOFF_OPEN); fi
-	@$(MAKE) --no-print-directory -k trace-check trace-netlist-base || echo "workload traces against the reference" >> $(SIGNOFF_FAILED)
-	@open=""; if [ -s $(SIGNOFF_OPEN) ]; then open="open: $$(paste -s -d, $(SIGNOFF_OPEN))"; fi; \
-	if [ -s $(SIGNOFF_FAILED) ]; then \
-		echo "make signoff: FAIL in $$(paste -s -d, $(SIGNOFF_FAILED))$${open:+; $$open}"; \
+	@rm -f $(stop_failed) $(stop_open)
+	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
+	@echo "$@ sign-off of $(PARTITION), log in $(CHECKS)/$@_$(PARTITION).log"
+	@( $(call level_signoff,$(PARTITION),signoff/$(PARTITION).toml,$(BUILD)/signoff/$(PARTITION)) ) & \
+	status=0; $(MAKE) gds-azov_rs || status=$$?; \
+	if [ $$status -eq 0 ]; then $(MAKE) eco-tree gds-eco || echo "layout of the ECO revision" >> $(stop_failed); fi; \
+	if [ $$status -eq 0 ]; then $(MAKE) count-eco || echo "instance count of the ECO revision" >> $(stop_failed); fi; \
+	wait; [ $$status -eq 0 ] || { echo "layout of the base" >> $(stop_failed); echo "make $@: FAIL in layout of the base"; exit 1; }
+	@echo "$@ sign-off of azov_rs and azov_rs_eco, logs in $(CHECKS)/$@_azov_rs.log and $(CHECKS)/$@_azov_rs_eco.log"
+	@( $(call level_signoff,azov_rs,signoff/azov_rs.toml,$(BUILD)/signoff/azov_rs) ) & \
+	if [ -f $(ECO_TOP)/final.gds ]; then \
+		( $(call level_signoff,azov_rs_eco,signoff/azov_rs_eco.toml,$(ECO_SIGNOFF)) ); \
+	fi & wait
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) 2>&1 | tee $(CHECKS)/$@_own_checks.log \
+		|| echo "own checks of the base" >> $(stop_failed)
+	@$(MAKE) --no-print-directory -k checks-eco 2>&1 | tee $(CHECKS)/$@_own_checks_eco.log \
+		|| echo "own checks of the ECO revision" >> $(stop_failed)
+	@pending=$$(cat $(CHECKS)/$@_own_checks.log $(CHECKS)/$@_own_checks_eco.log | grep -c "^OPEN  " || true); \
+		if [ "$$pending" -gt 0 ] && [ $@ = signoff ]; then echo "own checks ($$pending pending misses)" >> $(stop_open); fi
+	@$(MAKE) --no-print-directory -k trace-check eco-trace trace-netlist-base trace-netlist-eco \
+		|| echo "workload traces against the reference" >> $(stop_failed)
+	@$(MAKE) --no-print-directory -k equiv-base-final equiv-eco-final eco-runs \
+		|| echo "equivalence or ECO runs" >> $(stop_failed)
+	@$(MAKE) --no-print-directory views || echo "views of the base" >> $(stop_failed)
+	@$(MAKE) --no-print-directory views REVISION=eco TOP_DB=$(ECO_TOP)/final.odb || echo "views of the ECO revision" >> $(stop_failed)
+	@open=""; if [ -s $(stop_open) ]; then open="open: $$(paste -s -d, $(stop_open))"; fi; \
+	if [ -s $(stop_failed) ]; then \
+		echo "make $@: FAIL in $$(paste -s -d, $(stop_failed))$${open:+; $$open}"; \
 		exit 1; \
 	fi; \
 	if [ -n "$$open" ]; then \
-		echo "make signoff: OPEN, not signed off; $$open"; \
+		echo "make $@: OPEN, not signed off; $$open"; \
 		exit 0; \
 	fi
-	@echo "make signoff: PASS, both levels and every own check"
-
-# Release
-# The recipes run under 'bash -e', so the sign-off command's failing exit
-# must not end the subshell before its verdict is read and listed.
-# Both revisions of the stop are built to GDS, each level is judged once by
-# the sign-off command with the release bars (every check, nothing open), and
-# every own check follows on both revisions, with the hand-off views of both.
-# The partition's run goes alongside the top's layouts. The two tops' runs
-# start once the partition's report exists, because each top's levels check
-# reads it, and the machine's lock lets them run one after the other, since
-# two at once ran out of memory. The ECO revision takes the base partition.
-# The record check compares each run with runs/signoff.csv, and the sign-off
-# command takes no --record in a release run (SIGNOFF ERROR), so the figures
-# are recorded beforehand on a build of the same commit and settings.
-RELEASE_FAILED := $(CHECKS)/release_failed.txt
-RELEASE_SIGNOFF_ARGS ?=
-release_signoff = flock $(LEVEL_SIGNOFF_LOCK) -c 'signoff run $(2) --release $(RELEASE_SIGNOFF_ARGS) -j $(LEVEL_SIGNOFF_JOBS) --out $(3) \
-	> $(CHECKS)/release_$(1).log 2>&1' || true; verdict=$$(tail -n 1 $(CHECKS)/release_$(1).log); echo "$$verdict"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "release sign-off of $(1)" >> $(RELEASE_FAILED);; esac
-
-.PHONY: release
-release:
-	@mkdir -p $(CHECKS)
-	@rm -f $(RELEASE_FAILED)
-	$(MAKE) gds-$(PARTITION) views-$(PARTITION)
-	@echo "release sign-off of $(PARTITION), log in $(CHECKS)/release_$(PARTITION).log"
-	@( $(call release_signoff,$(PARTITION),signoff/$(PARTITION).toml,$(BUILD)/signoff/$(PARTITION)) ) & \
-	status=0; $(MAKE) gds-azov_rs || status=$$?; \
-	if [ $$status -eq 0 ]; then $(MAKE) eco-tree gds-eco || echo "layout of the ECO revision" >> $(RELEASE_FAILED); fi; \
-	if [ $$status -eq 0 ]; then $(MAKE) count-eco || echo "instance count of the ECO revision" >> $(RELEASE_FAILED); fi; \
-	wait; [ $$status -eq 0 ] || { echo "layout of the base" >> $(RELEASE_FAILED); exit 1; }
-	@echo "release sign-off of azov_rs and azov_rs_eco, logs in $(CHECKS)/release_azov_rs.log and $(CHECKS)/release_azov_rs_eco.log"
-	@( $(call release_signoff,azov_rs,signoff/azov_rs.toml,$(BUILD)/signoff/azov_rs) ) & \
-	if [ -f $(ECO_TOP)/final.gds ]; then \
-		( $(call release_signoff,azov_rs_eco,signoff/azov_rs_eco.toml,$(ECO_SIGNOFF)) ); \
-	fi & wait
-	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks of the base" >> $(RELEASE_FAILED)
-	@$(MAKE) --no-print-directory -k checks-eco || echo "own checks of the ECO revision" >> $(RELEASE_FAILED)
-	@$(MAKE) --no-print-directory -k trace-check eco-trace trace-netlist-base trace-netlist-eco \
-		|| echo "workload traces against the reference" >> $(RELEASE_FAILED)
-	@$(MAKE) --no-print-directory -k equiv-base-final equiv-eco-final eco-runs \
-		|| echo "equivalence or ECO runs" >> $(RELEASE_FAILED)
-	@$(MAKE) --no-print-directory views || echo "views of the base" >> $(RELEASE_FAILED)
-	@$(MAKE) --no-print-directory views REVISION=eco TOP_DB=$(ECO_TOP)/final.odb || echo "views of the ECO revision" >> $(RELEASE_FAILED)
-	@if [ -s $(RELEASE_FAILED) ]; then \
-		echo "make release: FAIL in $$(paste -s -d, $(RELEASE_FAILED))"; \
-		exit 1; \
-	fi
-	@echo "make release: PASS, both revisions at every level and every own check"
+	@echo "make $@: PASS, both revisions at every level and every own check"
