@@ -171,6 +171,7 @@ cells: $(foreach level,$(LEVELS),cells-$(level))
 -include flow/flow.mk
 -include tests/trace/trace.mk
 -include tests/throughput/throughput.mk
+-include tests/tile_drop/tile_drop.mk
 
 .PHONY: clean
 clean:

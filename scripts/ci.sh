@@ -45,6 +45,9 @@ run_step trace make trace-check
 # the workload's payload figure, clean and with a lost or stalled ring slot
 run_step throughput make throughput-probe
 
+# the tile's link-ready drops in the tile's reset, long and short, mid-stream
+run_step tile_drop make bench-tile-drop
+
 # the partition through global placement, its floorplan targets and equivalence
 run_step synth make synth THREADS="$threads"
 run_step place_rs_ring make place-rs_ring THREADS="$threads"
