@@ -92,6 +92,11 @@ choice is bounded.
        head may not wait six cycles beside a free slot
    * - credit latency to the tile
      - the merge may wait only while it cannot be sure of a credit
+   * - flits that the merge took just before ``tile_rx_ready`` falls
+     - up to two of a channel may be held back and sent once the link is
+       back, ahead of the round robin and missing from the queue counts
+       meanwhile; a flit one or two cycles after a cycle with
+       ``tile_rx_ready`` low is an error
    * - credits back to the tile
      - never more than the free injection entries, none while either
        link-ready is low, and each freed entry paid within six cycles

@@ -1,6 +1,6 @@
 # Tile link drop: the tile drops tile_rx_ready in its own reset in the middle
-# of a stream of data flits to it, once for 30 cycles on a deep tile and once
-# for 2 cycles on a tile of depth 8 that frees no entry after it. Each run
+# of a stream of data and request flits to it, once for 30 cycles on a deep
+# tile and once for 2 cycles on a tile of depth 8 that frees no entry after it. Each run
 # passes only if its log ends with the bench's pass line.
 
 TILE_DROP := $(BUILD)/tile_drop
