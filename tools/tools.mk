@@ -16,9 +16,11 @@ comma := ,
 # Layout scripts run as: $(PNR_CMD) SCRIPT
 PNR_CMD = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 
-# The router's own commands, as procs that the back-end stages call
+# The router's own commands, as procs that the back-end stages call, and
+# those that only the ECO's layout stage calls
 PNR_HOOKS := tools/pnr_hooks.tcl
 export PNR_HOOKS
+ECO_HOOKS := tools/eco_hooks.tcl
 
 # Simulation: $(SIM_CMD) FILES --top TOP, exit 1 on $error or a failed assertion
 SIM_CMD = $(SIM_EXE) sim
