@@ -47,12 +47,13 @@ $(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
 # Layout
 # The frozen top takes the patch, and only new cells are placed and routed.
 $(ECO_TOP)/layout.stamp: FORCE $(ECO_TOP)/patch.tcl
-	@$(STAMP) $@ -s "$(PNR_VERSION)" $(ECO_TOP)/patch.tcl $(ECO_START).odb flow/eco/layout.tcl $(TOP_BACKEND) $(SDC_azov_rs)
+	@$(STAMP) $@ -s "$(PNR_VERSION)" $(ECO_TOP)/patch.tcl $(ECO_START).odb flow/eco/layout.tcl $(ECO_HOOKS) \
+		$(TOP_BACKEND) $(SDC_azov_rs)
 
 $(ECO_TOP)/final.odb: private THREADS = $(LAYOUT_THREADS)
 $(ECO_TOP)/final.odb: $(ECO_TOP)/layout.stamp
 	@echo "layout of the ECO, log in $(ECO_TOP)/layout.log"
-	@$(call layout_env,azov_rs) ECO_DIR=$(ECO_TOP) ECO_START=$(ECO_START).odb $(PNR_CMD) flow/eco/layout.tcl \
+	@$(call layout_env,azov_rs) ECO_DIR=$(ECO_TOP) ECO_START=$(ECO_START).odb ECO_HOOKS=$(ECO_HOOKS) $(PNR_CMD) flow/eco/layout.tcl \
 		> $(ECO_TOP)/layout.log 2>&1 || { tail -n 20 $(ECO_TOP)/layout.log; exit 1; }
 	@grep -E "^eco: (timing|repair|[0-9]+ router)|^worst slack|^tns" $(ECO_TOP)/layout.log
 

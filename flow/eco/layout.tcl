@@ -2,6 +2,7 @@
 
 source flow/azov_rs/corners.tcl
 source $::env(PNR_HOOKS)
+source $::env(ECO_HOOKS)
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
@@ -284,6 +285,37 @@ proc next_link {net bit} {
   error "eco: chain $bit breaks at [$net getName]"
 }
 
+# The clock port that reaches a flop, through the tree's buffers and
+# inverters and the clock gates, so that a chain that begins behind a
+# clock gate is known by its clock too.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "eco: no clock port found for [$inst getName]"
+}
+
 proc chain_links {bit} {
   global block scan_in_port
   set net [[$block findBTerm "$scan_in_port\[$bit\]"] getNet]
@@ -332,8 +364,7 @@ foreach entry $new_registers {
     if {[llength $links] > $scan_max_length} {
       continue
     }
-    set first_clock [[[[lindex $links 0] getInst] findITerm CLK] getNet]
-    if {![string match "clknet_*${clock}*" [$first_clock getName]]} {
+    if {[clock_port [[lindex $links 0] getInst]] ne $clock} {
       continue
     }
     foreach link $links {
@@ -524,6 +555,23 @@ place_new_cells $movable
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc_repair.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+
+# A net that the router left with a wiring fault, such as a ring of its own
+# metal, is routed again from its global route, up to three times.
+for {set round 0} {$round < 3 && [wiring_faults] > 0} {incr round} {
+  set faulty [wiring_fault_nets]
+  puts "eco: wiring faults on [llength $faulty] nets, routed again: $faulty"
+  global_route -start_incremental
+  foreach name $faulty {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/drc_faults.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+}
 
 # Finish
 # The database and DEF are written ahead of extraction, which drops the router's patches.
