@@ -56,8 +56,10 @@ from the layout with design repair after the patch (commit 4fe14b6).
      - ``<level>.pins``
      - every signal pin with its edge, position and layer
 
-The RTL for chip-level simulation is ``rtl/``, frozen at commit aabdddb, and
-the ECO revision applies the patch in ``eco/`` to a copy of it.
+The RTL for chip-level simulation is ``rtl/``, frozen at commit aabdddb and
+changed since only by the tile merge's mend for link drops (commit
+0901c65), and the ECO revision applies the patch in ``eco/`` to a copy of
+it.
 
 Each corner's Liberty and SPEF are written in a router session that has only
 that corner loaded. With several corners loaded, the fast view takes the slow

@@ -224,14 +224,34 @@ Runs
        drops in traffic
      - DR7, R2-1
 
+The directed run ``+test=tile_drop`` (``make bench-tile-drop``, in the
+test command) is not among the runs above, whose list is fixed in the
+design description. It streams a data and a request flit a cycle to the
+tile and drops ``tile_rx_ready`` in the middle of the stream, in the tile's
+own reset, which empties its buffer: for 30 cycles with ``+drop=long``
+(straps 1, 2, 64) and for 2 cycles with ``+drop=short`` (6, 11, 8), after
+which the tile grants its 8 entries and frees none until the stream is
+over. Its tile takes the flit of the cycle in which ``tile_rx_ready``
+falls and loses any later one while it is low, and the run fails on a lost
+flit, a flit on a credit granted before the drop, a buffer above
+``strap_tile_depth``, or a flit of the stream that did not reach the tile
+exactly once. It fails on the RTL of release 1.2 (2 flits of each channel
+lost in the long drop, 9 flits in the depth-8 buffer in the short one) and
+passes on the mended RTL (run ``td1``). Each case checks one drop position
+a channel, and the fall-cycle rule is seen by one flit a channel.
+
 Results
 -------
 
-All twelve runs pass on the frozen RTL (``aabdddb``) and on the first RTL
-that passes the bench (``75d43c6``, see Port trace), with the bench of
-commit e6b5739, in the project's simulator (``make trace-history``), and
-again with the bench and model of commit 3d4cfd2 (``tests/trace/bench_trace.sh
-runs`` on both RTLs). Before
+All twelve runs pass on the RTL with the tile merge's mend for link drops
+(commit 0901c65) in sign-off's bench check. Before that mend they passed on
+the RTL of release 1.2 (``aabdddb``) and on the first RTL that passes the
+bench (``75d43c6``, see Port trace), with the bench of commit e6b5739, in
+the project's simulator (``make trace-history``), and again with the bench
+and model of commit 3d4cfd2 (``tests/trace/bench_trace.sh runs`` on both
+RTLs). With the reference model of commit 0901c65, ``+test=links`` fails on
+``aabdddb``: four flits leave one or two cycles after a cycle with
+``tile_rx_ready`` low (run ``td1``). Before
 e6b5739 they passed on ``aabdddb`` with the clocks at one phase. In the
 simulator that sign-off uses they took about 20 s together on a loaded
 machine, and 159 s with the saturation of the ecc run (see Mutants), which
@@ -482,8 +502,9 @@ that passes the bench. ``make trace-history`` (it needs the repository's
 history) runs the twelve runs of ``design.json`` on the RTL of every commit
 with the full RTL, from c026be3 on, with the bench of e6b5739, and records
 each workload trace. For f1038e6, the RTL when the bench was first
-committed, and for 75d43c6 and the frozen aabdddb it also runs the bench of
-that first commit, b489e16. Its summary is ``runs/trace_history.txt``:
+committed, and for 75d43c6 and aabdddb (the RTL of release 1.2) it also
+runs the bench of that first commit, b489e16. Its summary is
+``runs/trace_history.txt``:
 
 .. list-table::
    :header-rows: 1
