@@ -466,12 +466,15 @@ place_new_cells $movable
 check_placement -verbose
 
 # Routing of the changed nets
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+destroy_wires [dict keys $touched]
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc_patch.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
@@ -562,12 +565,7 @@ for {set round 0} {$round < 3 && [wiring_faults] > 0} {incr round} {
   set faulty [wiring_fault_nets]
   puts "eco: wiring faults on [llength $faulty] nets, routed again: $faulty"
   global_route -start_incremental
-  foreach name $faulty {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_wires $faulty
   global_route -end_incremental
   detailed_route -output_drc $report_dir/drc_faults.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
