@@ -535,7 +535,7 @@ and have had no review round of their own.
      - medium
      - Shift mode leaves the enable free at both levels with the tester's
        2 ns input delay, and the views carry its arcs. It met at the first
-       try, so no layout step changed. The tester allows 1.1 ns between an
+       try, so no layout step changed. The tester allows 1.3 ns between an
        enable change and the next clock edge (the integration notes,
        section Scan).
      - sign-off of every level and revision in shift mode, flat timing rows

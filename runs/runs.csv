@@ -99,3 +99,11 @@ tm2,0f3834c,azov_rs,views and models,,,,,,84886,,the base views of the release l
 rel7,0f3834c,rs_ring,make release,5.5,0,2.3,0,0,11085,2818,release 1.2: fails its pending outline goal only; lock and record pass; layout equal to rel6's; drop 0.35% VDD 0.48% VSS; 6411 s at 4 layout threads
 rel7,0f3834c,azov_rs,make release,44.1,0,5.3,0,0,84886,,release 1.2: fails levels only; record passes; top rebuilt on the views with the scan enable's arcs (34913 placed cells); flat +44.1/+3.3 and lane change +115.6; skew 40.0 ps; drop 1.82% VDD 1.62% VSS; 215.6 mW; own checks traces equivalence views pass
 rel7,0f3834c,azov_rs_eco,make release,19.3,0,5.3,0,0,84886,,release 1.2: fails levels only; record and goals pass; 163 of 200 (sign-off sum 165); flat +14.7/+5.0; skew 38.1 ps; 215.7 mW; own checks traces equivalence eco runs views pass
+td1,0901c65,azov_rs,bench and first layout of the mend,,,,,,,,tile_drop fails on the RTL of release 1.2 (2 flits of each channel lost in a 30-cycle drop; 9 flits into a depth-8 tile after a 2-cycle drop) and passes on the mend; +test=links fails on the old RTL under the new model; the mend's first form with a hold register needed 17 scan chains (16 inputs) and was replaced
+eco4,1322fd0,azov_rs_eco,ECO layout,10.2,0,8.7,,0,84886,,on the new base top; stopped twice (chain clock taken from a net name; a metal ring on scan_enable_branch_0_93); 156 added 10 removed 1 moved 3 resized (169 of 200)
+rec8,851190f,rs_ring,sign-off with --record,4.7,0,2.3,,0,11085,,every check but the pending outline goal (SIGNOFF OPEN); register files' checks at 1.10 both ways; 16 figures recorded
+rec8,851190f,azov_rs,sign-off with --record,48.9,0,2.3,,0,84886,,every check but levels (the partition is OPEN); 17 figures recorded; power 215.5 mW for the whole stop
+xt5,851190f,rs_ring,crosstalk bound,-26.5,,-3.0,,,,,new layouts: 35 setup and 6 hold paths below zero
+xt5,851190f,azov_rs,crosstalk bound,-2.2,,-0.2,,,,,new layouts: one setup path (u_ring2/scan_in[13]) and one hold path (u_reg_port.reg_rdata[20] SI) below zero
+xt5,851190f,azov_rs_eco,crosstalk bound,-73.7,,3.6,,,,,new layouts: 51 setup paths below zero (steering into u_ring0 lc_req_in); hold passes
+rec8,851190f,azov_rs_eco,sign-off with --record,17.6,0,9.3,,0,84886,,every check but levels (the partition is OPEN) with frozen and goals; 169 of 200 by the project's count (170 by the sign-off sum); 18 figures recorded
