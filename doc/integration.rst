@@ -20,9 +20,8 @@ and one for the partition (``rs_ring``), and checks them. The ECO
 revision's come from ``make views REVISION=eco
 TOP_DB=build/eco/azov_rs/final.odb``, and ``make release`` writes both. It
 takes the same partition, since the ECO leaves the partitions untouched.
-The views of release 1.1 are those of run ``rel6`` (commit 564156f), whose
-view check passed for both levels of both revisions, the ECO revision's
-from the layout with design repair after the patch (commit 4fe14b6).
+The views come from the layouts of run ``sg1``, a clean ``make signoff``,
+and the base's view check passed for both levels.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +261,8 @@ the shift period of 10 ns, and the ring, tile and register ports carry no
 traffic.
 
 Each clock has its own tree inside the stop, and ``fab_clk`` also reaches the
-four partitions. The chip sees a pin of about 2.3 to 3.0 fF and a fixed
-insertion delay to the registers. The mean insertion delay is what the port
+four partitions. The chip sees a pin of about 1.1 to 3.1 fF at the slow
+corner and a fixed insertion delay to the registers. The mean insertion delay is what the port
 budgets count from, and the chip should balance its own clock to the flops
 around the stop against it.
 
@@ -277,33 +276,34 @@ around the stop against it.
      - least period in the model, slow (ps)
    * - ``fab_clk``
      - 2.32
-     - 179 / 217 / 285
-     - 250 to 295
-     - 873
+     - 185 / 224 / 295
+     - 267 to 306
+     - 903
    * - ``fill_clk``
-     - 5.27
-     - 167 / 204 / 269
-     - 229 to 252
-     - 520
+     - 1.14
+     - 184 / 223 / 290
+     - 270 to 291
+     - 586
    * - ``reg_clk``
-     - 1.18
-     - 170 / 213 / 285
-     - 264 to 279
-     - 585
+     - 3.09
+     - 184 / 230 / 310
+     - 279 to 298
+     - 679
 
 The mean insertion is sign-off's mean clock arrival at the top's own
-registers (the record runs on the layouts of ``rel7``). The tree paths are
-the model's shortest and longest clock paths from the pin at an ideal edge,
-and the pin and least period are the model's too, all from the slow views
-of ``rel7``'s layouts. Like every figure of the model, the least period
-leaves out clock uncertainty (see Timing model).
+registers (run ``sg1``). The tree paths are the model's shortest and longest
+clock paths from the pin at an ideal edge, and the pin and least period are
+the model's too, all from the slow views of ``sg1``'s layouts. Like every
+figure of the model, the least period leaves out clock uncertainty (see
+Timing model).
 
 As an example, take a ring input at the slow corner. Its budget lets it
-arrive 500 ps after the registers' mean edge, which is 285 + 500 = 785 ps
+arrive 500 ps after the registers' mean edge, which is 295 + 500 = 795 ps
 after the edge at the ``fab_clk`` pin. The model's worst setup on the ring
-inputs is 128 ps before the next edge at the pin (``make check-models``),
-so the stop's own margin on that port is 1000 - 128 - 785 = 87 ps before
-the chip's uncertainty and the driver's delay.
+inputs is 113 ps before the next edge at the pin (``make check-models``,
+run ``tm3``), so the stop's own margin on that port is
+1000 - 113 - 795 = 92 ps before the chip's uncertainty and the driver's
+delay.
 
 The ECO revision keeps the base's clock trees and hangs its 16 new
 registers on existing leaves of ``fab_clk``, each on a leaf that clocks
@@ -314,25 +314,25 @@ from flat timing of both levels, beside the base's:
    :header-rows: 1
 
    * - ``fab_clk``
-     - base (run ``rel7``)
+     - base (run ``sg1``)
      - ECO revision (run ``rel7``)
    * - registers of the stop
-     - 15,936
+     - 15,944
      - 15,952
    * - skew over the stop's registers, slow / fast / typical (ps)
-     - 40.0 / 38.0 / 35.5
+     - 28.9 / 34.5 / 29.4
      - 38.1 / 36.0 / 33.6
    * - skew between the partitions' registers, slow / fast / typical (ps)
-     - 16.0 / 17.2 / 16.3
+     - 17.5 / 19.8 / 18.4
      - 15.6 / 16.9 / 16.0
 
 In release 1.1 the ECO revision read 64.7 ps at slow against the base's
 25.2 ps, because three new registers hung on upper branches of the tree
 (``runs/eco3.rst``). In the ECO revision, sign-off's mean ``fab_clk``
-arrival at the top's own registers is 179 / 217 / 285 ps at the fast,
-typical and slow corners, as in the base (the record runs on ``rel7``'s
-layouts). The ECO revision's model was not read for the table above, whose
-pin and tree path figures are the base's.
+arrival at the top's own registers is 185 / 225 / 295 ps at the fast,
+typical and slow corners, within 0.2 ps of the base's (run ``sg1``). The
+ECO revision's model was not read for the table above, whose pin and tree
+path figures are the base's.
 
 Resets
 ------
@@ -641,16 +641,17 @@ same hand-off folder, the stop with its four partitions linked in. Each
 group is timed from or to an ideal edge at its clock pin, with the derates
 and no uncertainty, and the model is read as a timer reads it, at the 4 fF
 load plus the output pin's own capacitance (the level's wire to the pin).
-In ``tm1`` every compared figure agreed within 2 ps at both corners, most
-within 0.5 ps, apart from the resets' and straps' bounded setup arcs, which
-are listed and not compared. The check must first fail on the partition's
-model written under the old rule, which misses by up to 21 ps.
+On the base views of ``sg1`` (run ``tm3``) every compared figure agreed
+within 1.6 ps at both corners, 111 of 120 within 0.5 ps, apart from the
+resets' and straps' bounded setup arcs, which are listed and not compared.
+The check must first fail on the partition's model written under the old
+rule, which misses by up to 21 ps.
 
 The figures below are read from the model's tables at an ideal clock edge
 and input slew and, for outputs, at the 4 fF load with the pin's own
 capacitance. Times are in ps from the edge at the clock pin, the worst of
-each group, from the base revision's views of run ``tm1``, whose layout is
-that of ``rel6``.
+each group, from the base revision's views of run ``sg1`` (``make
+check-models``, run ``tm3``).
 
 .. list-table::
    :header-rows: 1
@@ -661,39 +662,42 @@ that of ``rel6``.
      - latest output, slow
      - earliest output, fast
    * - ``rw<lane>_*``
-     - 146 / 69
-     - 184 / 133
-     - 624
-     - 227
+     - 112 / 51
+     - 231 / 151
+     - 647
+     - 243
    * - ``re<lane>_*``
-     - 151 / 69
-     - 182 / 133
-     - 617
-     - 237
+     - 113 / 52
+     - 212 / 149
+     - 649
+     - 247
    * - ``tile_*``
-     - 239 / 137
-     - 213 / 137
-     - 669
-     - 200
+     - 183 / 97
+     - 248 / 162
+     - 736
+     - 233
    * - ``fill_n_*``, ``fill_s_*``
-     - 10 / -37
-     - 169 / 118
-     - 679
-     - 262
+     - -64 / -76
+     - 223 / 157
+     - 702
+     - 254
    * - ``reg_*``
-     - -66 / -64
-     - 229 / 158
-     - 569
-     - 211
+     - -106 / -94
+     - 259 / 179
+     - 730
+     - 228
    * - ``scan_*``
-     - 73 / 33
-     - 204 / 130
-     - 585
-     - 237
+     - 943 / 533
+     - 240 / 143
+     - 646
+     - 250
 
-The hold figures look large because they count from the edge at the pin, which
-reaches the registers 160 to 270 ps later. Against the registers' mean edge,
-as the budgets count, hold is met with no delay outside the stop.
+The ``scan_*`` setup figures are those of ``scan_en``, which reaches every
+scan flop and clock gate. The worst setup of ``scan_in`` is 28 ps at the
+slow corner. The hold figures look large because they count from the edge
+at the pin, which reaches the registers 180 to 310 ps later. Against the
+registers' mean edge, as the budgets count, hold is met with no delay
+outside the stop.
 
 Partition views
 ---------------

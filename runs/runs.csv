@@ -99,3 +99,5 @@ tm2,0f3834c,azov_rs,views and models,,,,,,84886,,the base views of the release l
 rel7,0f3834c,rs_ring,make release,5.5,0,2.3,0,0,11085,2818,release 1.2: fails its pending outline goal only; lock and record pass; layout equal to rel6's; drop 0.35% VDD 0.48% VSS; 6411 s at 4 layout threads
 rel7,0f3834c,azov_rs,make release,44.1,0,5.3,0,0,84886,,release 1.2: fails levels only; record passes; top rebuilt on the views with the scan enable's arcs (34913 placed cells); flat +44.1/+3.3 and lane change +115.6; skew 40.0 ps; drop 1.82% VDD 1.62% VSS; 215.6 mW; own checks traces equivalence views pass
 rel7,0f3834c,azov_rs_eco,make release,19.3,0,5.3,0,0,84886,,release 1.2: fails levels only; record and goals pass; 163 of 200 (sign-off sum 165); flat +14.7/+5.0; skew 38.1 ps; 215.7 mW; own checks traces equivalence eco runs views pass
+tm3,851190f,rs_ring,views and models,,,,,,11085,,the base views of the sg1 layouts: slow and fast models against flat timing of the routed netlist and parasitics of the same folder; 26 figures each within 2 ps (largest 1.5 ps the cfg_ setup at slow; 50 of 52 within 0.5 ps); probe on the old rule's nominal slow model fails 12 of 26 by up to 20.9 ps
+tm3,851190f,azov_rs,views and models,,,,,,84886,,the base views of the sg1 layouts: slow and fast models against flat timing with the four partitions linked in; 34 figures each within 2 ps and 4 bounded setup figures listed (largest 1.6 ps the scan_ late output at slow; 61 of 68 within 0.5 ps); worst ring input setup 113.5 ps at slow; the ECO revision's views were not compared
