@@ -107,3 +107,5 @@ xt5,851190f,rs_ring,crosstalk bound,-26.5,,-3.0,,,,,new layouts: 35 setup and 6 
 xt5,851190f,azov_rs,crosstalk bound,-2.2,,-0.2,,,,,new layouts: one setup path (u_ring2/scan_in[13]) and one hold path (u_reg_port.reg_rdata[20] SI) below zero
 xt5,851190f,azov_rs_eco,crosstalk bound,-73.7,,3.6,,,,,new layouts: 51 setup paths below zero (steering into u_ring0 lc_req_in); hold passes
 rec8,851190f,azov_rs_eco,sign-off with --record,17.6,0,9.3,,0,84886,,every check but levels (the partition is OPEN) with frozen and goals; 169 of 200 by the project's count (170 by the sign-off sum); 18 figures recorded
+tm3,851190f,rs_ring,views and models,,,,,,11085,,the base views of the sg1 layouts: slow and fast models against flat timing of the routed netlist and parasitics of the same folder; 26 figures each within 2 ps (largest 1.5 ps the cfg_ setup at slow; 50 of 52 within 0.5 ps); probe on the old rule's nominal slow model fails 12 of 26 by up to 20.9 ps
+tm3,851190f,azov_rs,views and models,,,,,,84886,,the base views of the sg1 layouts: slow and fast models against flat timing with the four partitions linked in; 34 figures each within 2 ps and 4 bounded setup figures listed (largest 1.6 ps the scan_ late output at slow; 61 of 68 within 0.5 ps); worst ring input setup 113.5 ps at slow; the ECO revision's views were not compared
