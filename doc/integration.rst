@@ -315,16 +315,16 @@ from flat timing of both levels, beside the base's:
 
    * - ``fab_clk``
      - base (run ``sg1``)
-     - ECO revision (run ``rel7``)
+     - ECO revision (run ``sg1``)
    * - registers of the stop
      - 15,944
-     - 15,952
+     - 15,960
    * - skew over the stop's registers, slow / fast / typical (ps)
      - 28.9 / 34.5 / 29.4
-     - 38.1 / 36.0 / 33.6
+     - 29.2 / 34.6 / 29.6
    * - skew between the partitions' registers, slow / fast / typical (ps)
      - 17.5 / 19.8 / 18.4
-     - 15.6 / 16.9 / 16.0
+     - 17.4 / 19.8 / 18.4
 
 In release 1.1 the ECO revision read 64.7 ps at slow against the base's
 25.2 ps, because three new registers hung on upper branches of the tree
@@ -453,7 +453,7 @@ The settle time is the enable's latest arrival at an enable pin, plus that
 pin's setup time and the 27 ps setup uncertainty, less the clock's arrival
 at the same pin, both counted from the mean arrival. With the 10 ns shift period and the 2 ns input delay it is
 8,000 ps less the setup slack. The figures below are from the routed
-layouts of run ``se1`` at the slow corner, where the enable is slowest.
+layouts of run ``sg1`` at the slow corner, where the enable is slowest.
 
 .. list-table::
    :header-rows: 1
@@ -464,24 +464,24 @@ layouts of run ``se1`` at the slow corner, where the enable is slowest.
      - settle time (ps)
    * - the partition alone, from its own ``scan_en`` pin
      - a register file's clock gate
-     - 7,464.5
-     - 536
+     - 7,431.6
+     - 568
    * - the stop, base revision, both levels flat
      - a register file's clock gate in ``u_ring2``
-     - 6,974.4
-     - 1,026
+     - 6,709.3
+     - 1,291
    * - the stop, ECO revision, both levels flat
      - a register file's clock gate in ``u_ring2``
-     - 6,974.3
-     - 1,026
+     - 6,709.9
+     - 1,290
 
 The partition's register file clock gates are the latest pins, because
 their setup time (95 ps) is the longest of the enable's loads and the
 partitions hang at the end of the top's tree. The enable pins of the
-top's ``fill_clk`` and ``reg_clk`` registers settle within 819 and 728 ps.
-The tester must therefore allow at least 1.1 ns between a change of
+top's ``fill_clk`` and ``reg_clk`` registers settle within 817 and 797 ps.
+The tester must therefore allow at least 1.3 ns between a change of
 ``scan_en`` and the next edge of any clock. The enable's hold is met by
-145.8 ps at the fast corner (147.8 ps in the ECO revision).
+155.1 ps at the fast corner (157.1 ps in the ECO revision).
 
 Supply
 ------
@@ -568,7 +568,7 @@ Crosstalk is not in any figure of the models or of sign-off. ``make
 crosstalk`` bounds it on each routed level's 200 worst paths by timing them
 again with their data nets' coupling counted twice for setup at the slow
 corner and left out for hold at the fast one (``runs/xt1.rst``). On the
-layouts of release 1.2 (run ``xt4``) the bound fails at every level:
+layouts of run ``sg1`` (run ``xt5``) the bound fails at every level:
 
 .. list-table::
    :header-rows: 1
@@ -578,22 +578,24 @@ layouts of release 1.2 (run ``xt4``) the bound fails at every level:
      - hold bound (ps)
      - where
    * - partition
-     - -27.3
-     - -4.3
+     - -26.5
+     - -3.0
      - the ring input cones into the offer register and the queues' room,
-       and short ring and lane-change input paths
+       and short ring input paths (35 setup and 6 hold paths below zero)
    * - top, base
-     - -76.2
-     - -5.4
-     - ``fill_s_data`` outputs and the north fill stage's inputs
+     - -2.2
+     - -0.2
+     - one path each: ``scan_in[13]`` into ``u_ring2`` (setup) and the
+       register port's scan input path (hold)
    * - top, ECO revision
-     - -134.3
-     - -5.4
-     - the steering paths into the partitions' ``lc_req_in`` and
-       ``lc_data_in``
+     - -73.7
+     - +3.6
+     - the steering paths into the partitions' ``lc_data_in`` and
+       ``lc_req_in`` (51 setup paths below zero)
 
 A chip that times the stop with a crosstalk-aware tool should expect misses
-on those ports, whose wires couple 60 to 82% of their capacitance.
+on those ports, whose failing paths' largest nets couple 52 to 83% of their
+capacitance in the ECO revision.
 
 Every arc of both levels' models, at every corner, follows one rule. It
 carries the stop's own derates of 5% on cells and nets, early and late, and
@@ -713,8 +715,9 @@ and follows the same rule for derates and uncertainty. A flow that times the
 stop with the partition's model must give its cell a derate of 1.0, as the
 stop's sign-off does. The stop's own layout reads the partition's nominal
 model under the stop's derates, which gives the same delays to within
-0.2 ps and kept the layout of ``rel6`` bit for bit (run ``tm1``). Its ``fab_clk`` tree takes 113 to 140 ps at the slow
-corner.
+0.2 ps and kept the layout of ``rel6`` bit for bit (run ``tm1``). Its
+``fab_clk`` tree takes 118 to 150 ps at the slow corner (the partition's
+slow view of ``sg1``).
 
 Estimates
 ---------
