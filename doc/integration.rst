@@ -262,9 +262,9 @@ traffic.
 
 Each clock has its own tree inside the stop, and ``fab_clk`` also reaches the
 four partitions. The chip sees a pin of about 1.1 to 3.1 fF at the slow
-corner and a fixed insertion delay to the registers. The mean insertion delay is what the port
-budgets count from, and the chip should balance its own clock to the flops
-around the stop against it.
+corner and a fixed insertion delay to the registers. The mean insertion
+delay is what the port budgets count from, and the chip should balance its
+own clock to the flops around the stop against it.
 
 .. list-table::
    :header-rows: 1
