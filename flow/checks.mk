@@ -248,6 +248,6 @@ signoff release:
 	fi; \
 	if [ -n "$$open" ]; then \
 		echo "make $@: OPEN, not signed off; $$open"; \
-		exit 0; \
+	else \
+		echo "make $@: PASS, both revisions at every level and every own check"; \
 	fi
-	@echo "make $@: PASS, both revisions at every level and every own check"
