@@ -699,8 +699,8 @@ left last. The last two read the routed databases and the hand-off views
 themselves, and neither ``make signoff`` nor ``make release`` runs them.
 Each has a probe of its own (``make crosstalk-probe`` raises one net's
 coupling, and ``check-models`` first reads a model written under release
-1.1's rule), and both were run on the layouts of ``rel7`` (runs ``xt4``
-and ``tm2``).
+1.1's rule), and both were run on the layouts of ``sg1`` (runs ``xt5``
+and ``tm3``).
 
 Every target also runs its script once on a bad input, which must fail,
 and the target fails if the bad input goes unseen. A script that cannot run
@@ -844,9 +844,9 @@ own limit.
 Last results
 ~~~~~~~~~~~~
 
-The last run was the release run ``rel7`` (commit 0f3834c, ``make
-release`` from a clean checkout), on the netlists, DEFs and parasitics that
-its sign-off runs wrote. Every own check passed on both revisions, and each
+The last run was the sign-off run ``sg1`` (commit 0918f37, ``make signoff``
+from a clean checkout), on the netlists, DEFs and parasitics that its
+sign-off runs wrote. Every own check passed on both revisions, and each
 probe was seen to fail. Flat timing's worst slacks in ps are below, where
 "between partitions" is the worst over the four copies as endpoints.
 
@@ -860,52 +860,54 @@ probe was seen to fail. Flat timing's worst slacks in ps are below, where
      - typical
    * - func
      - setup
-     - 44.1
-     - 213.3
-     - 160.1
+     - 46.5
+     - 225.7
+     - 160.6
    * - func
      - hold
-     - 18.5
-     - 3.3
-     - 12.0
+     - 2.3
+     - 7.0
+     - 8.7
    * - func
      - setup between partitions
-     - 115.6
-     - 488.6
-     - 357.0
+     - 69.8
+     - 461.8
+     - 332.3
    * - func
      - hold between partitions
-     - 148.3
-     - 74.6
-     - 101.9
+     - 136.2
+     - 72.5
+     - 97.4
    * - shift
      - setup
-     - 162.2
-     - 567.1
-     - 421.9
+     - 155.1
+     - 561.4
+     - 424.5
    * - shift
      - hold
-     - 18.5
-     - 3.3
-     - 12.0
+     - 2.3
+     - 7.0
+     - 8.7
    * - shift
      - ``scan_en`` setup into ``fab_clk``
-     - 6,974.4
-     - 7,419.2
-     - 7,270.6
+     - 6,709.3
+     - 7,230.5
+     - 7,057.3
    * - shift
      - ``scan_en`` hold
-     - 261.0
-     - 145.8
-     - 189.2
+     - 279.3
+     - 155.1
+     - 205.1
 
-The worst setup in functional mode is the scan input of
-``u_reg_port.u_ack_sync.stage1``, and the worst hold ``u_fill_north.held[437]``
-at the fast corner. The ECO revision reads +14.7 ps setup at slow on a
-lane change into ``u_ring0/u_req_east.slot_out[24]``, and +5.0 ps hold at
-``u_ring3/data_offer_inverted[56]``. The probe's slowed partition read
--275.3 ps at slow, and the probe that holds ``scan_en`` at 1 left the enable
-rows without a path.
+The worst setup in functional mode is ``u_ring3/u_req_queue.claimed[5]``,
+the worst hold the scan input of ``u_reg_port.reg_rdata[20]`` at slow and
+``u_ring0/u_data_west.slot[267]`` at fast, and the worst path between
+partitions the merge's pop into ``u_ring0/u_req_queue.count[6]``. The ECO
+revision reads +16.4 ps setup at slow on a lane change into
+``u_ring0/u_data_east.slot_out[288]``, and +7.7 ps hold at fast at the scan
+input of ``u_ring0/u_data_east.slot_out[6]``. The probe's slowed partition
+read -288.9 ps at slow, and the probe that holds ``scan_en`` at 1 left the
+enable rows without a path.
 
 .. list-table::
    :header-rows: 1
@@ -913,9 +915,9 @@ rows without a path.
    * - check
      - result
    * - fabric skew
-     - 40.0 ps at slow, 38.0 ps at fast, 35.5 ps at typical over 15,936
-       registers, and 16.0 to 17.2 ps between the partitions; the ECO
-       revision 38.1, 36.0 and 33.6 ps over 15,952
+     - 28.9 ps at slow, 34.5 ps at fast, 29.4 ps at typical over 15,944
+       registers, and 17.5 to 19.8 ps between the partitions; the ECO
+       revision 29.2, 34.6 and 29.6 ps over 15,960
    * - four-state
      - no unknown control output in 510 cycles, on the RTL and on both
        synthesized netlists, and on the patched RTL and the ECO's netlist
@@ -923,5 +925,5 @@ rows without a path.
      - the stop's 72 chains, 40 to 250 flops a chain, every one shifting
        intact after its traced length, in both revisions
    * - SLVT share
-     - 12,930 of 103,103 cells of the stop (12.5%), and 12,945 of 103,235
+     - 13,367 of 102,683 cells of the stop (13.0%), and 13,385 of 102,829
        in the ECO revision

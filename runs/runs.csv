@@ -109,3 +109,6 @@ xt5,851190f,azov_rs_eco,crosstalk bound,-73.7,,3.6,,,,,new layouts: 51 setup pat
 rec8,851190f,azov_rs_eco,sign-off with --record,17.6,0,9.3,,0,84886,,every check but levels (the partition is OPEN) with frozen and goals; 169 of 200 by the project's count (170 by the sign-off sum); 18 figures recorded
 tm3,851190f,rs_ring,views and models,,,,,,11085,,the base views of the sg1 layouts: slow and fast models against flat timing of the routed netlist and parasitics of the same folder; 26 figures each within 2 ps (largest 1.5 ps the cfg_ setup at slow; 50 of 52 within 0.5 ps); probe on the old rule's nominal slow model fails 12 of 26 by up to 20.9 ps
 tm3,851190f,azov_rs,views and models,,,,,,84886,,the base views of the sg1 layouts: slow and fast models against flat timing with the four partitions linked in; 34 figures each within 2 ps and 4 bounded setup figures listed (largest 1.6 ps the scan_ late output at slow; 61 of 68 within 0.5 ps); worst ring input setup 113.5 ps at slow; the ECO revision's views were not compared
+sg1,0918f37,rs_ring,make signoff,4.7,0,2.3,0,0,11085,2816,clean make signoff: SIGNOFF OPEN with the pending outline goal only; lock and record pass; register files' checks at 1.10 both ways; drop 0.35% VDD 0.36% VSS; 7483 s at 4 layout threads
+sg1,0918f37,azov_rs,make signoff,48.9,0,2.3,0,0,84886,3546,SIGNOFF OPEN with levels only; record passes; mended tile merge (35013 placed cells); flat +46.5/+2.3 and between partitions +69.8; skew 28.9 ps; scan enable settle 1291 ps; drop 1.82% VDD 1.62% VSS; 215.5 mW; own checks traces equivalence views pass; the recipe also printed a wrong PASS line after OPEN
+sg1,0918f37,azov_rs_eco,make signoff,17.6,0,9.3,0,0,84886,,SIGNOFF OPEN with levels only; record frozen and goals pass; 169 of 200 (sign-off sum 170); flat +16.4/+7.7; skew 29.2 ps; 215.5 mW; own checks traces equivalence eco runs views pass
