@@ -114,7 +114,8 @@ module rs_tile_merge #(
   assign show_open = rx_ready_last & tile_rx_ready;
 
   // The merge register's flit moves on whenever the output register holds
-  // no waiting flit: shown, or to wait there if it cannot be shown.
+  // no waiting flit: shown, or to wait there if it cannot be shown. A
+  // re-pick that it takes in that cycle moves with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -141,7 +142,7 @@ module rs_tile_merge #(
       tile_valid <= output_live & show_open;
     end else begin
       output_waits <= merge_valid & !(merge_live & show_open);
-      output_live <= 1'b0;
+      output_live <= repick_merge;
       tile_valid <= merge_valid & merge_live & show_open;
     end
   end
