@@ -1,6 +1,8 @@
 # Proofs that a mutant which no port shows changes no output of its module.
 # Each proof reads the RTL and a mutated copy, and must pass; its probe, a
-# mutant that the ports do show, must fail.
+# mutant that the ports do show, must fail. Then a property proof of the
+# tile merge with the credit count (merge_credit), whose probe runs it on a
+# merge that loses a re-pick, and must fail.
 
 SHELL := /bin/bash
 ROOT := $(abspath ..)
@@ -8,10 +10,11 @@ OUT ?= $(ROOT)/build/formal
 PROOFS := credit_full read_pin write_gate eject_load push_data
 PROOF_SECONDS ?= 1800
 
-.PHONY: all proofs probes $(PROOFS) $(PROOFS:%=%_probe) clean
-all: proofs probes
+.PHONY: all proofs probes properties $(PROOFS) $(PROOFS:%=%_probe) merge_credit merge_credit_probe clean
+all: proofs probes properties
 proofs: $(PROOFS)
 probes: $(PROOFS:%=%_probe)
+properties: merge_credit merge_credit_probe
 
 # prove NAME, MUTANT, EXPECTED, DEPTH: sby's status word. A probe runs deeper,
 # so that its base case reaches a write and a later read. SOLVER replaces the
@@ -37,6 +40,33 @@ $(PROOFS):
 
 $(PROOFS:%=%_probe):
 	$(call prove,$(@:%_probe=%),$@,FAIL,10)
+
+# property NAME, RUN, EXPECTED, MUTANT: sby's status word for the property
+# proof NAME, in $(OUT)/RUN. A MUTANT from mutants.json takes the place of
+# its module's RTL under the module's own name.
+mutant_source = $(shell python3 -c "import json; print(json.load(open('mutants.json'))['$(1)']['source'])")
+define property
+	rm -rf $(OUT)/$(2)
+	mkdir -p $(OUT)/$(2)
+	$(if $(4),python3 mutate.py $(4) $(OUT)/$(2)/mutant/$(notdir $(call mutant_source,$(4))) \
+	  && sed -i 's/^module \([a-z_0-9]*\)_mutant\b/module \1/' $(OUT)/$(2)/mutant/*.sv)
+	sed -e '$(if $(4),s#^\.\./$(call mutant_source,$(4))$$#$(OUT)/$(2)/mutant/$(notdir $(call mutant_source,$(4)))#)' \
+	    -e 's#^\.\./#$(ROOT)/#' \
+	    -e 's#^\([a-z_]*\.sv\)$$#$(CURDIR)/\1#' $(1).sby > $(OUT)/$(2)/run.sby
+	$(if $(4),grep -qx '$(OUT)/$(2)/mutant/$(notdir $(call mutant_source,$(4)))' $(OUT)/$(2)/run.sby \
+	  || { echo "$(2): the mutant is not in run.sby"; exit 1; })
+	cd $(OUT)/$(2) && SECONDS=0 && timeout $(PROOF_SECONDS) sby -f run.sby > sby.log 2>&1; \
+	  status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log); \
+	  engine=$$(sed -n '/^\[engines\]/{n;p}' run.sby); \
+	  echo "$(2): $${status:-no verdict}, expected $(3) ($$engine, $$SECONDS s)"; \
+	  [ "$$status" = "$(3)" ]
+endef
+
+merge_credit:
+	$(call property,merge_credit,merge_credit,PASS)
+
+merge_credit_probe:
+	$(call property,merge_credit,merge_credit_probe,FAIL,merge_credit_probe)
 
 clean:
 	rm -rf $(OUT)
