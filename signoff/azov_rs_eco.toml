@@ -16,10 +16,10 @@ gds = "build/eco/azov_rs/final.gds"
 [frozen]
 start = "build/azov_rs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO: the new registers join the fabric clock tree, the patch removes the cells it left driving nothing, and the legalizer moves one cell aside for new ones"
+reason = "functional ECO: the new registers join the fabric clock tree, the patch removes the cells it left driving nothing, and the legalizer moves a few cells aside for new ones"
 except = [
     # moved by the legalizer beside a new or wider cell
-    "u_request_queue._0418_",
+    "u_data_crossbar._1404_", "u_data_steer._118_", "u_request_queue._0478_",
     # new register, a new sink of the fabric clock tree
     "u_data_steer.latched_dir$_DFFE_PP_", "u_data_steer.latched_lane[0]$_DFF_P_",
     "u_data_steer.latched_lane[1]$_DFF_P_", "u_data_steer.wait_count[0]$_SDFFE_PP0P_",
@@ -30,9 +30,11 @@ except = [
     "u_request_steer.wait_count[1]$_SDFFE_PP0P_", "u_request_steer.wait_count[2]$_SDFFE_PP0P_",
     "u_request_steer.wait_count[3]$_SDFFE_PP0P_", "u_request_steer.wait_count[4]$_SDFFE_PP0P_",
     # removed by the patch, left driving nothing
-    "rebuffer4147", "remap15937", "u_data_arbiter._091_", "u_data_arbiter._115_",
-    "u_data_arbiter._126_", "u_data_arbiter._129_", "u_data_arbiter._133_",
-    "u_request_arbiter._114_", "u_request_arbiter._117_", "u_request_arbiter._120_",
+    "u_data_arbiter._091_", "u_data_arbiter._095_", "u_data_arbiter._099_", "u_data_arbiter._110_",
+    "u_data_arbiter._113_", "u_data_arbiter._118_", "u_data_arbiter._124_", "u_data_arbiter._127_",
+    "u_data_arbiter._131_", "u_request_arbiter._092_", "u_request_arbiter._094_",
+    "u_request_arbiter._101_", "u_request_arbiter._126_", "u_request_arbiter._131_",
+    "u_request_arbiter._134_",
 ]
 
 # At most 200 instances of the level changed. A resized or swapped cell

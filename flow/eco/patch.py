@@ -442,8 +442,10 @@ class Patch:
     change does nothing.
     """
 
-    def __init__(self, layout, layout_sim, new, new_sim, idle_sim):
+    def __init__(self, layout, layout_sim, new, new_sim, idle_sim, old_reads=frozenset()):
         self.layout = layout
+        self.old_reads = old_reads
+        self.ambiguous = set()     # leaf values whose module reads them in both signals
         self.layout_sim = layout_sim
         self.new = new
         self.new_sim = new_sim
@@ -630,8 +632,9 @@ class Patch:
     def leaf_version(self, value, module):
         """The new version of a register, block pin or port that a gate of
         the module reads: the one changed signal that the module's cells read
-        in the new netlist, else the one changed signal of the whole netlist,
-        else the old signal."""
+        in the new netlist, else the old signal if the module reads it and
+        it is among old_reads, else the one changed signal of the whole
+        netlist, else the old signal."""
         if module is not None and module in self.reads:
             reads = self.reads[module]
             read = set(reads.get(value, ())) | {version ^ MASK for version in reads.get(value ^ MASK, ())}
@@ -640,6 +643,13 @@ class Patch:
                 return changed[0]
             if value in read and not changed:
                 return value
+            if value in read:
+                # The module reads the leaf both as it was and in a changed
+                # signal: the walk takes one reading, and main() tries the
+                # other (old_reads).
+                self.ambiguous.add(value)
+                if value in self.old_reads:
+                    return value
         changed = self.changed_versions(value)
         return changed[0] if len(changed) == 1 else value
 
@@ -873,82 +883,116 @@ def main():
                      if new_sim.value(new_points[key]) != layout_sim.value(layout_points[key]))
     busy = [key for key in changed if idle_sim.value(new_points[key]) != layout_sim.value(layout_points[key])]
 
-    # Rounds of the walk: a patched net can upset inputs that shared its
-    # old signal, and those are walked again with the patch in place.
-    patch = Patch(layout, layout_sim, new, new_sim, idle_sim)
-    current = layout_sim
-    for _ in range(10):
-        upset = [key for key in layout_points if current.value(layout_points[key]) != new_sim.value(new_points[key])
-                 and key not in patch.inputs]
-        if not upset:
+    def plan(old_reads):
+        """The patch with the given ambiguous leaves read in their old signal."""
+        # Rounds of the walk: a patched net can upset inputs that shared its
+        # old signal, and those are walked again with the patch in place.
+        patch = Patch(layout, layout_sim, new, new_sim, idle_sim, old_reads)
+        current = layout_sim
+        for _ in range(10):
+            upset = [key for key in layout_points if current.value(layout_points[key]) != new_sim.value(new_points[key])
+                     and key not in patch.inputs]
+            if not upset:
+                break
+            for key in upset:
+                patch.match(key, layout_points[key], new_sim.value(new_points[key]), current)
+            forced = dict(patch.roots)
+            forced.update((root, patch.required[root]) for root in patch.splits)
+            moved, moved_values = with_moved_loads(layout, patch.load_pins)
+            forced.update(moved_values)
+            current = Simulation(moved, arguments.clock_ports, forced=forced)
+
+        # Layout nets whose signal stays are free to reuse, a buffer's input
+        # before its output.
+        moved_outputs = [net for (name, _) in patch.load_pins
+                         for pin, net in layout.instances[name][1].items()
+                         if net is not None and layout.direction(name, pin) == "output"]
+        moving = layout_fanout(layout, list(patch.roots) + list(patch.splits) + moved_outputs)
+        available = {}
+        for net in layout.inputs + list(layout.driver):
+            if net in moving:
+                continue
+            root, _ = layout.root(net)
+            if root in moving:
+                continue
+            available.setdefault(layout_sim.value(net), root)
+
+        builder = Builder(layout, new, new_sim, patch, available, arguments.prefix, arguments.inverter)
+        for register in added_registers:
+            master, pins = new.instances[register]
+            twin = SCAN_TWIN.match(master)
+            if not twin:
+                raise SystemExit(f"patch: new register {register} is a {master}, which has no scan twin")
+            output = builder.fresh("net")
+            builder.nets.append(output)
+            builder.built[new_sim.value(pins["QN"])] = output
+            builder.added.append([register, f"SDF{twin.group(1)}x{twin.group(2)}_{twin.group(3)}", {"QN": output}])
+
+        reconnect = []
+        gates = {"and": arguments.and_gate, "or": arguments.or_gate}
+        for layout_root, (shape, value) in sorted(patch.splits.items()):
+            kept = builder.fresh("net")
+            builder.nets.append(kept)
+            name, pin = layout.driver[layout_root]
+            reconnect.append((name, pin, kept))
+            builder.added.append([builder.fresh("cell"), gates[shape], {"A": kept, "B": builder.signal(value), "Y": layout_root}])
+
+        disconnect = []
+        for layout_root, value in sorted(patch.roots.items()):
+            driver = layout.driver.get(layout_root)
+            builder.signal(value, layout_root)
+            if driver:
+                disconnect.append(driver)
+
+        # The new registers' inputs close no loop, so they may also read layout
+        # nets that the patch gives their new signals.
+        for layout_root, value in patch.required.items():
+            builder.available.setdefault(value, layout_root)
+        for register in added_registers:
+            pins = new.instances[register][1]
+            connections = next(item for item in builder.added if item[0] == register)[2]
+            connections["D"] = builder.signal(new_sim.value(pins["D"]))
+
+        for (name, pin), value in sorted(patch.load_pins.items()):
+            reconnect.append((name, pin, builder.signal(value)))
+        for key, value in sorted(patch.inputs.items()):
+            kind, _, rest = key.partition(":")
+            if kind == "port":
+                raise SystemExit(f"patch: output port {rest} would need another driver")
+            name, pin = {"register": (rest, "D"), "enable": (rest, "ENA")}.get(kind) or rest.rsplit("/", 1)
+            reconnect.append((name, pin, builder.signal(value)))
+        return patch, builder, reconnect, disconnect
+
+    # A leaf that a module reads both as it was and in a changed signal is
+    # ambiguous: the walk takes the changed one unless the leaf is among
+    # old_reads. Each ambiguous leaf is tried the other way in turn, in a
+    # fixed order, and kept so when the patch then adds fewer cells. Every
+    # patch tried is simulated in full below only once chosen, and the
+    # equivalence check proves the routed result.
+    old_reads = frozenset()
+    patch, builder, reconnect, disconnect = plan(old_reads)
+    tried = set()
+    while True:
+        pending = sorted(patch.ambiguous - old_reads - tried)
+        if not pending:
             break
-        for key in upset:
-            patch.match(key, layout_points[key], new_sim.value(new_points[key]), current)
-        forced = dict(patch.roots)
-        forced.update((root, patch.required[root]) for root in patch.splits)
-        moved, moved_values = with_moved_loads(layout, patch.load_pins)
-        forced.update(moved_values)
-        current = Simulation(moved, arguments.clock_ports, forced=forced)
-
-    # Layout nets whose signal stays are free to reuse, a buffer's input
-    # before its output.
-    moved_outputs = [net for (name, _) in patch.load_pins
-                     for pin, net in layout.instances[name][1].items()
-                     if net is not None and layout.direction(name, pin) == "output"]
-    moving = layout_fanout(layout, list(patch.roots) + list(patch.splits) + moved_outputs)
-    available = {}
+        for value in pending:
+            tried.add(value)
+            try:
+                trial = plan(old_reads | {value})
+            except SystemExit:
+                continue
+            if len(trial[1].added) < len(builder.added):
+                old_reads = old_reads | {value}
+                patch, builder, reconnect, disconnect = trial
+    leaf_names = {}
     for net in layout.inputs + list(layout.driver):
-        if net in moving:
-            continue
-        root, _ = layout.root(net)
-        if root in moving:
-            continue
-        available.setdefault(layout_sim.value(net), root)
-
-    builder = Builder(layout, new, new_sim, patch, available, arguments.prefix, arguments.inverter)
-    for register in added_registers:
-        master, pins = new.instances[register]
-        twin = SCAN_TWIN.match(master)
-        if not twin:
-            raise SystemExit(f"patch: new register {register} is a {master}, which has no scan twin")
-        output = builder.fresh("net")
-        builder.nets.append(output)
-        builder.built[new_sim.value(pins["QN"])] = output
-        builder.added.append([register, f"SDF{twin.group(1)}x{twin.group(2)}_{twin.group(3)}", {"QN": output}])
-
-    reconnect = []
-    gates = {"and": arguments.and_gate, "or": arguments.or_gate}
-    for layout_root, (shape, value) in sorted(patch.splits.items()):
-        kept = builder.fresh("net")
-        builder.nets.append(kept)
-        name, pin = layout.driver[layout_root]
-        reconnect.append((name, pin, kept))
-        builder.added.append([builder.fresh("cell"), gates[shape], {"A": kept, "B": builder.signal(value), "Y": layout_root}])
-
-    disconnect = []
-    for layout_root, value in sorted(patch.roots.items()):
-        driver = layout.driver.get(layout_root)
-        builder.signal(value, layout_root)
-        if driver:
-            disconnect.append(driver)
-
-    # The new registers' inputs close no loop, so they may also read layout
-    # nets that the patch gives their new signals.
-    for layout_root, value in patch.required.items():
-        builder.available.setdefault(value, layout_root)
-    for register in added_registers:
-        pins = new.instances[register][1]
-        connections = next(item for item in builder.added if item[0] == register)[2]
-        connections["D"] = builder.signal(new_sim.value(pins["D"]))
-
-    for (name, pin), value in sorted(patch.load_pins.items()):
-        reconnect.append((name, pin, builder.signal(value)))
-    for key, value in sorted(patch.inputs.items()):
-        kind, _, rest = key.partition(":")
-        if kind == "port":
-            raise SystemExit(f"patch: output port {rest} would need another driver")
-        name, pin = {"register": (rest, "D"), "enable": (rest, "ENA")}.get(kind) or rest.rsplit("/", 1)
-        reconnect.append((name, pin, builder.signal(value)))
+        root, gate = layout.root(net)
+        if gate is None:
+            leaf_names.setdefault(layout_sim.value(net), f"port {root}")
+        elif layout.kind(gate) != "comb":
+            leaf_names.setdefault(layout_sim.value(net), "{}/{}".format(*layout.driver[root]))
+    old_read_names = sorted(leaf_names.get(value, "?") for value in old_reads)
     added = builder.added
     new_nets = builder.nets
     if arguments.probe:
@@ -1032,6 +1076,7 @@ def main():
         report.write(f"cells added: {len(added)}\n")
         report.write(f"cells removed: {len(removed)}\n")
         report.write(f"inputs wrong after the patch: {len(wrong)}\n")
+        report.write(f"ambiguous leaves tried as they were: {len(tried)}, kept: {len(old_reads)}\n")
         for key in changed:
             report.write(f"changed {key}\n")
         for name in added_registers:
@@ -1042,9 +1087,12 @@ def main():
             report.write(f"added {name} {master}\n")
         for name in removed:
             report.write(f"removed {name}\n")
+        for name in old_read_names:
+            report.write(f"read as it was {name}\n")
         for key in wrong:
             report.write(f"wrong {key}\n")
 
+    print(f"patch: {len(old_reads)} of {len(tried)} ambiguous leaves read as they were")
     print(f"patch: {len(changed)} inputs change, {len(patch.roots)} layout nets patched, "
           f"{len(added)} cells added, {len(removed)} removed, {len(wrong)} inputs wrong after the patch")
     if wrong:
