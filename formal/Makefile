@@ -1,8 +1,8 @@
 # Proofs that a mutant which no port shows changes no output of its module.
 # Each proof reads the RTL and a mutated copy, and must pass; its probe, a
 # mutant that the ports do show, must fail. Then a property proof of the
-# tile merge with the credit count (merge_credit), whose probe runs it on a
-# merge that loses a re-pick, and must fail.
+# tile merge with the credit count (merge_credit), whose probes run it on
+# mutants of the merge, and must fail.
 
 SHELL := /bin/bash
 ROOT := $(abspath ..)
@@ -10,11 +10,13 @@ OUT ?= $(ROOT)/build/formal
 PROOFS := credit_full read_pin write_gate eject_load push_data
 PROOF_SECONDS ?= 1800
 
-.PHONY: all proofs probes properties $(PROOFS) $(PROOFS:%=%_probe) merge_credit merge_credit_probe clean
+MERGE_PROBES := merge_credit_probe merge_credit_m110
+
+.PHONY: all proofs probes properties $(PROOFS) $(PROOFS:%=%_probe) merge_credit $(MERGE_PROBES) clean
 all: proofs probes properties
 proofs: $(PROOFS)
 probes: $(PROOFS:%=%_probe)
-properties: merge_credit merge_credit_probe
+properties: merge_credit $(MERGE_PROBES)
 
 # prove NAME, MUTANT, EXPECTED, DEPTH: sby's status word. A probe runs deeper,
 # so that its base case reaches a write and a later read. SOLVER replaces the
@@ -65,8 +67,14 @@ endef
 merge_credit:
 	$(call property,merge_credit,merge_credit,PASS)
 
-merge_credit_probe:
-	$(call property,merge_credit,merge_credit_probe,FAIL,merge_credit_probe)
+# Each probe is a mutant of the merge that must fail the proof: the re-pick's
+# carry into the output register taken out (the merge before its mend), and
+# the sign-off command's surviving mutant 110 (the younger flit's re-pick
+# fires while the older flit waits unpicked). The proof says nothing of
+# progress, so its other surviving mutant 101 (that re-pick never fires)
+# passes it; the tile-drop runs catch that one.
+$(MERGE_PROBES):
+	$(call property,merge_credit,$@,FAIL,$@)
 
 clean:
 	rm -rf $(OUT)

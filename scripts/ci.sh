@@ -45,8 +45,11 @@ run_step trace make trace-check
 # the workload's payload figure, clean and with a lost or stalled ring slot
 run_step throughput make throughput-probe
 
-# the tile's link-ready drops in the tile's reset, long and short, mid-stream
+# the tile's link-ready drops in the tile's reset, long and short, mid-stream,
+# with the tile's credits after the drop in consecutive cycles and every other
+# cycle, and the same cases on the tile merge's surviving sign-off mutants
 run_step tile_drop make bench-tile-drop
+run_step tile_drop_mutants make bench-tile-drop-mutants
 
 # the partition through global placement, its floorplan targets and equivalence
 run_step synth make synth THREADS="$threads"
