@@ -80,13 +80,15 @@ proc read_parasitics {corner} {
 # clock's mean arrival, which the sign-off command's helper finds among the
 # registers of the session. Linked flat, those include the partitions', whose
 # own trees put the mean later, so the flat budgets would differ from those
-# signed off. The register that the top's sign-off run took for each clock is
-# read from its effective SDC of the mode (slow corner), and the mode's SDC is
-# read from a copy whose at_mean_arrival calls name that register. Without a
-# sign-off run (placed netlists) the SDC is read as it stands.
-proc signed_off_references {mode} {
-  global top_timing_dir
-  set file $top_timing_dir/$mode/SS/effective.sdc
+# signed off. The sign-off run takes that register for each corner apart, so
+# the register that it took for each clock is read from its effective SDC of
+# the mode and corner, and each corner is timed in a session of its own with
+# the mode's SDC read from a copy whose at_mean_arrival calls name that
+# corner's register. Without a sign-off run (placed netlists) the SDC is read
+# as it stands.
+proc signed_off_references {mode corner} {
+  global top_timing_dir corner_tags
+  set file $top_timing_dir/$mode/[dict get $corner_tags $corner]/effective.sdc
   if {![file readable $file]} {
     error "flat_timing: no effective SDC $file of the top's sign-off run"
   }
@@ -132,13 +134,13 @@ proc flat_reference {clock} {
   return [list -clock $clock -reference_pin $pin]
 }
 
-proc mode_sdc {mode} {
+proc mode_sdc {mode corner} {
   global top top_timing_dir out_dir port_references
   if {$top_timing_dir eq ""} {
     return constraints/${top}_$mode.sdc
   }
-  set port_references [signed_off_references $mode]
-  set copy $out_dir/sdc_$mode
+  set port_references [signed_off_references $mode $corner]
+  set copy $out_dir/sdc_${mode}_$corner
   file delete -force $copy
   file mkdir $copy
   set replaced 0
@@ -156,7 +158,7 @@ proc mode_sdc {mode} {
   }
   set lines {}
   dict for {clock pin} $port_references {
-    lappend lines "$mode\t$clock\t$pin"
+    lappend lines "$mode\t$corner\t$clock\t$pin"
   }
   set handle [open $out_dir/port_references.tsv a]
   puts $handle [join $lines "\n"]
@@ -213,14 +215,18 @@ proc block_cells {names} {
 set rows {}
 set parasitics ""
 
+set all_corners $corners
+set arrival_lines {}
 foreach mode $modes {
-  # Linking afresh clears the constraints and parasitics of the last mode.
+ foreach pass_corner $all_corners {
+  # One session for each mode and corner, since each corner's port budgets
+  # count from its own register. Linking afresh clears the constraints and
+  # parasitics of the last session.
+  set corners [list $pass_corner]
   link_design -hier $top
-  foreach corner $corners {
-    set parasitics [read_parasitics $corner]
-  }
+  set parasitics [read_parasitics $pass_corner]
   set ::clock_tree_built 1
-  read_sdc [mode_sdc $mode]
+  read_sdc [mode_sdc $mode $pass_corner]
   set_propagated_clock [all_clocks]
 
   foreach corner $corners {
@@ -258,12 +264,14 @@ foreach mode $modes {
       }
       lappend rows [list scan_enable_hold $mode $corner {*}[lreverse [worst_end $ends]]]
     }
-    set_case_analysis 1 [get_ports scan_en]
-    with_output_to_variable ends {
-      report_checks -path_delay max -scenes [lindex $corners 0] -from [get_ports scan_en] -format end -digits 1
+    if {$pass_corner eq [lindex $all_corners 0]} {
+      set_case_analysis 1 [get_ports scan_en]
+      with_output_to_variable ends {
+        report_checks -path_delay max -scenes [lindex $corners 0] -from [get_ports scan_en] -format end -digits 1
+      }
+      set enable_probe [expr {[catch {worst_end $ends}] ? "unseen" : "timed"}]
+      unset_case_analysis [get_ports scan_en]
     }
-    set enable_probe [expr {[catch {worst_end $ends}] ? "unseen" : "timed"}]
-    unset_case_analysis [get_ports scan_en]
   }
 
   # paths between partitions
@@ -287,8 +295,6 @@ foreach mode $modes {
 
   # fabric clock arrivals
   # Register files are left out, since they are no registers of the tree.
-  set arrivals [open $out_dir/arrivals_$skew_clock.tsv w]
-  puts $arrivals "corner\tpin\tearly_ps\tlate_ps"
   foreach pin [all_registers -rise_clock $skew_clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set cell [get_property [get_cells -of_objects [get_pins $name]] ref_name]
@@ -302,16 +308,15 @@ foreach mode $modes {
       if {![regexp "\\($skew_clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
         error "flat_timing: no rising arrival of $skew_clock at $name:\n$text"
       }
-      puts $arrivals "$corner\t$name\t$early\t$late"
+      lappend arrival_lines "$corner\t$name\t$early\t$late"
     }
   }
-  close $arrivals
 
   # probe
   # The first partition's cells are made half as slow again. Its paths must
   # then fail at the first corner, and read worse than before. Partitions
   # linked as empty boxes would show no change.
-  if {[info exists ::env(FLAT_PROBE)] && $::env(FLAT_PROBE)} {
+  if {[info exists ::env(FLAT_PROBE)] && $::env(FLAT_PROBE) && $pass_corner eq [lindex $all_corners 0]} {
     set slowed [block_cells [lindex $blocks 0]]
     set corner [lindex $corners 0]
     with_output_to_variable ends {
@@ -326,6 +331,14 @@ foreach mode $modes {
     lappend rows [list probe $mode $corner $after $endpoint $before]
     set_timing_derate -late 1.05 -cell_delay $slowed
   }
+ }
+}
+set corners $all_corners
+if {[llength $arrival_lines]} {
+  set arrivals [open $out_dir/arrivals_$skew_clock.tsv w]
+  puts $arrivals "corner\tpin\tearly_ps\tlate_ps"
+  puts $arrivals [join $arrival_lines "\n"]
+  close $arrivals
 }
 
 set summary [open $out_dir/summary.tsv w]
