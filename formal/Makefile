@@ -30,11 +30,17 @@ define prove
 	    -e 's#^\([a-z_]*\.sv\)$$#$(CURDIR)/\1#' \
 	    -e '$(if $(4),s#^depth .*#depth $(4)#)' \
 	    -e '$(if $(SOLVER),s#^smtbmc .*#smtbmc $(SOLVER)#)' $(1).sby > $(OUT)/$(2)/run.sby
-	cd $(OUT)/$(2) && SECONDS=0 && timeout $(PROOF_SECONDS) sby -f run.sby > sby.log 2>&1; \
+	$(call run_sby,$(2),$(3))
+endef
+
+# run_sby RUN, EXPECTED: sby in $(OUT)/RUN, its status word against the
+# expected one, with the engine and the wall time
+define run_sby
+	cd $(OUT)/$(1) && SECONDS=0 && timeout $(PROOF_SECONDS) sby -f run.sby > sby.log 2>&1; \
 	  status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log); \
-	  solver=$$(sed -n 's/^smtbmc //p' run.sby); \
-	  echo "$(2): $${status:-no verdict}, expected $(3) ($$solver, $$SECONDS s)"; \
-	  [ "$$status" = "$(3)" ]
+	  engine=$$(sed -n '/^\[engines\]/{n;p}' run.sby); \
+	  echo "$(1): $${status:-no verdict}, expected $(2) ($$engine, $$SECONDS s)"; \
+	  [ "$$status" = "$(2)" ]
 endef
 
 $(PROOFS):
@@ -57,11 +63,7 @@ define property
 	    -e 's#^\([a-z_]*\.sv\)$$#$(CURDIR)/\1#' $(1).sby > $(OUT)/$(2)/run.sby
 	$(if $(4),grep -qx '$(OUT)/$(2)/mutant/$(notdir $(call mutant_source,$(4)))' $(OUT)/$(2)/run.sby \
 	  || { echo "$(2): the mutant is not in run.sby"; exit 1; })
-	cd $(OUT)/$(2) && SECONDS=0 && timeout $(PROOF_SECONDS) sby -f run.sby > sby.log 2>&1; \
-	  status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' sby.log); \
-	  engine=$$(sed -n '/^\[engines\]/{n;p}' run.sby); \
-	  echo "$(2): $${status:-no verdict}, expected $(3) ($$engine, $$SECONDS s)"; \
-	  [ "$$status" = "$(3)" ]
+	$(call run_sby,$(2),$(3))
 endef
 
 merge_credit:
