@@ -112,3 +112,15 @@ tm3,851190f,azov_rs,views and models,,,,,,84886,,the base views of the sg1 layou
 sg1,0918f37,rs_ring,make signoff,4.7,0,2.3,0,0,11085,2816,clean make signoff: SIGNOFF OPEN with the pending outline goal only; lock and record pass; register files' checks at 1.10 both ways; drop 0.35% VDD 0.36% VSS; 7483 s at 4 layout threads
 sg1,0918f37,azov_rs,make signoff,48.9,0,2.3,0,0,84886,3546,SIGNOFF OPEN with levels only; record passes; mended tile merge (35013 placed cells); flat +46.5/+2.3 and between partitions +69.8; skew 28.9 ps; scan enable settle 1291 ps; drop 1.82% VDD 1.62% VSS; 215.5 mW; own checks traces equivalence views pass; the recipe also printed a wrong PASS line after OPEN
 sg1,0918f37,azov_rs_eco,make signoff,17.6,0,9.3,0,0,84886,,SIGNOFF OPEN with levels only; record frozen and goals pass; 169 of 200 (sign-off sum 170); flat +16.4/+7.7; skew 29.2 ps; 215.5 mW; own checks traces equivalence eco runs views pass
+td2,206cf75,azov_rs,bench and property proof,,,,,,,,tile_drop cases with the tile's credits two cycles apart after the drop fail before the mend (63 of 64 credits at idle after the long drop; the model's merge-idle fault after the short one) and all four cases pass after it; merge_credit proved without a bound in 67 s and its probes fail; sign-off survivors 101 and 110 of the merge fail the tile-drop cases
+eco5,e57024e,azov_rs_eco,ECO layout,12.2,0,8.0,,0,84886,,on the top with the merge's second mend; first try patched 242 cells and changed 489 of 200 after repair; with ambiguous leaves tried both ways the patch adds 146 cells; 163 added 15 removed 3 moved 6 resized (184 of 200)
+rec9,206cf75,azov_rs,sign-off with --record,42.9,0,3.9,,0,84886,,every check but levels (the partition's report predated the RTL change); 17 figures recorded; power 215.8 mW for the whole stop
+rec9,206cf75,rs_ring,sign-off,4.7,0,2.3,,0,11085,,judged again after the RTL change on the same partition layout: SIGNOFF OPEN with the pending outline goal only; record passes with rec8's figures
+rec9,206cf75,azov_rs_eco,sign-off with --record,16.0,0,5.2,,0,84886,,levels failed (the partition's folder was being rewritten) and coverage stopped (its compiler killed for memory beside the partition's run); 18 figures recorded; power_mw recorded again with --only power since the first run read no partition power (59.9 mW)
+xt6,206cf75,azov_rs,crosstalk bound,-114.6,,2.9,,,,,new top: 33 setup paths below zero (scan_in[58] into the data merge chain; tile_rx_ready into the merges' tile_valid; ejection valid into the merge register); hold passes
+xt6,206cf75,azov_rs_eco,crosstalk bound,-114.8,,2.8,,,,,new ECO revision: 113 setup paths below zero (the base's and the steering paths into lc_data_in and lc_req_in); hold passes
+tm4,206cf75,rs_ring,views and models,,,,,,11085,,the base views of the new layouts: slow and fast models against flat timing; 26 figures each within 1.5 ps; probe on the old rule's nominal slow model fails 12 of 26
+tm4,206cf75,azov_rs,views and models,,,,,,84886,,the base views of the new layouts: slow and fast models against flat timing with the four partitions linked in; 34 figures each within 1.4 ps and 4 bounded setup figures listed; 113 of 120 within 0.5 ps over both levels; worst ring input setup 103.1 ps at slow; the ECO revision's views were not compared
+sg2,f00c962,rs_ring,make signoff,4.7,0,2.3,0,0,11085,2816,clean make signoff: SIGNOFF OPEN with the pending outline goal only; lock and record pass; partition layout as in sg1 (same DEF); 8770 s at 8 layout threads
+sg2,f00c962,azov_rs,make signoff,42.9,0,3.9,0,0,84886,,SIGNOFF OPEN with levels only; record passes; merge's second mend (35986 placed cells); flat +42.0/+3.4 with per-corner port budgets and between partitions +73.6; skew 33.9 ps; scan enable settle 1179 ps; drop 1.82% VDD 1.65% VSS; 215.8 mW; own checks traces equivalence views pass
+sg2,f00c962,azov_rs_eco,make signoff,16.0,0,5.2,0,0,84886,,SIGNOFF OPEN with levels only; record frozen and goals pass; 184 of 200 (sign-off sum 187); flat +15.0/+3.5; skew 33.9 ps; 215.8 mW; own checks traces equivalence eco runs views pass
