@@ -20,7 +20,7 @@ and one for the partition (``rs_ring``), and checks them. The ECO
 revision's come from ``make views REVISION=eco
 TOP_DB=build/eco/azov_rs/final.odb``, and ``make release`` writes both. It
 takes the same partition, since the ECO leaves the partitions untouched.
-The views come from the layouts of run ``sg1``, a clean ``make signoff``,
+The views come from the layouts of run ``sg2``, a clean ``make signoff``,
 and the base's view check passed for both levels.
 
 .. list-table::
@@ -56,9 +56,9 @@ and the base's view check passed for both levels.
      - every signal pin with its edge, position and layer
 
 The RTL for chip-level simulation is ``rtl/``, frozen at commit aabdddb and
-changed since only by the tile merge's mend for link drops (commit
-0901c65), and the ECO revision applies the patch in ``eco/`` to a copy of
-it.
+changed since only by the tile merge's two mends for link drops (commits
+0901c65 and e5d18e0), and the ECO revision applies the patch in ``eco/`` to
+a copy of it.
 
 Each corner's Liberty and SPEF are written in a router session that has only
 that corner loaded. With several corners loaded, the fast view takes the slow
@@ -261,7 +261,7 @@ the shift period of 10 ns, and the ring, tile and register ports carry no
 traffic.
 
 Each clock has its own tree inside the stop, and ``fab_clk`` also reaches the
-four partitions. The chip sees a pin of about 1.1 to 3.1 fF at the slow
+four partitions. The chip sees a pin of about 1.1 to 2.3 fF at the slow
 corner and a fixed insertion delay to the registers. The mean insertion
 delay is what the port budgets count from, and the chip should balance its
 own clock to the flops around the stop against it.
@@ -276,33 +276,33 @@ own clock to the flops around the stop against it.
      - least period in the model, slow (ps)
    * - ``fab_clk``
      - 2.32
-     - 185 / 224 / 295
-     - 267 to 306
-     - 903
+     - 191 / 233 / 308
+     - 253 to 328
+     - 904
    * - ``fill_clk``
-     - 1.14
-     - 184 / 223 / 290
-     - 270 to 291
-     - 586
+     - 1.07
+     - 191 / 231 / 302
+     - 281 to 301
+     - 687
    * - ``reg_clk``
-     - 3.09
-     - 184 / 230 / 310
-     - 279 to 298
-     - 679
+     - 1.41
+     - 191 / 237 / 317
+     - 293 to 307
+     - 727
 
 The mean insertion is sign-off's mean clock arrival at the top's own
-registers (run ``sg1``). The tree paths are the model's shortest and longest
+registers (run ``sg2``). The tree paths are the model's shortest and longest
 clock paths from the pin at an ideal edge, and the pin and least period are
-the model's too, all from the slow views of ``sg1``'s layouts. Like every
+the model's too, all from the slow views of ``sg2``'s layouts. Like every
 figure of the model, the least period leaves out clock uncertainty (see
 Timing model).
 
 As an example, take a ring input at the slow corner. Its budget lets it
-arrive 500 ps after the registers' mean edge, which is 295 + 500 = 795 ps
+arrive 500 ps after the registers' mean edge, which is 308 + 500 = 808 ps
 after the edge at the ``fab_clk`` pin. The model's worst setup on the ring
-inputs is 113 ps before the next edge at the pin (``make check-models``,
-run ``tm3``), so the stop's own margin on that port is
-1000 - 113 - 795 = 92 ps before the chip's uncertainty and the driver's
+inputs is 103 ps before the next edge at the pin (``make check-models``,
+run ``tm4``), so the stop's own margin on that port is
+1000 - 103 - 808 = 89 ps before the chip's uncertainty and the driver's
 delay.
 
 The ECO revision keeps the base's clock trees and hangs its 16 new
@@ -314,23 +314,23 @@ from flat timing of both levels, beside the base's:
    :header-rows: 1
 
    * - ``fab_clk``
-     - base (run ``sg1``)
-     - ECO revision (run ``sg1``)
+     - base (run ``sg2``)
+     - ECO revision (run ``sg2``)
    * - registers of the stop
      - 15,944
      - 15,960
    * - skew over the stop's registers, slow / fast / typical (ps)
-     - 28.9 / 34.5 / 29.4
-     - 29.2 / 34.6 / 29.6
+     - 33.9 / 43.1 / 38.8
+     - 33.9 / 43.1 / 38.8
    * - skew between the partitions' registers, slow / fast / typical (ps)
-     - 17.5 / 19.8 / 18.4
-     - 17.4 / 19.8 / 18.4
+     - 17.7 / 20.4 / 19.2
+     - 17.7 / 20.4 / 19.2
 
 In release 1.1 the ECO revision read 64.7 ps at slow against the base's
 25.2 ps, because three new registers hung on upper branches of the tree
 (``runs/eco3.rst``). In the ECO revision, sign-off's mean ``fab_clk``
-arrival at the top's own registers is 185 / 225 / 295 ps at the fast,
-typical and slow corners, within 0.2 ps of the base's (run ``sg1``). The
+arrival at the top's own registers is 191 / 233 / 308 ps at the fast,
+typical and slow corners, within 0.2 ps of the base's (run ``sg2``). The
 ECO revision's model was not read for the table above, whose pin and tree
 path figures are the base's.
 
@@ -453,7 +453,7 @@ The settle time is the enable's latest arrival at an enable pin, plus that
 pin's setup time and the 27 ps setup uncertainty, less the clock's arrival
 at the same pin, both counted from the mean arrival. With the 10 ns shift period and the 2 ns input delay it is
 8,000 ps less the setup slack. The figures below are from the routed
-layouts of run ``sg1`` at the slow corner, where the enable is slowest.
+layouts of run ``sg2`` at the slow corner, where the enable is slowest.
 
 .. list-table::
    :header-rows: 1
@@ -467,21 +467,22 @@ layouts of run ``sg1`` at the slow corner, where the enable is slowest.
      - 7,431.6
      - 568
    * - the stop, base revision, both levels flat
-     - a register file's clock gate in ``u_ring2``
-     - 6,709.3
-     - 1,291
+     - a register file's clock gate in ``u_ring0``
+     - 6,821.3
+     - 1,179
    * - the stop, ECO revision, both levels flat
-     - a register file's clock gate in ``u_ring2``
-     - 6,709.9
-     - 1,290
+     - a register file's clock gate in ``u_ring0``
+     - 6,822.5
+     - 1,178
 
 The partition's register file clock gates are the latest pins, because
 their setup time (95 ps) is the longest of the enable's loads and the
 partitions hang at the end of the top's tree. The enable pins of the
-top's ``fill_clk`` and ``reg_clk`` registers settle within 817 and 797 ps.
-The tester must therefore allow at least 1.3 ns between a change of
-``scan_en`` and the next edge of any clock. The enable's hold is met by
-155.1 ps at the fast corner (157.1 ps in the ECO revision).
+top's ``fill_clk`` and ``reg_clk`` registers settle within 784 and 733 ps.
+The tester must allow at least 1.3 ns between a change of ``scan_en`` and
+the next edge of any clock, which leaves 121 ps over the latest pin. The
+enable's hold is met by 140.8 ps at the fast corner (141.3 ps in the ECO
+revision).
 
 Supply
 ------
@@ -568,7 +569,9 @@ Crosstalk is not in any figure of the models or of sign-off. ``make
 crosstalk`` bounds it on each routed level's 200 worst paths by timing them
 again with their data nets' coupling counted twice for setup at the slow
 corner and left out for hold at the fast one (``runs/xt1.rst``). On the
-layouts of run ``sg1`` (run ``xt5``) the bound fails at every level:
+layouts of run ``sg2`` (run ``xt6``; the partition's figures are run
+``xt5``'s, on the same partition layout) the setup bound fails at every
+level and the hold bound in the partition:
 
 .. list-table::
    :header-rows: 1
@@ -583,19 +586,21 @@ layouts of run ``sg1`` (run ``xt5``) the bound fails at every level:
      - the ring input cones into the offer register and the queues' room,
        and short ring input paths (35 setup and 6 hold paths below zero)
    * - top, base
-     - -2.2
-     - -0.2
-     - one path each: ``scan_in[13]`` into ``u_ring2`` (setup) and the
-       register port's scan input path (hold)
+     - -114.6
+     - +2.9
+     - ``scan_in[58]`` into the data merge's scan chain, ``tile_rx_ready``
+       into the merges' ``tile_valid``, ``scan_in`` into ``u_ring2``, the
+       partitions' ejection valid into the merge register and lane-change
+       offers into the next partition (33 setup paths below zero)
    * - top, ECO revision
-     - -73.7
-     - +3.6
-     - the steering paths into the partitions' ``lc_data_in`` and
-       ``lc_req_in`` (51 setup paths below zero)
+     - -114.8
+     - +2.8
+     - the same paths and the steering paths into the partitions'
+       ``lc_data_in`` and ``lc_req_in`` (113 setup paths below zero)
 
 A chip that times the stop with a crosstalk-aware tool should expect misses
-on those ports, whose failing paths' largest nets couple 52 to 83% of their
-capacitance in the ECO revision.
+on those ports, whose failing paths' largest nets couple 58 to 85% of their
+capacitance.
 
 Every arc of both levels' models, at every corner, follows one rule. It
 carries the stop's own derates of 5% on cells and nets, early and late, and
@@ -643,8 +648,8 @@ same hand-off folder, the stop with its four partitions linked in. Each
 group is timed from or to an ideal edge at its clock pin, with the derates
 and no uncertainty, and the model is read as a timer reads it, at the 4 fF
 load plus the output pin's own capacitance (the level's wire to the pin).
-On the base views of ``sg1`` (run ``tm3``) every compared figure agreed
-within 1.6 ps at both corners, 111 of 120 within 0.5 ps, apart from the
+On the base views of ``sg2`` (run ``tm4``) every compared figure agreed
+within 1.5 ps at both corners, 113 of 120 within 0.5 ps, apart from the
 resets' and straps' bounded setup arcs, which are listed and not compared.
 The check must first fail on the partition's model written under the old
 rule, which misses by up to 21 ps.
@@ -652,8 +657,8 @@ rule, which misses by up to 21 ps.
 The figures below are read from the model's tables at an ideal clock edge
 and input slew and, for outputs, at the 4 fF load with the pin's own
 capacitance. Times are in ps from the edge at the clock pin, the worst of
-each group, from the base revision's views of run ``sg1`` (``make
-check-models``, run ``tm3``).
+each group, from the base revision's views of run ``sg2`` (``make
+check-models``, run ``tm4``).
 
 .. list-table::
    :header-rows: 1
@@ -664,40 +669,40 @@ check-models``, run ``tm3``).
      - latest output, slow
      - earliest output, fast
    * - ``rw<lane>_*``
-     - 112 / 51
-     - 231 / 151
-     - 647
-     - 243
-   * - ``re<lane>_*``
-     - 113 / 52
-     - 212 / 149
-     - 649
-     - 247
-   * - ``tile_*``
-     - 183 / 97
-     - 248 / 162
-     - 736
-     - 233
-   * - ``fill_n_*``, ``fill_s_*``
-     - -64 / -76
-     - 223 / 157
-     - 702
+     - 99 / 40
+     - 232 / 160
+     - 680
      - 254
+   * - ``re<lane>_*``
+     - 103 / 42
+     - 250 / 162
+     - 685
+     - 259
+   * - ``tile_*``
+     - 218 / 101
+     - 260 / 161
+     - 764
+     - 234
+   * - ``fill_n_*``, ``fill_s_*``
+     - -51 / -66
+     - 224 / 158
+     - 733
+     - 247
    * - ``reg_*``
-     - -106 / -94
-     - 259 / 179
-     - 730
-     - 228
+     - -91 / -81
+     - 259 / 172
+     - 618
+     - 234
    * - ``scan_*``
-     - 943 / 533
-     - 240 / 143
-     - 646
-     - 250
+     - 797 / 408
+     - 248 / 151
+     - 670
+     - 263
 
 The ``scan_*`` setup figures are those of ``scan_en``, which reaches every
-scan flop and clock gate. The worst setup of ``scan_in`` is 28 ps at the
+scan flop and clock gate. The worst setup of ``scan_in`` is 58 ps at the
 slow corner. The hold figures look large because they count from the edge
-at the pin, which reaches the registers 180 to 310 ps later. Against the
+at the pin, which reaches the registers 190 to 320 ps later. Against the
 registers' mean edge, as the budgets count, hold is met with no delay
 outside the stop.
 
@@ -717,7 +722,7 @@ stop's sign-off does. The stop's own layout reads the partition's nominal
 model under the stop's derates, which gives the same delays to within
 0.2 ps and kept the layout of ``rel6`` bit for bit (run ``tm1``). Its
 ``fab_clk`` tree takes 118 to 150 ps at the slow corner (the partition's
-slow view of ``sg1``).
+slow view of ``sg2``, whose partition layout is ``sg1``'s).
 
 Estimates
 ---------

@@ -781,8 +781,10 @@ mutants meet their bars, and it gives the sustained workload's port trace of
 the reference, which was recorded from the first RTL that passed the bench
 (75d43c6). From here an RTL change needs a reason from a report, a review or a
 failing test, and the functional ECO below is applied as a patch to a copy.
-One change has followed, for a failing test: the tile merge sends no flit
-after ``tile_rx_ready`` falls (commit 0901c65, run ``td1``).
+Two changes have followed, each for a failing test in the tile merge: it
+sends no flit after ``tile_rx_ready`` falls (commit 0901c65, run ``td1``),
+and a flit held across the fall takes one credit of the next link however
+the tile spaces its credits (commit e5d18e0, run ``td2``).
 
 The freeze also fixes the outline. The partition stays 213.84 x 51.84 um, the
 height that its ring pins and the ring wires past the register files need,

@@ -231,14 +231,40 @@ tile and drops ``tile_rx_ready`` in the middle of the stream, in the tile's
 own reset, which empties its buffer: for 30 cycles with ``+drop=long``
 (straps 1, 2, 64) and for 2 cycles with ``+drop=short`` (6, 11, 8), after
 which the tile grants its 8 entries and frees none until the stream is
-over. Its tile takes the flit of the cycle in which ``tile_rx_ready``
-falls and loses any later one while it is low, and the run fails on a lost
-flit, a flit on a credit granted before the drop, a buffer above
-``strap_tile_depth``, or a flit of the stream that did not reach the tile
-exactly once. It fails on the RTL of release 1.2 (2 flits of each channel
-lost in the long drop, 9 flits in the depth-8 buffer in the short one) and
-passes on the mended RTL (run ``td1``). Each case checks one drop position
-a channel, and the fall-cycle rule is seen by one flit a channel.
+over. From the drop on, the tile's credit pulses come ``+gap=N`` cycles
+apart, and ``make bench-tile-drop`` runs both drops with gaps of 1 and 2.
+Its tile takes the flit of the cycle in which ``tile_rx_ready`` falls and
+loses any later one while it is low, and the run fails on a lost flit, a
+flit on a credit granted before the drop, a buffer above
+``strap_tile_depth``, a flit of the stream that did not reach the tile
+exactly once, or a credit count in ``LINK_STATUS`` other than
+``strap_tile_depth`` in either channel once the stop is idle and the tile
+has granted every free entry. The gap-1 cases fail on the RTL of release
+1.2 (2 flits of each channel lost in the long drop, 9 flits in the depth-8
+buffer in the short one, run ``td1``), and the gap-2 cases on the RTL
+before commit e5d18e0 (63 of 64 credits at idle after the long drop, and
+the reference model's fault of a merge idle with a flit and a credit after
+the short one, run ``td2``); all four pass on the present RTL. Each case
+checks one drop position a channel, and the fall-cycle rule is seen by one
+flit a channel.
+
+``make -C formal merge_credit`` proves for one merge with the stop's
+credit count, with free reset, ``tile_rx_ready``, credit pulses and queue
+valid bits and any constant depth, that each pick or re-pick is shown two
+cycles later while ``tile_rx_ready`` stays high, and that no flit is shown
+otherwise: each credit carries one flit at every spacing of the tile's
+credits and every drop length. It proves no progress, so a merge that
+never re-picks a waiting flit passes it. Its probes, the merge before
+commit e5d18e0 and sign-off's surviving mutant 110, must fail (run
+``td2``).
+
+Sign-off's mutant draw leaves two mutants of the merge's re-pick of the
+younger waiting flit, 101 and 110, since no run of its list drops the link
+with flits held. ``make bench-tile-drop-mutants`` (in the test command)
+applies each to both channels and fails unless each fails one of the
+tile-drop cases: 101 fails the gap-1 cases and 110 all four (run
+``td2``). Its probe, a merge with only a comment changed, must pass them
+all.
 
 Results
 -------
@@ -356,6 +382,15 @@ survivors.
      - 29 of 30
      - 20 of 20
 
+The draw follows the RTL. On the RTL of commit e5d18e0 the top's draw
+catches 28 of 30 over all modules and 17 of 20 in control logic, one more
+being equivalent by sign-off's own judgement (run ``rec9``). Its
+survivors are 12 (a 128x64 register file's ``ren_in`` held high) and 17
+(a 64x64 register file's write clock gate enable held high), the changes
+that ``read_pin`` and ``write_gate`` prove below; 107, the credit compare
+that ``credit_full`` proves; and 101 and 110 in the tile merge's re-pick of
+the younger waiting flit, which the tile-drop runs catch (section Runs).
+
 Two survivors are now caught. Mutant 28 of the top set ``lc_req`` on a lane
 change bound for the next stop whenever its ``dest_lane`` differs from its
 ``lc_target``. Well-formed headers always have the two equal, so the lanes
@@ -382,7 +417,7 @@ where it finishes within 15 minutes, which holds for ``credit_full``,
 ``eject_load`` and ``push_data``. ``read_pin`` and ``write_gate`` keep
 yices, because z3 had not finished them after 15 and 30 minutes.
 ``make -C formal SOLVER=yices`` runs every proof with another solver, and
-each verdict line gives the solver and the wall time.
+each verdict line gives the engine and the wall time.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +734,9 @@ left last. The last two read the routed databases and the hand-off views
 themselves, and neither ``make signoff`` nor ``make release`` runs them.
 Each has a probe of its own (``make crosstalk-probe`` raises one net's
 coupling, and ``check-models`` first reads a model written under release
-1.1's rule), and both were run on the layouts of ``sg1`` (runs ``xt5``
-and ``tm3``).
+1.1's rule), and both were run on the layouts of ``sg2`` (runs ``xt6``
+and ``tm4``; the partition's crosstalk bound is run ``xt5``'s, on the same
+partition layout).
 
 Every target also runs its script once on a bad input, which must fail,
 and the target fails if the bad input goes unseen. A script that cannot run
@@ -740,8 +776,16 @@ register nearest the clock's mean arrival, which the helper of the SDC
 would pick among all registers of the session, the partitions' included,
 whose own trees move that mean about 10 ps later. The check therefore reads
 the register that the top's sign-off run took for each clock from that
-run's effective SDC (``timing/MODE/SS/effective.sdc``) and reads a copy of
-the constraints that names it. On the ``rel1`` layouts this took the worst
+run's effective SDC and reads a copy of the constraints that names it. The
+sign-off run takes that register for each corner apart, so the check times
+each mode and corner in a session of its own, with the register of that
+corner's effective SDC (``timing/MODE/SS/effective.sdc`` and the ``FF``
+and ``TT`` ones), and lists the registers in ``port_references.tsv``.
+Before commit 58651bf it took the slow corner's register at every corner,
+and on the layouts of ``rec9`` the fast corner's hold then read -1.4 ps at
+a ring input of ``u_ring0``, where the fast corner's own register gives
++3.4 ps.
+On the ``rel1`` layouts the register took the worst
 setup in functional mode at slow from -0.8 ps (a fill-bus scan input) to
 +8.9 ps, against +11.0 ps in the top's sign-off. An effective SDC without
 reference pins stops the check with an error, which we tried on a copy with
@@ -844,11 +888,12 @@ own limit.
 Last results
 ~~~~~~~~~~~~
 
-The last run was the sign-off run ``sg1`` (commit 0918f37, ``make signoff``
+The last run was the sign-off run ``sg2`` (commit f00c962, ``make signoff``
 from a clean checkout), on the netlists, DEFs and parasitics that its
 sign-off runs wrote. Every own check passed on both revisions, and each
 probe was seen to fail. Flat timing's worst slacks in ps are below, where
-"between partitions" is the worst over the four copies as endpoints.
+"between partitions" is the worst over the four copies as endpoints; each
+corner's port budgets count from that corner's register in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -860,54 +905,53 @@ probe was seen to fail. Flat timing's worst slacks in ps are below, where
      - typical
    * - func
      - setup
-     - 46.5
-     - 225.7
-     - 160.6
+     - 42.0
+     - 220.8
+     - 163.0
    * - func
      - hold
-     - 2.3
-     - 7.0
-     - 8.7
+     - 10.8
+     - 3.4
+     - 8.3
    * - func
      - setup between partitions
-     - 69.8
-     - 461.8
-     - 332.3
+     - 73.6
+     - 458.1
+     - 325.0
    * - func
      - hold between partitions
-     - 136.2
-     - 72.5
-     - 97.4
+     - 133.4
+     - 68.2
+     - 91.6
    * - shift
      - setup
-     - 155.1
-     - 561.4
-     - 424.5
+     - 92.9
+     - 515.8
+     - 364.0
    * - shift
      - hold
-     - 2.3
-     - 7.0
-     - 8.7
+     - 10.8
+     - 3.4
+     - 8.3
    * - shift
      - ``scan_en`` setup into ``fab_clk``
-     - 6,709.3
-     - 7,230.5
-     - 7,057.3
+     - 6,821.3
+     - 7,334.7
+     - 7,165.0
    * - shift
      - ``scan_en`` hold
-     - 279.3
-     - 155.1
-     - 205.1
+     - 241.3
+     - 140.8
+     - 180.9
 
-The worst setup in functional mode is ``u_ring3/u_req_queue.claimed[5]``,
-the worst hold the scan input of ``u_reg_port.reg_rdata[20]`` at slow and
-``u_ring0/u_data_west.slot[267]`` at fast, and the worst path between
-partitions the merge's pop into ``u_ring0/u_req_queue.count[6]``. The ECO
-revision reads +16.4 ps setup at slow on a lane change into
-``u_ring0/u_data_east.slot_out[288]``, and +7.7 ps hold at fast at the scan
-input of ``u_ring0/u_data_east.slot_out[6]``. The probe's slowed partition
-read -288.9 ps at slow, and the probe that holds ``scan_en`` at 1 left the
-enable rows without a path.
+The worst setup in functional mode is ``u_ring2/u_data_queue.room``, the
+worst hold the scan input of ``u_reg_port.reg_rdata[19]`` at slow and
+``u_ring0/u_data_west.slot[251]`` at fast (a ring input), and the worst path
+between partitions ends at ``u_ring0/u_req_west.slot_out[16]``. The ECO
+revision reads +15.0 ps setup at slow at ``u_ring2/u_data_queue.room``, and
++3.5 ps hold at fast at ``u_ring0/u_data_west.slot[251]``. The probe's
+slowed partition read -288.9 ps at slow, and the probe that holds
+``scan_en`` at 1 left the enable rows without a path.
 
 .. list-table::
    :header-rows: 1
@@ -915,9 +959,9 @@ enable rows without a path.
    * - check
      - result
    * - fabric skew
-     - 28.9 ps at slow, 34.5 ps at fast, 29.4 ps at typical over 15,944
-       registers, and 17.5 to 19.8 ps between the partitions; the ECO
-       revision 29.2, 34.6 and 29.6 ps over 15,960
+     - 33.9 ps at slow, 43.1 ps at fast, 38.8 ps at typical over 15,944
+       registers, and 17.7 to 20.4 ps between the partitions; the ECO
+       revision the same over 15,960
    * - four-state
      - no unknown control output in 510 cycles, on the RTL and on both
        synthesized netlists, and on the patched RTL and the ECO's netlist
@@ -925,5 +969,5 @@ enable rows without a path.
      - the stop's 72 chains, 40 to 250 flops a chain, every one shifting
        intact after its traced length, in both revisions
    * - SLVT share
-     - 13,367 of 102,683 cells of the stop (13.0%), and 13,385 of 102,829
+     - 13,366 of 103,656 cells of the stop (12.9%), and 13,379 of 103,804
        in the ECO revision
